@@ -1,0 +1,449 @@
+Welland-TF specification
+========================
+
+Welland-TF is the looper track fitter of one quadrant chip of the
+drift-chamber trigger. A low-momentum track curls several times in the
+chamber, so one circle from the upstream finder can leave two or more hits on
+each stereo layer, one for each turn. For every accepted circle seed the block
+tests a turn hypothesis in each of its fit lanes, fits z0 and tan(lambda) to
+the stereo hits that match each hypothesis, picks the best turn, refits from
+it, and sends one 96-bit track exactly 128 ``trig_clk`` cycles after the seed.
+
+The block is one flat level, ``welland_tf``, in sky130hd with eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros. Ports, word formats, registers and
+the outcome of every meeting of requests are in ``interface.rst``. The Python
+model in ``model/`` is the executable form of this document.
+
+The sizing parameter is the lane count ``NUM_LANES`` (N below). Lane n tests
+turn number n. The default build uses N = 3 (see `Size`_).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingest
+     - ``hit_ingest``
+     - input register, stereo layer match, azimuth, bin, event framing, drop counters
+   * - hit bank (x8)
+     - ``hit_bank``
+     - one SRAM (``sram_256x32``), 256 valid bits, write allocation, read address and output registers
+   * - read scheduler and crossbar
+     - ``bank_xbar``
+     - read windows for each slot, eight read addresses, bank words to lanes
+   * - hypothesis generator
+     - ``hyp_gen``
+     - two seed contexts, turn setup, pass hypothesis, one layer predictor per lane
+   * - fit lane (xN)
+     - ``fit_lane``
+     - residuals, z gate, hit choice per layer, normal-equation sums, determinant and numerators
+   * - solver
+     - ``fit_solver``
+     - shared, one lane a cycle, z0, tan(lambda), chi-square per degree of freedom, valid
+   * - turn assignment
+     - ``turn_assign``
+     - best valid lane, next pass's hypothesis in one cycle, refit decision, result
+   * - track output
+     - ``track_out``
+     - holding register, track format, release at cycle 128
+   * - configuration
+     - ``ahb_slave``, ``cfg_regs``
+     - AHB-Lite slave on ``fab_clk``, four-phase handshake, register file and counters
+   * - wrappers
+     - ``sram_256x32``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - the only places where kit cells and macros are instantiated
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - azimuth (phi)
+     - 16 bits unsigned, 65536 units to the quadrant; bin = phi[15:10], 64 bins
+   * - curvature (kappa)
+     - 12 bits unsigned
+   * - path length (s)
+     - 10 bits unsigned
+   * - z
+     - 10 bits signed, saturated to -511 to 511
+   * - tan(lambda) (t)
+     - 12 bits signed, 1024 units to 1, saturated to -2047 to 2047
+   * - chi-square per degree of freedom
+     - 16 bits unsigned, saturated
+
+``sat(x, lo, hi)`` clamps x into [lo, hi]. ``>>>`` is an arithmetic shift of
+a signed value, which rounds toward minus infinity. Integer division, where it
+appears, truncates toward zero.
+
+Hit ingest
+----------
+
+A hit word in cycle c is handled in this order:
+
+1. If ingest is disabled (CONTROL[0] = 0) it is ignored.
+2. Layer 63 is a header for half P = parity (see `Event framing`_).
+3. The stereo layer k is the lowest k whose LAYER_MAP has enable set and a
+   code equal to the hit's layer. With no match the hit is dropped and
+   DROP_LAYER counts.
+4. If half P is busy in cycle c the hit is dropped and DROP_BUSY counts.
+5. phi = sat(wire * pitch_k + (side ? 1 : -1) * (drift >> 4), 0, 65535), the
+   bin b = phi[15:10], bank b[2:0], row b[5:3].
+6. The hit goes to the first free hit index i of (P, b, k), which is stored
+   at address {P, row, k, i} of its bank with the word
+   {phi, drift, 4'b0}. If both indices hold a hit the hit is dropped and
+   DROP_FULL counts.
+
+The stored word and its valid bit are in place before the end of cycle
+c + 5. No seed reads a half within that time of a hit that it may see,
+because hits of a busy half are dropped.
+
+Event framing
+-------------
+
+Half P of every bank holds the event of parity P. Half P is busy in cycle c
+when a seed of parity P accepted in cycle A is in flight, A < c <= A + 106.
+A header for half P in cycle h clears the valid bits of half P in every bank
+in the first cycle c' >= h in which half P is not busy. Between h and c' the
+clear is pending. The clear takes effect ahead of a hit in cycle c', so that
+hit is stored in the cleared half.
+
+Each half has an incomplete flag. It is set by every DROP_BUSY of that half
+and cleared with the half. A track carries the incomplete flag when the flag
+of its half is set in cycle A + 106 of its seed. Because a half cannot be
+cleared while one of its seeds is in flight, the flag then covers every hit of
+the event that was dropped before the seed's last read.
+
+Seed acceptance
+---------------
+
+A seed in cycle A is accepted when all of these hold, and otherwise rejected
+and counted in SEED_REJECT:
+
+- fit is enabled (CONTROL[1] = 1),
+- no seed was accepted in cycles A - 95 to A - 1,
+- no clear of the seed's half is pending in cycle A.
+
+Every accepted seed gives exactly one track, in cycle A + 128.
+
+Turn setup
+----------
+
+For the seed's curvature kappa_0, six cycles of turn setup give every lane
+its curvature and path offset:
+
+- kappa_(n+1) = min(kappa_n + ELOSS[kappa_n[11:7]], 4095)
+- S_0 = 0, S_(n+1) = min(S_n + LTAB[kappa_n[11:7]], 1023)
+- LTAB[i] = min(1023, 24576 div (4i + 2)), a constant table of one turn's
+  path length
+
+Layer prediction
+----------------
+
+For pass p, lane n and stereo layer k, with the pass hypothesis z0_ref and
+t_ref (see `Turn decision`_), the sign sg = +1 for charge 0 and -1 for charge
+1, radius r_k, stereo factor f_k and azimuth shift g_k:
+
+- s = min(S_n + r_k, 1023)
+- z_pred = sat(z0_ref + ((t_ref * s) >>> 10), -511, 511)
+- phi_c = sat(phi0 + sg * ((kappa_n * r_k) >> 9), 0, 65535), the circle's azimuth
+- phi_e = sat(phi_c + ((z_pred * g_k) >>> 4), 0, 65535), the expected measured azimuth
+- b_lo = 0 when phi_e < 512, else min((phi_e - 512) >> 10, 62), and b_hi = b_lo + 1
+
+The two bins b_lo and b_hi bracket phi_e. The first pass uses z0_ref = the
+prior z0 (PRIOR[9:0]) and t_ref = SLOPE.
+
+Read schedule
+-------------
+
+A pass reads sixteen slots in order, slot 2k + i for stereo layer k and hit
+index i. A slot is read in one or more windows. A window with start bin B
+reads bin B + ((j - B) mod 8) from bank j, which is one bin of each bank and
+covers bins B to B + 7. A bank whose bin would be above 63 is not read and
+gives no valid word. The address in bank j is {P, bin[5:3], k, i}.
+
+The first window of a slot starts at the lowest b_lo of all lanes, and serves
+every lane whose b_lo is at most B + 6. Each further window starts at the
+lowest b_lo of the lanes not yet served. So a slot takes one read cycle when
+all lanes' brackets fit one window, and at most N cycles. Each served lane
+takes the words of banks b_lo mod 8 and b_hi mod 8, each with its valid bit.
+
+Fit lane
+--------
+
+For each word that a lane takes, with the lane's s, z_pred and phi_c for the
+slot's layer:
+
+- z = sat(((phi - phi_c) * f_k) >>> 6, -511, 511), with phi - phi_c as a
+  signed 17-bit difference
+- rz = z - z_pred
+- the word is a candidate when its valid bit is set and |rz| <= gate, where
+  gate is WINDOW[9:0] in pass 1 and WINDOW[25:16] in later passes
+
+Of the candidates of one layer (two slots, two words each) the lane keeps the
+one with the smallest |rz|. On a tie it keeps the earlier slot, then the b_lo
+word. So a lane takes at most one hit per layer. The kept hit has weight
+w = 1 when its drift is below DRIFT, else 2.
+
+At the start of a pass the sums hold the z0 prior, a pseudo-hit at s = 0 with
+z = zp (PRIOR[9:0]) and weight wp (PRIOR[19:16]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - start
+     - each kept hit adds
+     - width
+   * - S0
+     - wp
+     - w
+     - 6 bits
+   * - S1
+     - 0
+     - w s
+     - 15 bits
+   * - S2
+     - 0
+     - w s^2
+     - 25 bits
+   * - Z0
+     - wp zp
+     - w z
+     - 16 bits signed
+   * - Z1
+     - 0
+     - w s z
+     - 25 bits signed
+   * - ZZ
+     - wp zp^2
+     - w z^2
+     - 24 bits
+   * - count
+     - 0
+     - 1
+     - 4 bits
+
+The prior ties every lane's z0 to the vertex region. Without it a constant
+added to s moves only z0, so every turn hypothesis would fit its hits equally
+well and the turns could not be told apart.
+
+When the pass's last read has been accumulated, the lane forms in two cycles:
+
+- D = S0 S2 - S1^2 (never negative, 30 bits)
+- Nz = S2 Z0 - S1 Z1 (41 bits signed)
+- Nt = S0 Z1 - S1 Z0 (31 bits signed)
+
+Solver
+------
+
+The solver takes one lane a cycle, lane 0 first, and returns each lane's
+result seven cycles later. For a lane with D, Nz, Nt, Z0, Z1, ZZ and count:
+
+- valid = (count >= 3) and (D != 0)
+- e = floor(log2 D) and m = D normalized to 12 bits (D >> (e - 11) when
+  e >= 11, else D << (11 - e)), so 2048 <= m <= 4095
+- r = RECIP[m[10:4]], RECIP[i] = 2^23 div (2048 + 16 i + 8), a constant
+  table of 128 entries
+- for a numerator X (Nz for z0 with f = 0, Nt for t with f = 10): when
+  X = 0 the quotient is 0; otherwise ex = floor(log2 |X|), mx = |X| normalized
+  to 12 bits like m, q = mx r, sh = ex - e - 23 + f, the magnitude is
+  q << sh when sh >= 0 and q >> -sh otherwise, saturated to 511 for z0 and
+  2047 for t, and the quotient takes the sign of X
+- chi = sat(ZZ - z0 Z0 - ((t Z1) >>> 10), 0, 65535)
+- chi2 = min((chi * RDOF[count]) >> 8, 65535), RDOF[c] = 256 div (c - 1)
+  for c >= 3 and 0 below, since the prior adds one point and the fit takes two
+
+For an invalid lane the values are computed all the same and ignored.
+
+Turn decision
+-------------
+
+The decision keeps a running best over the lanes' results as they leave the
+solver. A valid lane replaces the best only with a strictly smaller chi2, so
+a tie goes to the lower turn. In the cycle of the last lane's result it makes
+the last comparison, selects the winner and loads the next pass's hypothesis
+(z0_ref = the winner's z0, t_ref = its t), all in one cycle, because the next
+pass's first read address follows from z_pred.
+
+After pass p:
+
+- with a valid winner, the result of pass p replaces the stored result. A
+  refit follows when p < 3 and either p = 1 or the winner's turn or hit count
+  differs from pass p - 1. Otherwise the fit ends.
+- with no valid lane, the fit ends. The stored result is that of the last
+  pass with a valid winner, or none.
+
+The track carries the stored result. With none it carries no_fit, the
+seed's curvature and zero fit values.
+
+Schedule
+--------
+
+Cycles count from the seed's cycle A. The stages of a pass are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - seed input register
+     - A + 1
+   * - turn setup
+     - A + 2 to A + 7
+   * - hypothesis registers of pass 1 (H_1)
+     - A + 8
+   * - z_pred, phi_e and brackets, window and address
+     - H_p to H_p + 2
+   * - first read of pass p (R_p)
+     - H_p + 3
+   * - last read of pass p (E_p)
+     - R_p + (read cycles) - 1
+   * - bank register, crossbar, z, rz and choice, products, sums (for read r)
+     - r + 1 to r + 6, so the sums are complete in E_p + 7
+   * - determinant and numerators
+     - E_p + 7 to E_p + 8
+   * - lane n enters the solver
+     - E_p + 9 + n
+   * - lane n's result
+     - E_p + 16 + n
+   * - decision (X_p)
+     - E_p + N + 15
+   * - next hypothesis registers (H_(p+1))
+     - X_p + 1
+   * - result into the track holding register
+     - at the latest A + 126
+   * - track output register, track_valid
+     - A + 128
+
+Without conflicts a slot takes one read, so E_p = R_p + 15 and a pass spans
+H_(p+1) - H_p = N + 34 cycles. The read deadline is cycle A + DL with
+DL = min(106, 110 - N). A pass that would read after A + DL is abandoned: no
+read is made after the deadline, its sums are dropped, and it gives no
+result. The bound 110 - N keeps the last decision at A + 125, and the bound
+106 keeps every read of the seed before the first read of the next seed,
+which can come at A + 96 + 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - E_3 without conflict
+     - DL
+     - conflict reads before pass 3 is lost
+     - result valid (X_3 + 1)
+     - pad to A + 126
+   * - 3
+     - A + 100
+     - A + 106
+     - 6
+     - A + 119
+     - 7
+   * - 4
+     - A + 102
+     - A + 106
+     - 4
+     - A + 122
+     - 4
+   * - 5
+     - A + 104
+     - A + 105
+     - 1
+     - A + 125
+     - 1
+   * - 6
+     - A + 106
+     - A + 104
+     - none, pass 3 is always lost
+     -
+     -
+
+Six lanes therefore do not fit this pipeline, and five leave one cycle. The
+figures follow from E_3 = A + 94 + 2N and X_3 + 1 = A + 110 + 3N without
+conflicts.
+
+Because every seed's reads lie in [A + 11, A + 106] and seeds are at least 96
+cycles apart, two seeds never share the read path, the lanes' sums or the
+solver. Only the turn setup of the next seed overlaps the last pass of the
+previous one, and ``hyp_gen`` keeps two seed contexts for that. Each stage
+carries the pass and seed context of the data that it holds, so a seed's
+first sums start from the prior in the cycle after the previous seed's last
+accumulation.
+
+Memories
+--------
+
+Each bank holds 256 words of 32 bits. Address bit 7 is the parity, bits 6:4
+the row (bin div 8), bits 3:1 the stereo layer and bit 0 the hit index. Port 0
+(read-write) is the ingest's write port and port 1 (read-only) the fit's read
+port, both on ``trig_clk``. Each bank keeps one valid bit per word in
+flip-flops, read with the same registered address as the SRAM word.
+
+The SRAM captures its address at the rising edge and drives dout1 after the
+falling edge, about 0.4 ns after it in the typical-only Liberty. The bank
+output register captures dout1 at the next rising edge, which leaves about
+half a period. It is placed within 100 um of the dout1 pins.
+
+A read and a write never meet on one address, because the ingest drops every
+hit of a half that a seed is reading.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``trig_clk``
+     - 12.0 ns
+     - everything but the AHB-Lite slave
+   * - ``fab_clk``
+     - 20.0 ns, asynchronous
+     - ``ahb_slave`` and its side of the handshake
+
+Configuration crosses between the domains only through a four-phase
+handshake. The fabric side holds address, write flag and write data and raises
+its request. The trigger side synchronizes the request in two stages, acts on
+its rising edge, holds the read data and raises its acknowledge. The fabric
+side synchronizes the acknowledge, takes the read data, drops the request,
+and waits for the acknowledge to fall before it starts the next access. Held
+address, data and their capture registers have no reset.
+
+Each reset is asserted asynchronously and released through a two-stage
+``reset_sync`` in its own domain. The fabric side also takes the trigger
+reset through a ``reset_sync`` on ``fab_clk``. While it is asserted every
+access ends with ERROR, and an access waiting for an acknowledge ends with
+ERROR and drops its request. A reset must be held low for at least 100 ns
+(9 ``trig_clk`` and 5 ``fab_clk`` cycles), which lets the fabric side drop a
+pending request before the trigger side leaves reset, and lets both reset
+synchronizers of the trigger reset see it.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+50 ns, ``scan_en`` and ``scan_mode`` are 1, every clock gate is transparent
+and every asynchronous reset is held inactive by ``scan_mode``.
+
+Clock gates (``clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable on
+``scan_en``) switch the register file's table groups, which change only on a
+write. Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chain 0 holds the ``fab_clk`` flops, chains 1 to 7 the ``trig_clk`` flops,
+balanced by length. No chain mixes clocks, and none ends on a synchronizer's
+first stage. The flow replaces flops after floorplan and stitches the chains
+by location after global placement.
+
+Size
+----
+
+The lane count is set at the first synthesis to the value whose cell count
+comes nearest 35,000 within 3 to 6 lanes. The counts tried are in
+``runs/``.
