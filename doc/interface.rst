@@ -430,7 +430,7 @@ Outcomes where requests meet
    * - a header while a seed of its parity is in flight
      - the clear waits until no seed of that parity is in flight; hits of that parity are dropped and counted meanwhile
    * - a hit of a half in use by a seed in flight
-     - dropped, DROP_BUSY counts, and tracks of seeds of that parity accepted up to the next clear of the half carry the incomplete flag
+     - dropped, DROP_BUSY counts, and the tracks of the hit's event carry the incomplete flag (the event in the half, or the next one when its header waits)
    * - a header, a hit and a clear in one cycle
      - the clear takes effect first, so the hit is stored in the cleared half
    * - a counter increment in the cycle of a write that clears it

@@ -114,11 +114,14 @@ in the first cycle c' >= h in which half P is not busy. Between h and c' the
 clear is pending. The clear takes effect ahead of a hit in cycle c', so that
 hit is stored in the cleared half.
 
-Each half has an incomplete flag. It is set by every DROP_BUSY of that half
-and cleared with the half. A track carries the incomplete flag when the flag
-of its half is set in cycle A + 106 of its seed. Because a half cannot be
-cleared while one of its seeds is in flight, the flag then covers every hit of
-the event that was dropped before the seed's last read.
+Each half has an incomplete flag and a carried flag. A DROP_BUSY while no
+clear of the half is pending belongs to the event in the half and sets its
+incomplete flag. A DROP_BUSY while a clear is pending belongs to the next
+event and sets the carried flag. The clear moves the carried flag into the
+incomplete flag and clears the carried flag. A track carries the incomplete
+flag when the flag of its half is set in cycle A + 106 of its seed. A half
+cannot be cleared while one of its seeds is in flight, so the flag then
+covers every hit of the seed's event that was dropped before its last read.
 
 Seed acceptance
 ---------------
@@ -256,9 +259,20 @@ result seven cycles later. For a lane with D, Nz, Nt, Z0, Z1, ZZ and count:
   to 12 bits like m, q = mx r, sh = ex - e - 23 + f, the magnitude is
   q << sh when sh >= 0 and q >> -sh otherwise, saturated to 511 for z0 and
   2047 for t, and the quotient takes the sign of X
-- chi = sat(ZZ - z0 Z0 - ((t Z1) >>> 10), 0, 65535)
-- chi2 = min((chi * RDOF[count]) >> 8, 65535), RDOF[c] = 256 div (c - 1)
-  for c >= 3 and 0 below, since the prior adds one point and the fit takes two
+- C = ZZ D - Z0 Nz - Z1 Nt, exact (58 bits signed), which is the
+  chi-square times D; a negative C is taken as 0
+- RDOF[c] = 256 div (c - 1) for c >= 3 and 0 below, since the prior adds
+  one point and the fit takes two
+- rd = r RDOF[count] (19 bits); chi2 = 0 when C = 0 or rd = 0; otherwise
+  ec = floor(log2 C), mc = C normalized to 12 bits, er = floor(log2 rd),
+  mr = rd normalized to 12 bits, p = mc mr, and chi2 is p shifted left by
+  ec + er - e - 42 (right when negative), saturated to 65535
+
+The chi-square is formed from the exact numerator C rather than from the
+rounded z0 and t, because the sums cancel to a small difference and the
+rounding error of z0 Z0 and t Z1 would be hundreds of times the chi-square
+of a good fit. Only the last division carries the table's error of about
+0.4%.
 
 For an invalid lane the values are computed all the same and ignored.
 
@@ -364,7 +378,9 @@ which can come at A + 96 + 11.
      -
      -
 
-Six lanes therefore do not fit this pipeline, and five leave one cycle. The
+Six lanes therefore do not fit this pipeline. Both slots of a layer read the
+same windows, so conflict reads come in pairs, and five lanes leave no room
+for any conflict in pass 3. The
 figures follow from E_3 = A + 94 + 2N and X_3 + 1 = A + 110 + 3N without
 conflicts.
 

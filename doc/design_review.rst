@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan added R-11 to R-14. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A three-parameter solve with a division needs more stages than planned,
+       which pushed latency past 128 cycles and lane occupancy past 96.
+     - serious
+     - The solver fits z0 and tan(lambda) only. Each lane forms its own
+       determinant and numerators in two cycles, and the shared solver takes
+       seven stages. The specification derives E_3, the read deadline, the
+       pad and the margin for 3 to 6 lanes (Schedule).
+     - Every track is checked at exactly 128 cycles in every vector run; the
+       workload run prints latency and seed interval.
+   * - R-2
+     - Event framing by parity change misses an empty event between two events
+       of equal parity, and a clear could hit a seed in flight.
+     - serious
+     - A header word opens every event. Its clear waits while a seed of that
+       parity is in flight, hits of the new event are dropped and counted
+       meanwhile and its tracks are flagged.
+     - +test=framing: an empty event between two of equal parity, and a header
+       in each cycle of a seed's setup and passes.
+   * - R-3
+     - Raw chi-square lets a wrong turn with two or three stray hits win, and
+       a zero determinant gives X into the next pass's addresses.
+     - serious
+     - The solver returns chi-square per degree of freedom, the hit count and
+       a valid bit (three hits or more, non-zero determinant). With no valid
+       lane the track carries the seed's circle and no_fit.
+     - +test=lanes: lanes of 0, 2, 3 and 4 hits, and a track with fewer turns
+       than lanes.
+   * - R-4
+     - One hit per bin and layer drops the later turn's hit, which is the hit
+       whose turn the block exists to decide.
+     - serious
+     - Two hit indices per bin and stereo layer, a third hit is dropped and
+       counted.
+     - +test=full (three hits in one bin and layer) and the workload's
+       dropped-hit count.
+   * - R-5
+     - Lanes whose brackets lie in two banks need N reads per slot; a pass
+       start rule based on a bound either never starts pass 3 or overruns.
+     - serious
+     - A slot takes up to N windows. A pass that would read after the read
+       deadline is abandoned and the track carries the last finished pass
+       and a flag. Two seed contexts.
+     - +test=conflict: lanes 8 bins apart in every slot at one seed every
+       96 cycles.
+   * - R-6
+     - A reset of one side of the configuration handshake could change held
+       data that the other side is capturing, or return 0 with OKAY.
+     - moderate
+     - Held data and its capture registers have no reset. The fabric side
+       takes the synchronized trigger reset ahead of an acknowledge, and an
+       access in flight ends with its own data or with ERROR.
+     - The bench's reset runs: each side in each cycle of a write and a read,
+       and an access in the first cycle after each reset.
+   * - R-7
+     - Most cells in a 260 um band gave 78% local density, and the worst band
+       cut needed more horizontal tracks than routing can give.
+     - serious
+     - Valid bits and read address logic move to the column channels, the
+       outline meets 46% overall and at most 65% in the band.
+     - The floorplan check's band density on every placed run, the density
+       map and the layout picture in runs/.
+   * - R-8
+     - met1 rails and met4 straps over the SRAMs short to their obstructions.
+     - moderate
+     - met1 rails and met4 straps stop at each SRAM's halo; only met5 crosses
+       the SRAMs, joined by via4 to their rings.
+     - Sign-off routing, grid, drc and lvs on the first routed database.
+   * - R-9
+     - The SRAM inputs carry a 0.04 ns transition limit that no cell meets at
+       the slow corner.
+     - moderate
+     - A run-time Liberty copy without the limit, the SDC's max transition on
+       those pins, and [[timing.macro_pin]] entries with the reason.
+     - Sign-off electrical at the first full pass.
+   * - R-10
+     - The cell ceiling lets a much larger design pass; an ECO clock entry
+       naming only one clock leaves the other at 40 ps; the SRAM power adds
+       to the Liberty's own.
+     - moderate
+     - The ceiling stays at twice the planned size, held by the count at the
+       first synthesis. The ECO configuration names both clocks. The 3 mW are
+       added to each SRAM's own power, which is the conservative reading.
+     - signoff validate on both configurations and the ECO run's sdc check.
+   * - R-11
+     - Every lane fits z0 and tan(lambda) freely, so a constant added to the
+       path length moves only z0 and every turn fits equally well; the tie
+       then picks turn 0.
+     - serious
+     - A z0 prior (a pseudo-hit at zero path length with a configured z and
+       weight) starts every lane's sums.
+     - +test=turns, the case with hits of turn 1 only.
+   * - R-12
+     - In the first pass every lane sums the hits of two turns in one bin,
+       fits a line between them and never separates the turns.
+     - serious
+     - A lane keeps at most one hit per layer, the one nearest its z
+       prediction. The first pass predicts z from the prior z0 and a
+       configured slope, later passes from the winning lane's fit.
+     - +test=turns, the two-turn case.
+   * - R-13
+     - Starting the next seed's first pass only after the previous seed's last
+       accumulation occupies the lanes for more than 96 cycles, so seeds fall
+       progressively late and lose pass 3.
+     - serious
+     - Every seed owns the read path from A + 11 to A + 106, so consecutive
+       seeds never wait for each other. Each stage carries its seed context,
+       and the sums restart from the prior in the cycle after the last
+       accumulation.
+     - +test=handover: ten seeds exactly 96 cycles apart, every track at
+       A + 128 with three passes.
+   * - R-14
+     - Only the header's clear waited for seeds, so hits could be written into
+       a half that a seed was reading.
+     - serious
+     - Every hit of a half with a seed in flight is dropped and counted, and
+       the tracks of that event carry the incomplete flag. The integration
+       notes require an event's last hit before its first seed.
+     - +test=framing, hits into a busy half.
