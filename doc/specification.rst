@@ -40,10 +40,10 @@ Units
      - two seed contexts, turn setup, pass hypothesis, one layer predictor per lane
    * - fit lane (xN)
      - ``fit_lane``
-     - residuals, z gate, hit choice per layer, normal-equation sums, determinant and numerators
+     - residuals, z gate, hit choice per layer, normal-equation sums
    * - solver
      - ``fit_solver``
-     - shared, one lane a cycle, z0, tan(lambda), chi-square per degree of freedom, valid
+     - shared, one lane a cycle, determinant and numerators, z0, tan(lambda), chi-square per degree of freedom, valid
    * - turn assignment
      - ``turn_assign``
      - best valid lane, next pass's hypothesis in one cycle, refit decision, result
@@ -237,17 +237,22 @@ The prior ties every lane's z0 to the vertex region. Without it a constant
 added to s moves only z0, so every turn hypothesis would fit its hits equally
 well and the turns could not be told apart.
 
-When the pass's last read has been accumulated, the lane forms in two cycles:
+When the pass's last read has been accumulated, the lane copies its sums
+into output registers, which hold them for the solver while the sums start
+on the next pass or seed.
+
+Solver
+------
+
+The solver takes one lane's sums a cycle, lane 0 first, and returns each
+lane's result seven cycles later. It first forms the determinant and the
+numerators of the normal equations:
 
 - D = S0 S2 - S1^2 (never negative, 30 bits)
 - Nz = S2 Z0 - S1 Z1 (41 bits signed)
 - Nt = S0 Z1 - S1 Z0 (31 bits signed)
 
-Solver
-------
-
-The solver takes one lane a cycle, lane 0 first, and returns each lane's
-result seven cycles later. For a lane with D, Nz, Nt, Z0, Z1, ZZ and count:
+and then, with count the lane's hit count:
 
 - valid = (count >= 3) and (D != 0)
 - e = floor(log2 D) and m = D normalized to 12 bits (D >> (e - 11) when
@@ -321,14 +326,12 @@ Cycles count from the seed's cycle A. The stages of a pass are:
      - R_p + (read cycles) - 1
    * - bank register, crossbar, z, rz and choice, products, sums (for read r)
      - r + 1 to r + 6, so the sums are complete in E_p + 7
-   * - determinant and numerators
-     - E_p + 7 to E_p + 8
    * - lane n enters the solver
-     - E_p + 9 + n
+     - E_p + 7 + n
    * - lane n's result
-     - E_p + 16 + n
+     - E_p + 14 + n
    * - decision (X_p)
-     - E_p + N + 15
+     - E_p + N + 13
    * - next hypothesis registers (H_(p+1))
      - X_p + 1
    * - result into the track holding register
@@ -337,52 +340,45 @@ Cycles count from the seed's cycle A. The stages of a pass are:
      - A + 128
 
 Without conflicts a slot takes one read, so E_p = R_p + 15 and a pass spans
-H_(p+1) - H_p = N + 34 cycles. The read deadline is cycle A + DL with
-DL = min(106, 110 - N). A pass that would read after A + DL is abandoned: no
-read is made after the deadline, its sums are dropped, and it gives no
-result. The bound 110 - N keeps the last decision at A + 125, and the bound
-106 keeps every read of the seed before the first read of the next seed,
-which can come at A + 96 + 11.
+H_(p+1) - H_p = N + 32 cycles. The read deadline is cycle A + DL with
+DL = min(106, 112 - N), which is 106 for every lane count from 3 to 6. A
+pass that would read after A + DL is abandoned: no read is made after the
+deadline, its sums are dropped, and it gives no result. The bound 112 - N
+keeps the last decision at A + 125, and the bound 106 keeps every read of
+the seed before the first read of the next seed, which can come at
+A + 96 + 11. Without conflicts E_3 = A + 90 + 2N and X_3 + 1 = A + 104 + 3N.
 
 .. list-table::
    :header-rows: 1
 
    * - N
      - E_3 without conflict
-     - DL
      - conflict reads before pass 3 is lost
      - result valid (X_3 + 1)
      - pad to A + 126
    * - 3
+     - A + 96
+     - 10
+     - A + 113
+     - 13
+   * - 4
+     - A + 98
+     - 8
+     - A + 116
+     - 10
+   * - 5
      - A + 100
-     - A + 106
      - 6
      - A + 119
      - 7
-   * - 4
+   * - 6
      - A + 102
-     - A + 106
      - 4
      - A + 122
      - 4
-   * - 5
-     - A + 104
-     - A + 105
-     - 1
-     - A + 125
-     - 1
-   * - 6
-     - A + 106
-     - A + 104
-     - none, pass 3 is always lost
-     -
-     -
 
-Six lanes therefore do not fit this pipeline. Both slots of a layer read the
-same windows, so conflict reads come in pairs, and five lanes leave no room
-for any conflict in pass 3. The
-figures follow from E_3 = A + 94 + 2N and X_3 + 1 = A + 110 + 3N without
-conflicts.
+Both slots of a layer read the same windows, so conflict reads come in
+pairs. A conflict costs its reads in every pass that meets it.
 
 Because every seed's reads lie in [A + 11, A + 106] and seeds are at least 96
 cycles apart, two seeds never share the read path, the lanes' sums or the
