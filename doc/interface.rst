@@ -330,6 +330,11 @@ read 0 and ignore writes.
      - RW
      - 0x0000_0040
      - [11:0] drift time below which a hit has weight 1, else 2
+   * - 0x018
+     - PASS1_LIMIT
+     - RW
+     - 0x0000_0040
+     - [15:0] largest chi2 with which a lane other than lane 0 wins the first pass
    * - 0x040 + 4k
      - LAYER_MAP k (k = 0 to 7)
      - RW

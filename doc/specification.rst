@@ -111,7 +111,8 @@ Half P of every bank holds the event of parity P. Half P is busy in cycle c
 when a seed of parity P accepted in cycle A is in flight, A < c <= A + 106.
 A header for half P in cycle h clears the valid bits of half P in every bank
 in the first cycle c' >= h in which half P is not busy. Between h and c' the
-clear is pending. The clear takes effect ahead of a hit in cycle c', so that
+clear is pending, and a further header of parity P in that time joins the
+same clear. The clear takes effect ahead of a hit in cycle c', so that
 hit is stored in the cleared half.
 
 Each half has an incomplete flag and a carried flag. A DROP_BUSY while no
@@ -264,8 +265,8 @@ and then, with count the lane's hit count:
   to 12 bits like m, q = mx r, sh = ex - e - 23 + f, the magnitude is
   q << sh when sh >= 0 and q >> -sh otherwise, saturated to 511 for z0 and
   2047 for t, and the quotient takes the sign of X
-- C = ZZ D - Z0 Nz - Z1 Nt, exact (58 bits signed), which is the
-  chi-square times D; a negative C is taken as 0
+- C = ZZ D - Z0 Nz - Z1 Nt, exact, which is D times a sum of squared
+  residuals and so never negative (57 bits)
 - RDOF[c] = 256 div (c - 1) for c >= 3 and 0 below, since the prior adds
   one point and the fit takes two
 - rd = r RDOF[count] (19 bits); chi2 = 0 when C = 0 or rd = 0; otherwise
@@ -276,8 +277,8 @@ and then, with count the lane's hit count:
 The chi-square is formed from the exact numerator C rather than from the
 rounded z0 and t, because the sums cancel to a small difference and the
 rounding error of z0 Z0 and t Z1 would be hundreds of times the chi-square
-of a good fit. Only the last division carries the table's error of about
-0.4%.
+of a good fit. Only the last division and the RDOF table round, which
+leaves chi2 within about 2% of its exact value.
 
 For an invalid lane the values are computed all the same and ignored.
 
@@ -290,6 +291,14 @@ a tie goes to the lower turn. In the cycle of the last lane's result it makes
 the last comparison, selects the winner and loads the next pass's hypothesis
 (z0_ref = the winner's z0, t_ref = its t), all in one cycle, because the next
 pass's first read address follows from z_pred.
+
+In pass 1 a lane other than lane 0 replaces the best only when its chi2 is
+at most PASS1_LIMIT, or when lane 0 is not valid. The first pass predicts z
+from the prior alone, so every lane keeps the hit nearest the prior on each
+layer, and those are turn 0's hits. A single hit of a later turn among them,
+where turn 0's hit was lost, gives every lane a large chi2 with small,
+arbitrary differences, and the refit cannot recover from a wrong winner.
+Lane 0 keeps the first pass unless another lane fits well.
 
 After pass p:
 
