@@ -111,8 +111,8 @@ Half P of every bank holds the event of parity P. Half P is busy in cycle c
 when a seed of parity P accepted in cycle A is in flight, A < c <= A + 106.
 A header for half P in cycle h clears the valid bits of half P in every bank
 in the first cycle c' >= h in which half P is not busy. Between h and c' the
-clear is pending, and a further header of parity P in that time joins the
-same clear. The clear takes effect ahead of a hit in cycle c', so that
+clear is pending, and a further header of parity P in that time, or in cycle
+c' itself, joins the same clear. The clear takes effect ahead of a hit in cycle c', so that
 hit is stored in the cleared half.
 
 Each half has an incomplete flag and a carried flag. A DROP_BUSY while no
