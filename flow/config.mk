@@ -1,0 +1,77 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(PROJECT_DIR)/build/flow
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+
+export DESIGN_NAME = welland_tf
+export PLATFORM = sky130hd
+export NUM_CORES = 4
+
+# kit views
+export SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+export SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# run-time copies of the SRAM views, made under the build folder
+export ADDITIONAL_LEFS = $(BUILD)/views/$(SRAM).lef
+export ADDITIONAL_LIBS = $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+
+# repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# the stock adder map builds ripple adders of fa_1 cells at about 1.1 ns a bit at ss, so it is left
+# out, with yosys's own abc pass
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export WORK_HOME = $(BUILD)/orfs
+
+# floorplan, um
+export CORE_WIDTH = 2380
+export CORE_HEIGHT = 1115
+export CORE_MARGIN = 15
+export OUTER_CHANNEL = 30
+export COLUMN_CHANNEL = 80
+export WEST_STRIP = 110
+export MACRO_HALO = 2
+# a top edge 0.8 um above a multiple of 6.9 um routed clean on this kit
+export MACRO_ROW_PITCH = 6.9
+export MACRO_ROW_OFFSET = 0.8
+
+# floorplan check, percent
+export UTILIZATION_TARGET = 46
+export UTILIZATION_MIN = 40
+export UTILIZATION_MAX = 50
+export BAND_DENSITY_MAX = 65
+export ASPECT_MIN = 1.8
+export ASPECT_MAX = 2.2
+
+# pins
+export PIN_LAYER_HORIZONTAL = met3
+export PIN_LAYER_VERTICAL = met2
+
+# taps
+export TAP_DISTANCE = 14
+
+# power grid, um
+export RAIL_WIDTH = 0.48
+export STRAP_WIDTH = 1.6
+export MET4_STRAP_PITCH = 27.14
+export MET5_STRAP_PITCH = 27.2
+
+# scan flops that may stay plain, as cell name patterns with a reason each
+export SCAN_EXEMPT =
+
+# placement and routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,242 @@
+set failures 0
+proc result {name ok detail} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc overlap_area {box x0 y0 x1 y1} {
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+
+if {[catch {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(CHECK_DB)
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+
+  # outline
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  result aspect [expr {$aspect >= $::env(ASPECT_MIN) && $aspect <= $::env(ASPECT_MAX)}] \
+    [format "%.3f (die %.2f x %.2f um, %s to %s)" $aspect [microns [$die dx]] [microns [$die dy]] \
+      $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set width_off [expr {abs([microns [$core dx]] - $::env(CORE_WIDTH))}]
+  set height_off [expr {abs([microns [$core dy]] - $::env(CORE_HEIGHT))}]
+  result core [expr {$width_off < $row_height && $height_off < $row_height}] \
+    [format "%.2f x %.2f um (settings %s x %s)" [microns [$core dx]] [microns [$core dy]] \
+      $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+
+  # macros: banks 0 to 3 mirrored in the north row, 4 to 7 upright in the south row, west to east
+  set macros {}
+  set macro_area 0.0
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set pitch [ord::microns_to_dbu $::env(MACRO_ROW_PITCH)]
+  set offset [ord::microns_to_dbu $::env(MACRO_ROW_OFFSET)]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+    if {![regexp {u_bank_(\d+)|g_bank\[(\d+)\]} $name -> bank_a bank_b]} {
+      result macro 0 "$name belongs to no bank"
+      continue
+    }
+    set bank [expr {$bank_a ne "" ? $bank_a : $bank_b}]
+    lappend macros [list $bank $inst]
+    set north [expr {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]}]
+    set want [expr {$bank < 4 ? "MX" : "R0"}]
+    set side_ok [expr {$north == ($bank < 4)}]
+    result "bank $bank orientation" [expr {[$inst getOrient] eq $want && $side_ok}] \
+      "[$inst getOrient] in the [expr {$north ? "north" : "south"} ] row (want $want in the [expr {$bank < 4 ? "north" : "south"}] row)"
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set row_rule [expr {([$box yMax] - $offset) % $pitch == 0}]
+    result "bank $bank position" [expr {$on_grid && $row_rule && [$inst isFixed]}] \
+      [format "(%.3f, %.3f), top edge %.3f, %s" [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box yMax]] [$inst getPlacementStatus]]
+  }
+  result "macro count" [expr {[llength $macros] == 8}] "[llength $macros] srams"
+  foreach row {{0 1 2 3} {4 5 6 7}} {
+    set xs {}
+    foreach bank $row {
+      set found [lsearch -index 0 -inline $macros $bank]
+      if {$found ne ""} {
+        lappend xs [[[lindex $found 1] getBBox] xMin]
+      }
+    }
+    result "row order" [expr {[llength $xs] == 4 && $xs eq [lsort -integer $xs]}] "banks $row west to east"
+  }
+
+  # keep-outs: a hard blockage over every macro and its halo, and no cell inside
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  foreach entry $macros {
+    lassign $entry bank inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {![$blockage isSoft] && [$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+        set covered 1
+      }
+    }
+    set intruders 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+      if {[overlap_area [$other getBBox] $x0 $y0 $x1 $y1] > 0} {
+        incr intruders
+      }
+    }
+    result "bank $bank halo" [expr {$covered && $intruders == 0}] \
+      "blockage [expr {$covered ? "present" : "missing"}], $intruders cells inside"
+  }
+
+  # utilization over the core less the srams, fill and decap left out
+  set cell_area 0.0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]] || [string match *__fill* [$master getName]]} continue
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+  result utilization [expr {$utilization >= $::env(UTILIZATION_MIN) && $utilization <= $::env(UTILIZATION_MAX)}] \
+    [format "%.1f%% (target %s%%, %s%% to %s%%), cells %.0f um2, free area %.0f um2" $utilization \
+      $::env(UTILIZATION_TARGET) $::env(UTILIZATION_MIN) $::env(UTILIZATION_MAX) \
+      [expr {$cell_area / $dbu_area}] [expr {($core_area - $macro_area) / $dbu_area}]]
+  result placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
+
+  # band density between the two rows, halos left out of the free area
+  set band_y0 [$core yMin]
+  set band_y1 [$core yMax]
+  foreach entry $macros {
+    set box [[lindex $entry 1] getBBox]
+    if {[lindex $entry 0] < 4} {
+      set band_y1 [expr {min($band_y1, [$box yMin])}]
+    } else {
+      set band_y0 [expr {max($band_y0, [$box yMax])}]
+    }
+  }
+  set band_x0 [$core xMin]
+  set band_x1 [$core xMax]
+  set band_area [expr {double($band_x1 - $band_x0) * ($band_y1 - $band_y0)}]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set band_area [expr {$band_area - [overlap_area [$blockage getBBox] $band_x0 $band_y0 $band_x1 $band_y1]}]
+    }
+  }
+  set band_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
+    if {[string match *decap* [$master getName]] || [string match *__fill* [$master getName]]} continue
+    set band_cells [expr {$band_cells + [overlap_area [$inst getBBox] $band_x0 $band_y0 $band_x1 $band_y1]}]
+  }
+  set band_density [expr {100.0 * $band_cells / $band_area}]
+  result "band density" [expr {$band_density <= $::env(BAND_DENSITY_MAX)}] \
+    [format "%.1f%% (at most %s%%), band %.1f um tall, %.0f um2 free" $band_density \
+      $::env(BAND_DENSITY_MAX) [microns [expr {$band_y1 - $band_y0}]] [expr {$band_area / $dbu_area}]]
+
+  # pin sides
+  set sides {
+    {^(hit_|seed_|trig_clk$|trig_rst_n$)} west
+    {^track_} east
+    {^(ahb_|fab_clk$|fab_rst_n$|scan_)} north
+  }
+  set misplaced {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr count
+    set name [$bterm getName]
+    set want none
+    foreach {pattern side} $sides {
+      if {[regexp $pattern $name]} {
+        set want $side
+        break
+      }
+    }
+    set found {}
+    set top_layer 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set top_layer [expr {max($top_layer, [[$box getTechLayer] getRoutingLevel])}]
+        if {[$box xMin] <= [$die xMin]} { lappend found west }
+        if {[$box xMax] >= [$die xMax]} { lappend found east }
+        if {[$box yMax] >= [$die yMax]} { lappend found north }
+        if {[$box yMin] <= [$die yMin]} { lappend found south }
+      }
+    }
+    if {[lsort -unique $found] ne $want} {
+      lappend misplaced "$name on [expr {$found eq "" ? "no edge" : [lsort -unique $found]}] (want $want)"
+    }
+    if {$top_layer > [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+      lappend misplaced "$name above $::env(MAX_ROUTING_LAYER)"
+    }
+  }
+  result "pin sides" [expr {[llength $misplaced] == 0}] \
+    "$count signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+  # routing layers: signals on met1 to met4, met5 for power only
+  set level [$block getMaxRoutingLayer]
+  set placed_top [expr {$level > 0 ? [[[ord::get_db_tech] findRoutingLayer $level] getName] : "unset"}]
+  result "routing layers" [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq "met4" && $placed_top eq "met4"}] \
+    "settings $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), database up to $placed_top (want met1 to met4)"
+
+  # every flop is a scan flop unless listed with a reason
+  set exempt {}
+  foreach {pattern reason} $::env(SCAN_EXEMPT) {
+    lappend exempt $pattern
+  }
+  set plain {}
+  set flops 0
+  foreach cell [all_registers -cells] {
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_name $lib_cell] eq $::env(SRAM) || [string match *dlclkp* [get_name $lib_cell]]} continue
+    incr flops
+    set name [get_full_name $cell]
+    set listed 0
+    foreach pattern $exempt {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed && [llength [get_lib_pins -quiet -of_objects $lib_cell -filter "name == SCE"]] == 0} {
+      lappend plain "$name ([get_name $lib_cell])"
+    }
+  }
+  result "scan flops" [expr {$flops > 0 && [llength $plain] == 0}] \
+    "$flops flops, [llength $plain] without scan [lrange $plain 0 4]"
+} error]} {
+  puts "FAIL the check could not run: $error"
+  exit 2
+}
+
+if {$failures} {
+  puts "$failures violations"
+  exit 1
+}
+puts "floorplan and scan targets met"
