@@ -1,0 +1,457 @@
+module fit_solver #(
+  parameter int NUM_LANES = 3
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    sums_valid,
+  // every sum fits in one bit less than its port, see the bounds below
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [NUM_LANES*6-1:0]  sum_s0,
+  input  logic [NUM_LANES*15-1:0] sum_s1,
+  input  logic [NUM_LANES*25-1:0] sum_s2,
+  input  logic [NUM_LANES*16-1:0] sum_z0,
+  input  logic [NUM_LANES*25-1:0] sum_z1,
+  input  logic [NUM_LANES*24-1:0] sum_zz,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [NUM_LANES*4-1:0]  hit_count,
+  output logic                    res_valid,
+  output logic [2:0]              res_lane,
+  output logic                    res_last,
+  output logic                    res_fit,
+  output logic signed [9:0]       res_z0,
+  output logic signed [11:0]      res_t,
+  output logic [15:0]             res_chi2,
+  output logic [3:0]              res_count
+);
+
+  // reciprocal and degrees-of-freedom tables, entry i at i*width
+  function automatic logic [1535:0] recip_table();
+    for (int i = 0; i < 128; i++) begin
+      recip_table[i*12 +: 12] = 12'((1 << 23) / (2048 + 16 * i + 8));
+    end
+  endfunction
+
+  function automatic logic [127:0] rdof_table();
+    rdof_table = '0;
+    for (int c = 3; c < 16; c++) begin
+      rdof_table[c*8 +: 8] = 8'(256 / (c - 1));
+    end
+  endfunction
+
+  localparam logic [1535:0] RECIP = recip_table();
+  localparam logic [127:0] RDOF = rdof_table();
+
+  // square from the diagonal bits and the doubled cross products, which takes
+  // about half the partial products of a multiplier
+  function automatic logic [27:0] square(input logic [13:0] value);
+    square = '0;
+    for (int i = 0; i < 14; i++) begin
+      square = square + (28'(value[i]) << (2 * i));
+      for (int j = i + 1; j < 14; j++) begin
+        square = square + (28'(value[i] & value[j]) << (i + j + 1));
+      end
+    end
+  endfunction
+
+  // leading zeros of a 64-bit word by a tree of halves, bit 6 set for zero
+  function automatic logic [6:0] leading_zeros(input logic [63:0] value);
+    logic [63:0]      zero;
+    logic [63:0][5:0] count;
+    for (int i = 0; i < 64; i++) begin
+      zero[i] = ~value[i];
+      count[i] = 6'd0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int g = 0; g < (32 >> level); g++) begin
+        count[g] = zero[2*g+1] ? (count[2*g] | 6'(1 << level)) : count[2*g+1];
+        zero[g] = zero[2*g+1] & zero[2*g];
+      end
+    end
+    leading_zeros = {zero[0], count[0]};
+  endfunction
+
+  // top twelve bits once the leading one is shifted to bit 63
+  function automatic logic [11:0] mantissa(input logic [63:0] value, input logic [5:0] shift);
+    logic [63:0] shifted;
+    shifted = value;
+    for (int b = 5; b >= 0; b--) begin
+      if (shift[b]) begin
+        shifted = shifted << (1 << b);
+      end
+    end
+    mantissa = shifted[63:52];
+  endfunction
+
+  // magnitude q >> shift, saturated to limit, zeroed and signed
+  function automatic logic [11:0] quotient(
+    input logic [23:0] q,
+    input logic [4:0]  shift,
+    input logic        saturate,
+    input logic        zero,
+    input logic        negative,
+    input logic [11:0] limit
+  );
+    logic [23:0] shifted;
+    logic [11:0] magnitude;
+    shifted = q >> shift;
+    if (saturate | (shifted > {12'd0, limit})) begin
+      magnitude = limit;
+    end else begin
+      magnitude = shifted[11:0];
+    end
+    if (zero) begin
+      magnitude = '0;
+    end
+    quotient = negative ? -magnitude : magnitude;
+  endfunction
+
+  // lane feed: sums_valid delayed by n cycles selects lane n
+  logic [NUM_LANES-1:0] lane_s1;
+  logic [NUM_LANES-1:1] feed;
+  logic [NUM_LANES-1:0] pick_s1;
+  logic [NUM_LANES-1:0] lane_s2;
+  logic [NUM_LANES-1:0] lane_s3;
+  logic [NUM_LANES-1:0] lane_s4;
+  logic [NUM_LANES-1:0] lane_s5;
+  logic [NUM_LANES-1:0] lane_s6;
+  logic [NUM_LANES-1:0] lane_s7;
+
+  assign lane_s1 = {feed, sums_valid};
+
+  // stage 1 takes lane 0 unless another lane is due, so that sums_valid
+  // stays off the multiplier paths
+  assign pick_s1 = {feed, ~(|feed)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed <= '0;
+      lane_s2 <= '0;
+      lane_s3 <= '0;
+      lane_s4 <= '0;
+      lane_s5 <= '0;
+      lane_s6 <= '0;
+      lane_s7 <= '0;
+    end else begin
+      feed <= lane_s1[NUM_LANES-2:0];
+      lane_s2 <= lane_s1;
+      lane_s3 <= lane_s2;
+      lane_s4 <= lane_s3;
+      lane_s5 <= lane_s4;
+      lane_s6 <= lane_s5;
+      lane_s7 <= lane_s6;
+    end
+  end
+
+  // lane sums, held by the lanes until their next pass closes, so stages 2, 5
+  // and 7 select them again rather than carry them
+  // eight hits of weight two and a prior weight of 15 at most bound the sums
+  // to S0 < 2^5, S1 < 2^14, S2 < 2^24, |Z0| < 2^14, |Z1| < 2^23 and ZZ < 2^23,
+  // and so D < 2^29, |Nz| < 2^39, |Nt| < 2^29 and C <= D ZZ < 2^52
+  logic        [4:0]  s0_select;
+  logic        [13:0] s1_select;
+  logic        [23:0] s2_select;
+  logic signed [14:0] z0_early;
+  logic signed [23:0] z1_early;
+  logic signed [14:0] z0_late;
+  logic signed [23:0] z1_late;
+  logic        [22:0] zz_late;
+  logic        [3:0]  count_s5;
+  logic        [3:0]  count_s7;
+
+  always_comb begin
+    s0_select = '0;
+    s1_select = '0;
+    s2_select = '0;
+    z0_early = '0;
+    z1_early = '0;
+    z0_late = '0;
+    z1_late = '0;
+    zz_late = '0;
+    count_s5 = '0;
+    count_s7 = '0;
+    for (int n = 0; n < NUM_LANES; n++) begin
+      s0_select = s0_select | (sum_s0[n*6 +: 5] & {5{pick_s1[n]}});
+      s1_select = s1_select | (sum_s1[n*15 +: 14] & {14{pick_s1[n]}});
+      s2_select = s2_select | (sum_s2[n*25 +: 24] & {24{pick_s1[n]}});
+      z0_early = z0_early | (sum_z0[n*16 +: 15] & {15{pick_s1[n]}});
+      z1_early = z1_early | (sum_z1[n*25 +: 24] & {24{pick_s1[n]}});
+      z0_late = z0_late | (sum_z0[n*16 +: 15] & {15{lane_s2[n]}});
+      z1_late = z1_late | (sum_z1[n*25 +: 24] & {24{lane_s2[n]}});
+      zz_late = zz_late | (sum_zz[n*24 +: 23] & {23{lane_s2[n]}});
+      count_s5 = count_s5 | (hit_count[n*4 +: 4] & {4{lane_s5[n]}});
+      count_s7 = count_s7 | (hit_count[n*4 +: 4] & {4{lane_s7[n]}});
+    end
+  end
+
+  // stage 1: partial products of D, Nz and Nt, S1 and Z0 split in halves
+  logic        [6:0]  s1_upper;
+  logic        [6:0]  s1_lower;
+  logic signed [7:0]  s1_upper_signed;
+  logic signed [7:0]  s1_lower_signed;
+  logic signed [5:0]  s0_signed;
+  logic signed [24:0] s2_signed;
+  logic signed [7:0]  z0_upper;
+  logic        [6:0]  z0_lower;
+
+  assign s1_upper = s1_select[13:7];
+  assign s1_lower = s1_select[6:0];
+  assign s1_upper_signed = {1'b0, s1_upper};
+  assign s1_lower_signed = {1'b0, s1_lower};
+  assign s0_signed = {1'b0, s0_select};
+  assign s2_signed = {1'b0, s2_select};
+  assign z0_upper = z0_early[14:7];
+  assign z0_lower = z0_early[6:0];
+
+  logic        [28:0] s0s2_s2;
+  logic        [27:0] s1_square_s2;
+  logic signed [31:0] s2z0_upper_s2;
+  logic        [30:0] s2z0_lower_s2;
+  logic signed [30:0] s1z1_upper_s2;
+  logic signed [30:0] s1z1_lower_s2;
+  logic signed [28:0] s0z1_s2;
+  logic signed [21:0] s1z0_upper_s2;
+  logic signed [21:0] s1z0_lower_s2;
+
+  always_ff @(posedge clk) begin
+    s0s2_s2 <= s0_select * s2_select;
+    s1_square_s2 <= square(s1_select);
+    s2z0_upper_s2 <= s2_signed * z0_upper;
+    s2z0_lower_s2 <= s2_select * z0_lower;
+    s1z1_upper_s2 <= s1_upper_signed * z1_early;
+    s1z1_lower_s2 <= s1_lower_signed * z1_early;
+    s0z1_s2 <= s0_signed * z1_early;
+    s1z0_upper_s2 <= s1_upper_signed * z0_early;
+    s1z0_lower_s2 <= s1_lower_signed * z0_early;
+  end
+
+  // stage 2: D, Nz and Nt
+  logic        [28:0] d_sum;
+  logic signed [39:0] nz_sum;
+  logic signed [29:0] nt_sum;
+
+  assign d_sum = s0s2_s2 - 29'(s1_square_s2);
+  assign nz_sum = (40'(s2z0_upper_s2) <<< 7) + 40'(s2z0_lower_s2) - (40'(s1z1_upper_s2) <<< 7) - 40'(s1z1_lower_s2);
+  assign nt_sum = 30'(s0z1_s2) - (30'(s1z0_upper_s2) <<< 7) - 30'(s1z0_lower_s2);
+
+  logic        [28:0] d_s3;
+  logic signed [39:0] nz_s3;
+  logic signed [29:0] nt_s3;
+  logic signed [14:0] z0_s3;
+  logic signed [23:0] z1_s3;
+  logic        [22:0] zz_s3;
+
+  always_ff @(posedge clk) begin
+    d_s3 <= d_sum;
+    nz_s3 <= nz_sum;
+    nt_s3 <= nt_sum;
+    z0_s3 <= z0_late;
+    z1_s3 <= z1_late;
+    zz_s3 <= zz_late;
+  end
+
+  // stage 3: D normalized, numerator magnitudes, partial products of C
+  // C is formed modulo 2^52, which holds it exactly
+  logic        [6:0]  d_zeros;
+  logic        [6:0]  recip_index;
+  logic        [38:0] nz_magnitude;
+  logic        [28:0] nt_magnitude;
+  logic signed [8:0]  z0_lower_signed;
+  logic signed [12:0] z1_lower_signed;
+
+  assign d_zeros = leading_zeros({d_s3, 35'd0});
+  assign recip_index = 7'(mantissa({d_s3, 35'd0}, d_zeros[5:0]) >> 4);
+  assign nz_magnitude = nz_s3[39] ? 39'(-nz_s3) : nz_s3[38:0];
+  assign nt_magnitude = nt_s3[29] ? 29'(-nt_s3) : nt_s3[28:0];
+  assign z0_lower_signed = {1'b0, z0_s3[7:0]};
+  assign z1_lower_signed = {1'b0, z1_s3[11:0]};
+
+  logic               d_zero_s4;
+  logic        [4:0]  d_exponent_s4;
+  logic        [6:0]  recip_index_s4;
+  logic        [38:0] nz_magnitude_s4;
+  logic        [28:0] nt_magnitude_s4;
+  logic               nz_negative_s4;
+  logic               nt_negative_s4;
+  logic        [40:0] zzd_lower_s4;
+  logic        [39:0] zzd_upper_s4;
+  logic signed [47:0] z0nz_lower_s4;
+  logic signed [43:0] z0nz_upper_s4;
+  logic signed [41:0] z1nt_lower_s4;
+  logic signed [39:0] z1nt_upper_s4;
+
+  always_ff @(posedge clk) begin
+    d_zero_s4 <= d_zeros[6];
+    d_exponent_s4 <= 5'd28 - d_zeros[4:0];
+    recip_index_s4 <= recip_index;
+    nz_magnitude_s4 <= nz_magnitude;
+    nt_magnitude_s4 <= nt_magnitude;
+    nz_negative_s4 <= nz_s3[39];
+    nt_negative_s4 <= nt_s3[29];
+    zzd_lower_s4 <= zz_s3[11:0] * d_s3;
+    zzd_upper_s4 <= zz_s3[22:12] * d_s3;
+    z0nz_lower_s4 <= z0_lower_signed * nz_s3;
+    z0nz_upper_s4 <= $signed(z0_s3[14:8]) * nz_s3;
+    z1nt_lower_s4 <= z1_lower_signed * nt_s3;
+    z1nt_upper_s4 <= $signed(z1_s3[23:12]) * nt_s3;
+  end
+
+  // stage 4: C, reciprocal, numerators normalized
+  logic        [51:0] c_sum;
+  logic        [6:0]  nz_zeros;
+  logic        [6:0]  nt_zeros;
+
+  assign c_sum = 52'(zzd_lower_s4) + {zzd_upper_s4, 12'd0} - 52'(z0nz_lower_s4) - {z0nz_upper_s4, 8'd0}
+               - 52'(z1nt_lower_s4) - {z1nt_upper_s4, 12'd0};
+  assign nz_zeros = leading_zeros({nz_magnitude_s4, 25'd0});
+  assign nt_zeros = leading_zeros({nt_magnitude_s4, 35'd0});
+
+  logic               d_zero_s5;
+  logic        [4:0]  d_exponent_s5;
+  logic        [11:0] recip_s5;
+  logic        [51:0] c_s5;
+  logic               nz_zero_s5;
+  logic               nt_zero_s5;
+  logic        [5:0]  nz_exponent_s5;
+  logic        [4:0]  nt_exponent_s5;
+  logic        [11:0] nz_mantissa_s5;
+  logic        [11:0] nt_mantissa_s5;
+  logic               nz_negative_s5;
+  logic               nt_negative_s5;
+
+  always_ff @(posedge clk) begin
+    d_zero_s5 <= d_zero_s4;
+    d_exponent_s5 <= d_exponent_s4;
+    recip_s5 <= RECIP[recip_index_s4*12 +: 12];
+    c_s5 <= c_sum;
+    nz_zero_s5 <= nz_zeros[6];
+    nt_zero_s5 <= nt_zeros[6];
+    nz_exponent_s5 <= 6'd38 - nz_zeros[5:0];
+    nt_exponent_s5 <= 5'd28 - nt_zeros[4:0];
+    nz_mantissa_s5 <= mantissa({nz_magnitude_s4, 25'd0}, nz_zeros[5:0]);
+    nt_mantissa_s5 <= mantissa({nt_magnitude_s4, 35'd0}, nt_zeros[5:0]);
+    nz_negative_s5 <= nz_negative_s4;
+    nt_negative_s5 <= nt_negative_s4;
+  end
+
+  // stage 5: quotient mantissas and shifts, C normalized, r RDOF[count]
+  // a right shift k <= 0 always saturates and k >= 24 always gives zero,
+  // because both mantissa products lie in [2^22, 2^24)
+  logic signed [7:0]  nz_shift;
+  logic signed [7:0]  nt_shift;
+  logic        [18:0] weight;
+  logic        [6:0]  c_zeros;
+  logic        [6:0]  weight_zeros;
+
+  assign nz_shift = 8'(d_exponent_s5) + 8'sd23 - 8'(nz_exponent_s5);
+  assign nt_shift = 8'(d_exponent_s5) + 8'sd13 - 8'(nt_exponent_s5);
+  assign weight = recip_s5 * RDOF[count_s5*8 +: 8];
+  assign c_zeros = leading_zeros({c_s5, 12'd0});
+  assign weight_zeros = leading_zeros({weight, 45'd0});
+
+  logic               d_zero_s6;
+  logic        [4:0]  d_exponent_s6;
+  logic        [23:0] nz_q_s6;
+  logic        [23:0] nt_q_s6;
+  logic        [4:0]  nz_shift_s6;
+  logic        [4:0]  nt_shift_s6;
+  logic               nz_saturate_s6;
+  logic               nt_saturate_s6;
+  logic               nz_zero_s6;
+  logic               nt_zero_s6;
+  logic               nz_negative_s6;
+  logic               nt_negative_s6;
+  logic               chi_zero_s6;
+  logic        [5:0]  c_exponent_s6;
+  logic        [4:0]  weight_exponent_s6;
+  logic        [11:0] c_mantissa_s6;
+  logic        [11:0] weight_mantissa_s6;
+
+  always_ff @(posedge clk) begin
+    d_zero_s6 <= d_zero_s5;
+    d_exponent_s6 <= d_exponent_s5;
+    nz_q_s6 <= nz_mantissa_s5 * recip_s5;
+    nt_q_s6 <= nt_mantissa_s5 * recip_s5;
+    nz_shift_s6 <= nz_shift[4:0];
+    nt_shift_s6 <= nt_shift[4:0];
+    nz_saturate_s6 <= ~nz_zero_s5 & (nz_shift <= 8'sd0);
+    nt_saturate_s6 <= ~nt_zero_s5 & (nt_shift <= 8'sd0);
+    nz_zero_s6 <= nz_zero_s5 | (nz_shift >= 8'sd24);
+    nt_zero_s6 <= nt_zero_s5 | (nt_shift >= 8'sd24);
+    nz_negative_s6 <= nz_negative_s5;
+    nt_negative_s6 <= nt_negative_s5;
+    chi_zero_s6 <= c_zeros[6] | weight_zeros[6];
+    c_exponent_s6 <= 6'd51 - c_zeros[5:0];
+    weight_exponent_s6 <= 5'd18 - weight_zeros[4:0];
+    c_mantissa_s6 <= mantissa({c_s5, 12'd0}, c_zeros[5:0]);
+    weight_mantissa_s6 <= mantissa({weight, 45'd0}, weight_zeros[5:0]);
+  end
+
+  // stage 6: z0 and t, chi-square mantissa product and shift
+  logic signed [8:0]  chi_shift;
+
+  assign chi_shift = 9'(d_exponent_s6) + 9'sd42 - 9'(c_exponent_s6) - 9'(weight_exponent_s6);
+
+  logic               d_zero_s7;
+  logic signed [9:0]  z0_s7;
+  logic signed [11:0] t_s7;
+  logic        [23:0] chi_p_s7;
+  logic        [4:0]  chi_shift_s7;
+  logic               chi_saturate_s7;
+  logic               chi_zero_s7;
+
+  always_ff @(posedge clk) begin
+    d_zero_s7 <= d_zero_s6;
+    z0_s7 <= 10'(quotient(nz_q_s6, nz_shift_s6, nz_saturate_s6, nz_zero_s6, nz_negative_s6, 12'd511));
+    t_s7 <= quotient(nt_q_s6, nt_shift_s6, nt_saturate_s6, nt_zero_s6, nt_negative_s6, 12'd2047);
+    chi_p_s7 <= c_mantissa_s6 * weight_mantissa_s6;
+    chi_shift_s7 <= chi_shift[4:0];
+    chi_saturate_s7 <= chi_shift <= 9'sd0;
+    chi_zero_s7 <= chi_zero_s6 | (chi_shift >= 9'sd24);
+  end
+
+  // stage 7: chi-square per degree of freedom, result
+  logic        [23:0] chi_shifted;
+  logic        [15:0] chi2;
+  logic        [2:0]  lane_number;
+
+  assign chi_shifted = chi_p_s7 >> chi_shift_s7;
+
+  always_comb begin
+    if (chi_zero_s7) begin
+      chi2 = '0;
+    end else if (chi_saturate_s7 | (chi_shifted > 24'd65535)) begin
+      chi2 = 16'hffff;
+    end else begin
+      chi2 = chi_shifted[15:0];
+    end
+  end
+
+  always_comb begin
+    lane_number = '0;
+    for (int n = 0; n < NUM_LANES; n++) begin
+      lane_number = lane_number | (3'(n) & {3{lane_s7[n]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_lane <= '0;
+      res_last <= 1'b0;
+      res_fit <= 1'b0;
+    end else begin
+      res_valid <= |lane_s7;
+      res_lane <= lane_number;
+      res_last <= lane_s7[NUM_LANES-1];
+      res_fit <= (|lane_s7) & ~d_zero_s7 & (count_s7 >= 4'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_z0 <= z0_s7;
+    res_t <= t_s7;
+    res_chi2 <= chi2;
+    res_count <= count_s7;
+  end
+
+endmodule
