@@ -67,3 +67,22 @@ check: $(CHECK_DB)
 
 clean:
 	rm -rf $(BUILD)
+
+# tests
+SIGNOFF_CONFIG = signoff/welland_tf.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test model-test bench-check early ci
+model-test:
+	python3 -m unittest discover -s model -t . -v
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+
+test: model-test bench-check
+
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place.odb --out $(BUILD)/signoff_early
+
+# continuous integration: tests, the flow through placement, early sign-off and the floorplan check
+ci: test place early check

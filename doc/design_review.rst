@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan added R-11 to R-14. Each row gives the
+hazards. A second reading of the plan added R-11 to R-14, and the first synthesis and
+the reference model added R-15 to R-17, which changed the plan again. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs.
 
@@ -21,9 +22,8 @@ run that covers it. Bench runs are named by their plusargs.
      - A three-parameter solve with a division needs more stages than planned,
        which pushed latency past 128 cycles and lane occupancy past 96.
      - serious
-     - The solver fits z0 and tan(lambda) only. Each lane forms its own
-       determinant and numerators in two cycles, and the shared solver takes
-       seven stages. The specification derives E_3, the read deadline, the
+     - The solver fits z0 and tan(lambda) only, in seven stages that also
+       form each lane's determinant and numerators (see R-15). The specification derives E_3, the read deadline, the
        pad and the margin for 3 to 6 lanes (Schedule).
      - Every track is checked at exactly 128 cycles in every vector run; the
        workload run prints latency and seed interval.
@@ -136,3 +136,30 @@ run that covers it. Bench runs are named by their plusargs.
        the tracks of that event carry the incomplete flag. The integration
        notes require an event's last hit before its first seed.
      - +test=framing, hits into a busy half.
+   * - R-15
+     - At the first synthesis each lane's two-cycle determinant stage was
+       most of the lane (24,093 cells per lane without ABC, against about
+       4,500 planned), in every lane.
+     - serious
+     - The shared solver forms D, Nz and Nt for one lane a cycle. Lanes hold
+       their sums in output registers. A pass is two cycles shorter, so the
+       pad and the margin grow at every lane count.
+     - The lane-count record in runs/ and every track checked at 128 cycles.
+   * - R-16
+     - A chi-square formed from the rounded z0 and tan(lambda) is off by
+       hundreds of units where a good fit scores about its hit count, so the
+       turn was decided by rounding (the right turn won 6 of 12 tracks of a
+       turn-1 case in the model).
+     - serious
+     - The solver forms the exact numerator C = ZZ D - Z0 Nz - Z1 Nt and
+       divides once.
+     - +test=turns_prior,turns_separated,handover and the model's
+       self-test.
+   * - R-17
+     - With the first pass predicting z from the prior alone, a later turn's
+       hit where turn 0's was lost gives every lane a large chi-square with
+       arbitrary differences, and the refit follows a wrong winner.
+     - moderate
+     - In the first pass a lane other than lane 0 wins only with a chi2 at
+       most PASS1_LIMIT, or when lane 0 is not valid.
+     - +test=full,lanes (a lane exactly at the limit, and lane 0 not valid).

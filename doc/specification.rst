@@ -466,5 +466,109 @@ Size
 ----
 
 The lane count is set at the first synthesis to the value whose cell count
-comes nearest 35,000 within 3 to 6 lanes. The counts tried are in
-``runs/``.
+comes nearest 35,000 within 3 to 6 lanes. Three lanes gave 95,577 cells and
+four 107,363 (``runs/synthesis-lane-count.rst``), so the block has three
+lanes. The count is well above the planned 35,000, mostly in the solver's
+exact chi-square products, and below the 105,000 that the size limit allows.
+
+Floorplan
+---------
+
+The outline follows from the placed cell area and the SRAMs. Placement of
+the three-lane netlist with scan flops, taps and repair buffers holds
+733,330 um2 of standard cells (run place-1 in ``runs/``), and the eight
+SRAMs take 8 x 479.78 x 397.5 = 1,525,700 um2. At 46% utilization of the
+free area the core needs 733,330 / 0.46 + 1,525,700 = 3.12 mm2, which at an
+aspect of 2.1 is about 2560 x 1220 um. The core is 2580 x 1224 um (450
+rows) inside a 15 um margin, an aspect of 2.07 for the die. Utilization is
+measured on the final routed database, where the clock tree and hold repair
+add a few points to the 44.9% at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - south channel
+     - 30 um
+     - write-bus repeaters and drivers of the south SRAMs' port 0, taps
+   * - south SRAM row (banks 4 to 7, R0)
+     - 397.5 um
+     - read ports facing north
+   * - central band
+     - about 369 um
+     - bank output registers at the dout1 pins, crossbar, hypothesis
+       generator, solver, turn decision and register file at the centre,
+       lanes on both sides
+   * - north SRAM row (banks 0 to 3, MX)
+     - 397.5 um
+     - read ports facing south
+   * - north channel
+     - 30 um
+     - write-bus repeaters, the AHB-Lite slave's pins
+   * - west strip
+     - 180 um
+     - ``hit_ingest``, the hit and seed port registers
+   * - column channels
+     - 3 x 100 um
+     - valid bits and read address logic of the neighbouring banks
+   * - east strip
+     - about 181 um
+     - ``track_out`` and the track port registers
+
+Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, and each has a
+2 um halo. The band must stay at or below 65% density. The horizontal track
+demand at the worst band cut, a vertical cut just west of the centre, is
+estimated from the buses that cross it: the four western banks' words and
+valid bits to the crossbar (132), their read addresses (36), one lane's
+inputs and held sums (about 215), and the configuration bundle to the
+ingest (about 120), about 500 wires. The band's met1 and met3 give about
+1,620 horizontal tracks over 369 um, so the demand is about 31%, under the
+60% allowed. Global routing will measure it.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The standard-cell area has met1
+rails on every row and met4 straps 1.6 um wide at a 27.14 um pitch, both
+stopping at each SRAM's halo, because the SRAMs' met1, met2 and met4
+obstructions would otherwise short to them. met5 straps 1.6 um wide at a
+27.2 um pitch cross the whole core, and via4 joins them to each SRAM's met4
+supply pins (vccd1 and vssd1). The met5 straps are the block's supply pins.
+The IR-drop analysis adds 3 mW to each SRAM's own power, and the block's
+drop must stay within 2.5% on each rail.
+
+Clock structure
+---------------
+
+``trig_clk`` enters on the west edge level with the band and ``fab_clk`` on
+the north edge above the middle column channel. The ``trig_clk`` tree
+reaches the flops, the register file's clock gates and all sixteen SRAM
+clock pins, and ``fab_clk`` only the AHB-Lite slave and its synchronizer.
+The trees route on met3 and met4, with double width and spacing on their
+trunks. The trees are built in the next stage of the flow.
+
+Timing budgets
+--------------
+
+At ss_100C_1v60 with 5% OCV and 360 ps of setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - hit and seed input to its port register
+     - 12.0 - 4.8 - 0.36 leaves about 6.8 ns for the pin wire and setup
+   * - track register to output
+     - 12.0 - 6.6 - 0.36 leaves about 5.0 ns for clock-to-output and the pin wire
+   * - SRAM read to the bank output register
+     - from the falling edge, about 5.5 ns for the SRAM's access and the wire
+   * - turn decision
+     - one cycle: last compare, winner select and hypothesis load
+   * - AHB-Lite
+     - 20.0 - 9.0 - 0.36 leaves about 10.6 ns from pin to register and register to pin
+   * - any pipeline stage
+     - about eight full-adder or mux4 levels, multipliers of 12 x 12 bits or
+       two stages

@@ -29,18 +29,22 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # the stock adder map builds ripple adders of fa_1 cells at about 1.1 ns a bit at ss, so it is left
 # out, with yosys's own abc pass
-export SYNTH_ARGS = -noabc
+# -noabc doubled the cell count past the size ceiling for about 10% less delay
+export SYNTH_ARGS =
+# enable flops become sedfxbp after scan replacement, whose setup is 0.95 ns at ss; a mux ahead of a plain
+# flop scans into sdfxtp instead
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export WORK_HOME = $(BUILD)/orfs
 
 # floorplan, um
-export CORE_WIDTH = 2380
-export CORE_HEIGHT = 1115
+export CORE_WIDTH = 2580
+export CORE_HEIGHT = 1224
 export CORE_MARGIN = 15
 export OUTER_CHANNEL = 30
-export COLUMN_CHANNEL = 80
-export WEST_STRIP = 110
+export COLUMN_CHANNEL = 100
+export WEST_STRIP = 180
 export MACRO_HALO = 2
 # a top edge 0.8 um above a multiple of 6.9 um routed clean on this kit
 export MACRO_ROW_PITCH = 6.9
@@ -75,3 +79,4 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.60
+export SETUP_REPAIR_PASSES = 4

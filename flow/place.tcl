@@ -29,6 +29,9 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# setup repair against the slow corner
+repair_timing -setup -setup_margin 0.1 -max_passes $::env(SETUP_REPAIR_PASSES)
+
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
