@@ -21,6 +21,17 @@ module fit_lane (
   input  logic signed [9:0]  cfg_prior_z,
   input  logic        [3:0]  cfg_prior_w,
   input  logic        [11:0] cfg_drift_near,
+  input  logic               hold_shift,
+  // next lane's output registers, zero for the last lane
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        [5:0]  next_s0,
+  input  logic        [14:0] next_s1,
+  input  logic        [24:0] next_s2,
+  input  logic signed [15:0] next_z0,
+  input  logic signed [24:0] next_z1,
+  input  logic        [23:0] next_zz,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        [3:0]  next_count,
   output logic               sums_valid,
   output logic        [5:0]  sum_s0,
   output logic        [14:0] sum_s1,
@@ -337,6 +348,9 @@ module fit_lane (
   end
 
   // sums of the closed pass, held for the solver while the next pass accumulates
+  // the registers of all lanes form a chain toward lane 0, which is the only
+  // lane the solver reads, so they shift once a cycle for N-1 cycles after the
+  // load and then hold
   logic        [4:0]  held_s0;
   logic        [13:0] held_s1;
   logic        [23:0] held_s2;
@@ -361,6 +375,14 @@ module fit_lane (
       held_z1 <= z1_next;
       held_zz <= zz_next;
       hit_count <= count_next;
+    end else if (hold_shift) begin
+      held_s0 <= next_s0[4:0];
+      held_s1 <= next_s1[13:0];
+      held_s2 <= next_s2[23:0];
+      held_z0 <= next_z0[14:0];
+      held_z1 <= next_z1[23:0];
+      held_zz <= next_zz[22:0];
+      hit_count <= next_count;
     end
   end
 

@@ -6,14 +6,15 @@ module fit_solver #(
   input  logic                    sums_valid,
   // every sum fits in one bit less than its port, see the bounds below
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [NUM_LANES*6-1:0]  sum_s0,
-  input  logic [NUM_LANES*15-1:0] sum_s1,
-  input  logic [NUM_LANES*25-1:0] sum_s2,
-  input  logic [NUM_LANES*16-1:0] sum_z0,
-  input  logic [NUM_LANES*25-1:0] sum_z1,
-  input  logic [NUM_LANES*24-1:0] sum_zz,
+  input  logic [5:0]              sum_s0,
+  input  logic [14:0]             sum_s1,
+  input  logic [24:0]             sum_s2,
+  input  logic [15:0]             sum_z0,
+  input  logic [24:0]             sum_z1,
+  input  logic [23:0]             sum_zz,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [NUM_LANES*4-1:0]  hit_count,
+  input  logic [3:0]              hit_count,
+  output logic                    hold_shift,
   output logic                    res_valid,
   output logic [2:0]              res_lane,
   output logic                    res_last,
@@ -105,10 +106,9 @@ module fit_solver #(
     quotient = negative ? -magnitude : magnitude;
   endfunction
 
-  // lane feed: sums_valid delayed by n cycles selects lane n
+  // lane feed: sums_valid delayed by n cycles marks lane n
   logic [NUM_LANES-1:0] lane_s1;
   logic [NUM_LANES-1:1] feed;
-  logic [NUM_LANES-1:0] pick_s1;
   logic [NUM_LANES-1:0] lane_s2;
   logic [NUM_LANES-1:0] lane_s3;
   logic [NUM_LANES-1:0] lane_s4;
@@ -118,9 +118,8 @@ module fit_solver #(
 
   assign lane_s1 = {feed, sums_valid};
 
-  // stage 1 takes lane 0 unless another lane is due, so that sums_valid
-  // stays off the multiplier paths
-  assign pick_s1 = {feed, ~(|feed)};
+  // lane n's sums reach lane 0's output registers n cycles after sums_valid
+  assign hold_shift = |lane_s1[NUM_LANES-2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,46 +141,21 @@ module fit_solver #(
     end
   end
 
-  // lane sums, held by the lanes until their next pass closes, so stages 2, 5
-  // and 7 select them again rather than carry them
+  // lane sums from lane 0's output registers, which the lanes shift along
   // eight hits of weight two and a prior weight of 15 at most bound the sums
   // to S0 < 2^5, S1 < 2^14, S2 < 2^24, |Z0| < 2^14, |Z1| < 2^23 and ZZ < 2^23,
   // and so D < 2^29, |Nz| < 2^39, |Nt| < 2^29 and C <= D ZZ < 2^52
-  logic        [4:0]  s0_select;
-  logic        [13:0] s1_select;
-  logic        [23:0] s2_select;
+  logic        [4:0]  s0_early;
+  logic        [13:0] s1_early;
+  logic        [23:0] s2_early;
   logic signed [14:0] z0_early;
   logic signed [23:0] z1_early;
-  logic signed [14:0] z0_late;
-  logic signed [23:0] z1_late;
-  logic        [22:0] zz_late;
-  logic        [3:0]  count_s5;
-  logic        [3:0]  count_s7;
 
-  always_comb begin
-    s0_select = '0;
-    s1_select = '0;
-    s2_select = '0;
-    z0_early = '0;
-    z1_early = '0;
-    z0_late = '0;
-    z1_late = '0;
-    zz_late = '0;
-    count_s5 = '0;
-    count_s7 = '0;
-    for (int n = 0; n < NUM_LANES; n++) begin
-      s0_select = s0_select | (sum_s0[n*6 +: 5] & {5{pick_s1[n]}});
-      s1_select = s1_select | (sum_s1[n*15 +: 14] & {14{pick_s1[n]}});
-      s2_select = s2_select | (sum_s2[n*25 +: 24] & {24{pick_s1[n]}});
-      z0_early = z0_early | (sum_z0[n*16 +: 15] & {15{pick_s1[n]}});
-      z1_early = z1_early | (sum_z1[n*25 +: 24] & {24{pick_s1[n]}});
-      z0_late = z0_late | (sum_z0[n*16 +: 15] & {15{lane_s2[n]}});
-      z1_late = z1_late | (sum_z1[n*25 +: 24] & {24{lane_s2[n]}});
-      zz_late = zz_late | (sum_zz[n*24 +: 23] & {23{lane_s2[n]}});
-      count_s5 = count_s5 | (hit_count[n*4 +: 4] & {4{lane_s5[n]}});
-      count_s7 = count_s7 | (hit_count[n*4 +: 4] & {4{lane_s7[n]}});
-    end
-  end
+  assign s0_early = sum_s0[4:0];
+  assign s1_early = sum_s1[13:0];
+  assign s2_early = sum_s2[23:0];
+  assign z0_early = sum_z0[14:0];
+  assign z1_early = sum_z1[23:0];
 
   // stage 1: partial products of D, Nz and Nt, S1 and Z0 split in halves
   logic        [6:0]  s1_upper;
@@ -193,12 +167,12 @@ module fit_solver #(
   logic signed [7:0]  z0_upper;
   logic        [6:0]  z0_lower;
 
-  assign s1_upper = s1_select[13:7];
-  assign s1_lower = s1_select[6:0];
+  assign s1_upper = s1_early[13:7];
+  assign s1_lower = s1_early[6:0];
   assign s1_upper_signed = {1'b0, s1_upper};
   assign s1_lower_signed = {1'b0, s1_lower};
-  assign s0_signed = {1'b0, s0_select};
-  assign s2_signed = {1'b0, s2_select};
+  assign s0_signed = {1'b0, s0_early};
+  assign s2_signed = {1'b0, s2_early};
   assign z0_upper = z0_early[14:7];
   assign z0_lower = z0_early[6:0];
 
@@ -213,15 +187,28 @@ module fit_solver #(
   logic signed [21:0] s1z0_lower_s2;
 
   always_ff @(posedge clk) begin
-    s0s2_s2 <= s0_select * s2_select;
-    s1_square_s2 <= square(s1_select);
+    s0s2_s2 <= s0_early * s2_early;
+    s1_square_s2 <= square(s1_early);
     s2z0_upper_s2 <= s2_signed * z0_upper;
-    s2z0_lower_s2 <= s2_select * z0_lower;
+    s2z0_lower_s2 <= s2_early * z0_lower;
     s1z1_upper_s2 <= s1_upper_signed * z1_early;
     s1z1_lower_s2 <= s1_lower_signed * z1_early;
     s0z1_s2 <= s0_signed * z1_early;
     s1z0_upper_s2 <= s1_upper_signed * z0_early;
     s1z0_lower_s2 <= s1_lower_signed * z0_early;
+  end
+
+  // sums and count carried for the later stages
+  logic signed [14:0] z0_s2;
+  logic signed [23:0] z1_s2;
+  logic        [22:0] zz_s2;
+  logic        [3:0]  count_s2;
+
+  always_ff @(posedge clk) begin
+    z0_s2 <= z0_early;
+    z1_s2 <= z1_early;
+    zz_s2 <= sum_zz[22:0];
+    count_s2 <= hit_count;
   end
 
   // stage 2: D, Nz and Nt
@@ -239,14 +226,16 @@ module fit_solver #(
   logic signed [14:0] z0_s3;
   logic signed [23:0] z1_s3;
   logic        [22:0] zz_s3;
+  logic        [3:0]  count_s3;
 
   always_ff @(posedge clk) begin
     d_s3 <= d_sum;
     nz_s3 <= nz_sum;
     nt_s3 <= nt_sum;
-    z0_s3 <= z0_late;
-    z1_s3 <= z1_late;
-    zz_s3 <= zz_late;
+    z0_s3 <= z0_s2;
+    z1_s3 <= z1_s2;
+    zz_s3 <= zz_s2;
+    count_s3 <= count_s2;
   end
 
   // stage 3: D normalized, numerator magnitudes, partial products of C
@@ -278,8 +267,10 @@ module fit_solver #(
   logic signed [43:0] z0nz_upper_s4;
   logic signed [41:0] z1nt_lower_s4;
   logic signed [39:0] z1nt_upper_s4;
+  logic        [3:0]  count_s4;
 
   always_ff @(posedge clk) begin
+    count_s4 <= count_s3;
     d_zero_s4 <= d_zeros[6];
     d_exponent_s4 <= 5'd28 - d_zeros[4:0];
     recip_index_s4 <= recip_index;
@@ -317,8 +308,13 @@ module fit_solver #(
   logic        [11:0] nt_mantissa_s5;
   logic               nz_negative_s5;
   logic               nt_negative_s5;
+  logic        [7:0]  rdof_s5;
+  logic        [3:0]  count_s5;
 
+  // the table look-up is registered to keep it off the weight product
   always_ff @(posedge clk) begin
+    rdof_s5 <= RDOF[count_s4*8 +: 8];
+    count_s5 <= count_s4;
     d_zero_s5 <= d_zero_s4;
     d_exponent_s5 <= d_exponent_s4;
     recip_s5 <= RECIP[recip_index_s4*12 +: 12];
@@ -344,7 +340,7 @@ module fit_solver #(
 
   assign nz_shift = 8'(d_exponent_s5) + 8'sd23 - 8'(nz_exponent_s5);
   assign nt_shift = 8'(d_exponent_s5) + 8'sd13 - 8'(nt_exponent_s5);
-  assign weight = recip_s5 * RDOF[count_s5*8 +: 8];
+  assign weight = recip_s5 * rdof_s5;
   assign c_zeros = leading_zeros({c_s5, 12'd0});
   assign weight_zeros = leading_zeros({weight, 45'd0});
 
@@ -365,8 +361,10 @@ module fit_solver #(
   logic        [4:0]  weight_exponent_s6;
   logic        [11:0] c_mantissa_s6;
   logic        [11:0] weight_mantissa_s6;
+  logic        [3:0]  count_s6;
 
   always_ff @(posedge clk) begin
+    count_s6 <= count_s5;
     d_zero_s6 <= d_zero_s5;
     d_exponent_s6 <= d_exponent_s5;
     nz_q_s6 <= nz_mantissa_s5 * recip_s5;
@@ -398,8 +396,10 @@ module fit_solver #(
   logic        [4:0]  chi_shift_s7;
   logic               chi_saturate_s7;
   logic               chi_zero_s7;
+  logic        [3:0]  count_s7;
 
   always_ff @(posedge clk) begin
+    count_s7 <= count_s6;
     d_zero_s7 <= d_zero_s6;
     z0_s7 <= 10'(quotient(nz_q_s6, nz_shift_s6, nz_saturate_s6, nz_zero_s6, nz_negative_s6, 12'd511));
     t_s7 <= quotient(nt_q_s6, nt_shift_s6, nt_saturate_s6, nt_zero_s6, nt_negative_s6, 12'd2047);

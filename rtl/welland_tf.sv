@@ -118,17 +118,28 @@ module welland_tf #(
   logic [7:0]              lane_stereo;
   logic [9:0]              lane_gate;
 
-  // lane sums into the solver, which takes its timing from lane 0
+  // lane sums, shifted from lane to lane into the solver, which reads lane 0
+  // and takes its timing from it
+  // the slot above the last lane is zero and feeds that lane's shift
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_LANES-1:0]    sums_valid;
+  logic [NUM_LANES-1:0]        sums_valid;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [NUM_LANES*6-1:0]  sum_s0;
-  logic [NUM_LANES*15-1:0] sum_s1;
-  logic [NUM_LANES*25-1:0] sum_s2;
-  logic [NUM_LANES*16-1:0] sum_z0;
-  logic [NUM_LANES*25-1:0] sum_z1;
-  logic [NUM_LANES*24-1:0] sum_zz;
-  logic [NUM_LANES*4-1:0]  hit_count;
+  logic                        hold_shift;
+  logic [(NUM_LANES+1)*6-1:0]  sum_s0;
+  logic [(NUM_LANES+1)*15-1:0] sum_s1;
+  logic [(NUM_LANES+1)*25-1:0] sum_s2;
+  logic [(NUM_LANES+1)*16-1:0] sum_z0;
+  logic [(NUM_LANES+1)*25-1:0] sum_z1;
+  logic [(NUM_LANES+1)*24-1:0] sum_zz;
+  logic [(NUM_LANES+1)*4-1:0]  hit_count;
+
+  assign sum_s0[NUM_LANES*6 +: 6] = '0;
+  assign sum_s1[NUM_LANES*15 +: 15] = '0;
+  assign sum_s2[NUM_LANES*25 +: 25] = '0;
+  assign sum_z0[NUM_LANES*16 +: 16] = '0;
+  assign sum_z1[NUM_LANES*25 +: 25] = '0;
+  assign sum_zz[NUM_LANES*24 +: 24] = '0;
+  assign hit_count[NUM_LANES*4 +: 4] = '0;
 
   // solver results
   logic        res_valid;
@@ -411,6 +422,14 @@ module welland_tf #(
       .cfg_prior_z    (cfg_prior_z),
       .cfg_prior_w    (cfg_prior_w),
       .cfg_drift_near (cfg_drift_near),
+      .hold_shift     (hold_shift),
+      .next_s0        (sum_s0[(n+1)*6 +: 6]),
+      .next_s1        (sum_s1[(n+1)*15 +: 15]),
+      .next_s2        (sum_s2[(n+1)*25 +: 25]),
+      .next_z0        (sum_z0[(n+1)*16 +: 16]),
+      .next_z1        (sum_z1[(n+1)*25 +: 25]),
+      .next_zz        (sum_zz[(n+1)*24 +: 24]),
+      .next_count     (hit_count[(n+1)*4 +: 4]),
       .sums_valid     (sums_valid[n]),
       .sum_s0         (sum_s0[n*6 +: 6]),
       .sum_s1         (sum_s1[n*15 +: 15]),
@@ -428,13 +447,14 @@ module welland_tf #(
     .clk        (trig_clk),
     .rst_n      (trig_rst_sync_n),
     .sums_valid (sums_valid[0]),
-    .sum_s0     (sum_s0),
-    .sum_s1     (sum_s1),
-    .sum_s2     (sum_s2),
-    .sum_z0     (sum_z0),
-    .sum_z1     (sum_z1),
-    .sum_zz     (sum_zz),
-    .hit_count  (hit_count),
+    .sum_s0     (sum_s0[5:0]),
+    .sum_s1     (sum_s1[14:0]),
+    .sum_s2     (sum_s2[24:0]),
+    .sum_z0     (sum_z0[15:0]),
+    .sum_z1     (sum_z1[24:0]),
+    .sum_zz     (sum_zz[23:0]),
+    .hit_count  (hit_count[3:0]),
+    .hold_shift (hold_shift),
     .res_valid  (res_valid),
     .res_lane   (res_lane),
     .res_last   (res_last),
