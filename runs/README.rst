@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Placement runs report setup at
+ss_100C_1v60 with ideal clocks, 5% OCV and 0.36 ns uncertainty, from the
+flow's own timer on placement parasitics. Hold, overflow and DRC come with
+the clock tree and routing, which no run has reached yet. Cells are those of
+the synthesized netlist; utilization is the floorplan check's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells / utilization
+     - record
+   * - synth-1
+     - before 5d66b0b (determinant in the lanes)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 59,191 (stock), 129,820 (-noabc)
+     - synthesis-lane-count.rst
+   * - place-0
+     - before 5d66b0b
+     - placement, 2380 x 1115 core
+     - -1.47
+     - -51.4
+     - not run
+     - not run
+     - not run
+     - 120,844 / 73.3%
+     - place-0.rst
+   * - synth-2
+     - 5d66b0b, 3 and 4 lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 95,577 (3 lanes), 107,363 (4 lanes)
+     - synthesis-lane-count.rst
+   * - place-1
+     - 5d66b0b
+     - placement, 2580 x 1228 core
+     - -1.84
+     - -105.0
+     - not run
+     - not run
+     - not run
+     - 95,577 / 44.9%
+     - place-1.rst

@@ -1,0 +1,30 @@
+include = "signoff/welland_tf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/welland_tf.v"
+odb = "build/final/welland_tf.odb"
+gds = "build/final/welland_tf.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the sram's liberty holds its address, data and mask inputs to 0.04 ns, which no cell meets at ss
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/din0*", "*/u_macro/wmask0*", "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0"]
+reason = "the macro's Liberty sets a 0.04 ns transition limit on its inputs that no sky130hd driver meets at the slow corner; the SDC holds these pins to the block's 1.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
