@@ -60,3 +60,23 @@ the synthesized netlist; utilization is the floorplan check's.
      - not run
      - 95,577 / 44.9%
      - place-1.rst
+   * - place-2
+     - 5d66b0b
+     - placement with setup repair, 2580 x 1224 core
+     - -0.89
+     - -19.1
+     - not run
+     - not run
+     - not run
+     - 95,577 / see record
+     - place-2.rst
+   * - place-3
+     - da5b926
+     - placement with setup repair, 2580 x 1224 core
+     - -0.44
+     - -2.4
+     - not run
+     - not run
+     - not run
+     - 98,002 / 44.5%
+     - place-3.rst
