@@ -41,7 +41,8 @@ export WORK_HOME = $(BUILD)/orfs
 # floorplan, um
 export CORE_WIDTH = 2580
 export CORE_HEIGHT = 1224
-export CORE_MARGIN = 15
+# six rows, so that the core edges lie on the 2.72 um row grid and no row is lost
+export CORE_MARGIN = 16.32
 export OUTER_CHANNEL = 30
 export COLUMN_CHANNEL = 100
 export WEST_STRIP = 180
