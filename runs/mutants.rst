@@ -11,7 +11,7 @@ test; none has one yet.
    * - mutant
      - place
      - change
-     - why the bench misses it
+     - likely reason, from reading the RTL (not yet confirmed by a run)
    * - 4
      - ``hit_bank.sv`` line 40
      - the allocation term of a valid bit stuck at 1
