@@ -86,3 +86,9 @@ early: $(BUILD)/place.odb
 
 # continuous integration: tests, the flow through placement, early sign-off and the floorplan check
 ci: test place early check
+
+# congestion estimate by global routing of the placed database
+.PHONY: groute
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(BUILD)/place.odb flow/groute.tcl
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log

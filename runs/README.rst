@@ -80,3 +80,13 @@ the synthesized netlist; utilization is the floorplan check's.
      - not run
      - 98,002 / 44.5%
      - place-3.rst
+   * - groute-1
+     - da5b926
+     - global routing of place-3
+     - -7.11
+     - not read
+     - not run
+     - 178
+     - not run
+     - 98,002 / 44.5%
+     - groute-1.rst

@@ -49,6 +49,10 @@ through placement with its floorplan check.
 Open:
 - placed setup slack is 0.44 ns short of 12.0 ns in the solver's first
   stage (`runs/place-3.rst`);
+- global routing of the placed database overflows in 178 gcells at the
+  SRAM pin edges, and with its parasitics setup falls to -7.1 ns in the
+  layer predictor (`runs/groute-1.rst`);
+- six mutant survivors need better tests (`runs/mutants.rst`);
 - the cell count is 2.7 times the planned 35,000, mostly in the shared
   solver's exact chi-square products;
 - clock trees, scan stitching, routing, GDS, hand-off views and a whole
