@@ -90,3 +90,13 @@ the synthesized netlist; utilization is the floorplan check's.
      - not run
      - 98,002 / 44.5%
      - groute-1.rst
+   * - place-4
+     - da5b926 (checkout a4a467c)
+     - placement, CI from a clean checkout, 2580 x 1224 core in a 16.32 um margin
+     - -0.12
+     - -0.86
+     - not run
+     - not run
+     - not run
+     - 98,002 / 44.3%
+     - place-4.rst
