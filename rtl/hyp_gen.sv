@@ -280,6 +280,27 @@ module hyp_gen #(
     end
   end
 
+  // the predicted seed's curvatures, copied when P0 changes context at A+6, so that the
+  // curvature-times-radius product starts at a register; lane n is set up when the newest seed's age is
+  // n + 1, so a sixth lane's value is the one being written in the switch cycle itself
+  logic [11:0] pred_kappa [NUM_LANES];
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_pred_kappa
+    if (n + 1 < 6) begin : g_settled
+      always_ff @(posedge clk) begin
+        if (ctx_switch) begin
+          pred_kappa[n] <= ctx_kappa[newest][n];
+        end
+      end
+    end else begin : g_written
+      always_ff @(posedge clk) begin
+        if (ctx_switch) begin
+          pred_kappa[n] <= kappa_next;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ctx_switch) begin
       radius_next <= cfg_radius[9:0];
@@ -312,7 +333,7 @@ module hyp_gen #(
       assign turn_path = ctx_path[pred_ctx][n];
     end
 
-    assign sweep = ctx_kappa[pred_ctx][n] * radius_next;
+    assign sweep = pred_kappa[n] * radius_next;
     assign reach = {1'b0, turn_path} + {1'b0, radius_next};
 
     always_ff @(posedge clk) begin
