@@ -56,15 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=conflict",
-      "+test=framing",
-      "+test=full,lanes",
+      "+test=conflict,conflict_turns,deadline",
+      "+test=framing,fill",
+      "+test=full,lanes,exact_fit",
       "+test=turns_prior,turns_separated,handover",
       "+test=ahb",
       "+test=trig_reset +case=random",
       "+test=fab_reset +case=conflict",
       "+test=min_reset +case=handover",
-      "+test=handshake_reset"
+      "+test=handshake_reset",
+      "+test=counter_order,saturation,overlap_reset"
     ]
   },
   "spec": "doc/specification.rst",

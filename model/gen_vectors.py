@@ -3,9 +3,9 @@ import os
 import random
 from dataclasses import dataclass, field
 
-from welland_model import (BUSY_CYCLES, COUNTERS, DRIFT, ELOSS, HEADER_LAYER, ID, LAYER_GEOM, LAYER_MAP,
+from welland_model import (BINS, BUSY_CYCLES, COUNTERS, DRIFT, ELOSS, HEADER_LAYER, ID, LAYER_GEOM, LAYER_MAP,
                            LAYERS, PASS1_LIMIT, PRIOR, SEED_INTERVAL, SLOPE, WINDOW, Registers, WellandModel,
-                           deadline, ltab, sat)
+                           chi_square, deadline, ltab, normalize, sat)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_LANES = 3
@@ -506,7 +506,174 @@ def turns_separated(lanes):
     return case
 
 
-CASES = [workload, random_traffic, conflict, framing, lanes_case, full, turns_prior, turns_separated, handover]
+def fill(lanes, swapped=False):
+    case = Case("fill", lanes)
+    rng = case.rng
+
+    # both hit indices of every bin and stereo layer in both halves, and a third hit in each, which is dropped
+    cycle = case.place([case.header_word(0), case.header_word(1)], 0)
+    for parity in range(2):
+        words = [case.hit_word(parity, k, (b << 10) + rng.randint(40, 980))
+                 for b in range(BINS) for k in range(LAYERS) for _ in range(3)]
+        rng.shuffle(words)
+        cycle = case.place(words, cycle)
+
+    # the event that follows each clear, with its hit on one layer in bank j moved about 5 off the line and onto
+    # a wire, where a drift of 1 gives weight 1
+    registers = case.registers
+    loopers = []
+    while len(loopers) < 8:
+        bank = len(loopers)
+        looper = case.looper(bank % 2, rng.randint(2700, 3500), rng.randint(6000, 58000), rng.uniform(-4, 4),
+                             rng.uniform(-150, 150), [0], sigma=0.7)
+        sign = -1 if looper.charge else 1
+        for k in {k for word, n, k in looper.hits}:
+            radius = registers.radius(k)
+            z = looper.z0 + looper.slope * radius / 1024 + 5
+            phi = round((looper.phi0 + sign * looper.kappa * radius / 512 + z * registers.shift(k) / 16) / 64) * 64 + 1
+            if phi >> 10 & 7 == bank and 64 < phi < 65000:
+                looper.hits = [hit for hit in looper.hits if hit[2] != k]
+                loopers.append((looper, k, phi))
+                break
+
+    # a waiting clear meets a hit into a full bin and layer, once in each bank; that hit and the next one have
+    # the same azimuth and different weights, so the track shows which of them took index 0
+    seed_cycle = cycle + 10
+    for bank in range(8):
+        parity = bank % 2
+        if bank < 2:
+            word = case.seed_word(case.looper(parity, rng.randint(2700, 3500), rng.randint(6000, 58000), 0, 0, [0],
+                                              efficiency=0.0))
+        else:
+            word = case.seed_word(loopers[bank - 2][0])
+        seed_cycle = case.seed(seed_cycle, word)
+        case.place([case.header_word(parity)], seed_cycle + 10)
+
+        looper, k, phi = loopers[bank]
+        wire = phi // 64
+        light = parity << 31 | registers.layer_code(k) << 25 | wire << 15 | 1 << 7 | 1 << 2
+        heavy = parity << 31 | registers.layer_code(k) << 25 | (wire + 1) << 15 | 63 << 7
+        pair = [heavy, light] if swapped else [light, heavy]
+        clear = seed_cycle + BUSY_CYCLES + 1
+        assert case.place(pair, clear) == clear + 2
+        cycle = case.place([word for word, n, layer in looper.hits], clear + 2)
+
+        # the next round of this half needs its bin and layer full
+        if bank + 2 < 8:
+            looper, k, phi = loopers[bank + 2]
+            case.place([case.hit_word(parity, k, (phi & ~0x3FF) + rng.randint(40, 980)) for _ in range(2)], cycle)
+        seed_cycle += SEED_INTERVAL
+    for bank in range(6, 8):
+        seed_cycle = case.seed(seed_cycle, case.seed_word(loopers[bank][0]))
+        seed_cycle += SEED_INTERVAL
+
+    outcome = case.simulate()
+    assert outcome.counters["DROP_FULL"] == 2 * BINS * LAYERS and outcome.counters["DROP_BUSY"] == 0
+    assert outcome.counters["SEED_ACCEPT"] == 10
+    if not swapped:
+        other = dict(fill(lanes, swapped=True).outcome.tracks)
+        assert all(data != other[cycle] for cycle, data in outcome.tracks[2:]), "a swapped pair leaves a track"
+    return case
+
+
+def chi2_low_bit(lane):
+    s0, s1, s2, z0, z1, zz = lane.sums
+    determinant = s0 * s2 - s1 * s1
+    numerator_z = s2 * z0 - s1 * z1
+    numerator_t = s0 * z1 - s1 * z0
+    scaled = zz * determinant - z0 * numerator_z - z1 * numerator_t
+    if not lane.valid or not ((z1 & 0xFFF) * numerator_t >> 9) & 1:
+        return False
+    mantissa, exponent = normalize(determinant)
+    return chi_square(scaled + 512, mantissa, exponent, lane.count) != lane.chi2
+
+
+def exact_fit(lanes):
+    case = Case("exact_fit", lanes)
+    rng = case.rng
+
+    # radii within three units and no prior give a determinant below 100, where bit 9 of C moves chi2;
+    # the prior z of -512 also holds every first-pass prediction at the lower clamp
+    case.write(PRIOR, -512 & 0x3FF)
+    for k in range(LAYERS):
+        stereo = 32 if k % 2 == 0 else -32
+        case.write(LAYER_GEOM + 4 * k, (300 + k // 3) | (stereo & 0xFF) << 16 | (stereo & 0xFF) << 24)
+
+    events = []
+    for e in range(16):
+        parity = e % 2
+        layers = sorted(rng.sample(range(LAYERS), rng.randint(3, LAYERS)))
+        looper = case.looper(parity, rng.randint(1500, 3500), rng.randint(6000, 58000), rng.uniform(-420, -360),
+                             rng.uniform(-200, 200), [0], layers=layers, sigma=rng.uniform(0.0, 1.5))
+        events.append((parity, [word for word, turn, k in looper.hits], [case.seed_word(looper)]))
+    case.stream(events, 100)
+
+    seeds = case.simulate().seeds
+    exposed = [seed for seed in seeds if seed.result and chi2_low_bit(seed.result.lanes[seed.result.winner])]
+    assert len(exposed) >= 4, len(exposed)
+    return case
+
+
+def conflict_turns(lanes):
+    case = Case("conflict_turns", lanes)
+    rng = case.rng
+
+    # every layer steep and close in, with a first-pass hypothesis on the true line, so turns 0 and 2 lie seven
+    # bins apart and every slot takes two windows, while the path lengths stay below their clamp
+    for k in range(LAYERS):
+        case.write(LAYER_GEOM + 4 * k, (6 + 2 * k) | (-8 & 0xFF) << 16 | (-128 & 0xFF) << 24)
+    case.write(PRIOR, 4 << 16 | (-500 & 0x3FF))
+    case.write(SLOPE, 2047)
+
+    events = []
+    for e in range(2 * min(lanes, 3)):
+        parity = e % 2
+        turn = e // 2
+        looper = case.looper(parity, rng.randint(3200, 3300), 6000 + 9000 * e + rng.randint(0, 2000), -500, 2047,
+                             [turn], sigma=0.7)
+        events.append((parity, [word for word, n, k in looper.hits], [case.seed_word(looper)]))
+    case.stream(events, 100)
+
+    seeds = case.simulate().seeds
+    for e, seed in enumerate(seeds):
+        assert all(current.reads == 32 for current in seed.passes)
+        assert seed.result and seed.result.winner == e // 2 and seed.result.lanes[e // 2].count == LAYERS
+    return case
+
+
+def deadline_case(lanes):
+    case = Case("deadline", lanes)
+    rng = case.rng
+
+    # three steep layers close in put the refits of a slope near 2 into two windows, the first pass at slope 0
+    # in one; the first pass keeps four hits and the refit eight, so pass 3 starts and meets the deadline
+    steep = (1, 4, 6)
+    for k in range(LAYERS):
+        if k in steep:
+            geometry = (10 + 10 * steep.index(k)) | (-8 & 0xFF) << 16 | (-128 & 0xFF) << 24
+        else:
+            stereo = 32 if k % 2 == 0 else -32
+            geometry = (100 + 60 * k) | (stereo & 0xFF) << 16 | (stereo & 0xFF) << 24
+        case.write(LAYER_GEOM + 4 * k, geometry)
+    case.write(PRIOR, 4 << 16 | (-500 & 0x3FF))
+
+    events = []
+    for e in range(4):
+        parity = e % 2
+        looper = case.looper(parity, rng.randint(3200, 3300), rng.randint(6000, 58000), -500, 2000, [0], sigma=0.5)
+        events.append((parity, [word for word, n, k in looper.hits], [case.seed_word(looper)]))
+    case.stream(events, 100)
+
+    seeds = case.simulate().seeds
+    for seed in seeds:
+        last = seed.passes[-1]
+        assert len(seed.passes) == 3 and seed.abandoned and seed.result.number == 2
+        assert last.first_read + 15 <= seed.cycle + deadline(lanes) - 2 < last.last_read
+    return case
+
+
+CASES = [workload, random_traffic, conflict, framing, lanes_case, full, turns_prior, turns_separated, handover, fill,
+         exact_fit, conflict_turns, deadline_case]
 
 
 def build(lanes=DEFAULT_LANES):

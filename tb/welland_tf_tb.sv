@@ -74,6 +74,11 @@ module welland_tf_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
+
+  // functional mode holds both scan controls low, while the chain inputs toggle
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
   welland_tf dut (
@@ -97,9 +102,9 @@ module welland_tf_tb;
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(8'h00),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -888,6 +893,15 @@ module welland_tf_tb;
       if (monitor_on)
         check_track(trig_cycle);
       drive_trig(trig_cycle);
+    end
+  end
+
+  // scan inputs toggle while scan is off; scan_out is not checked, since the stitched netlist drives it
+  // from each chain's last flop
+  initial begin
+    forever begin
+      @(negedge trig_clk);
+      scan_in = 8'($urandom);
     end
   end
 
@@ -1745,6 +1759,240 @@ module welland_tf_tb;
       end
   endtask
 
+  // counters against their clearing writes, with an increment in every trig_clk cycle
+
+  localparam logic [5:0] UNMAPPED_LAYER = 6'd1;
+
+  task automatic align_fab(input int alignment);
+    while (1) begin
+      @(posedge fab_clk);
+      if (int'(($realtime - fab_phase) / fab_period + 0.5) % 3 == alignment)
+        break;
+    end
+    #0.1;
+  endtask
+
+  // with fit disabled, every seed counts in SEED_REJECT and every hit of an unmapped layer in DROP_LAYER
+  task automatic count_every_cycle(input longint first, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      push_hit(first + i, make_hit(1'($urandom_range(0, 1)), UNMAPPED_LAYER, 10'($urandom), 12'($urandom), 1'b0));
+      push_seed(first + i, make_seed(1'($urandom_range(0, 1)), 12'($urandom), 16'($urandom), 12'($urandom)));
+    end
+  endtask
+
+  // two accesses from the same phase of fab_clk against trig_clk reach the trigger side the same number of
+  // cycles apart, so a read after a clearing write returns one less than the difference of two reads: the clear
+  // wins over the increment of its own cycle, and a read returns the value before the increment of its cycle
+  task automatic test_counter_order();
+    logic [11:0] counter [2];
+    longint first;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] spacing [2];
+    logic [31:0] cleared;
+
+    watchdog_arm(200000.0);
+    reset_both(150.0);
+    check_identity();
+    write_register(CONTROL, 32'h0000_0001);
+    counter[0] = DROP_LAYER;
+    counter[1] = SEED_REJECT;
+    first = trig_cycle + 4;
+    count_every_cycle(first, 3000);
+    wait_trig_cycle(first + 20);
+
+    for (int alignment = 0; alignment < 3; alignment++)
+      for (int c = 0; c < 2; c++) begin
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          align_fab(alignment);
+          queue_clear();
+          queue_read(counter[c]);
+          queue_read(counter[c]);
+          bus_go();
+          earlier = operation_data[0];
+          later = operation_data[1];
+          spacing[repeat_index] = later - earlier;
+        end
+        if (spacing[0] != spacing[1] || spacing[0] < 2 || spacing[0] > 100)
+          report_error($sformatf("bench: back-to-back reads of %s at phase %0d are %0d and %0d increments apart",
+                                 register_name(counter[c]), alignment, spacing[0], spacing[1]));
+        align_fab(alignment);
+        queue_clear();
+        queue_write(counter[c], $urandom);
+        queue_read(counter[c]);
+        bus_go();
+        cleared = operation_data[1];
+        if (cleared != spacing[0] - 1)
+          report_error($sformatf("%s reads %0d after a clearing write at phase %0d, expected %0d (%0d between two reads)",
+                                 register_name(counter[c]), cleared, alignment, spacing[0] - 1, spacing[0]));
+      end
+    if (trig_cycle >= first + 3000)
+      report_error("bench: the increments ended before the last access");
+    wait_trig_cycle(first + 3000 + 8);
+    write_register(CONTROL, 32'h0000_0003);
+  endtask
+
+  // DROP_LAYER and SEED_REJECT up to their limit, and cleared again
+  task automatic expect_counts(input logic [31:0] dropped, input logic [31:0] rejected);
+    queue_clear();
+    queue_check(DROP_LAYER, dropped);
+    queue_check(SEED_REJECT, rejected);
+    queue_check(DROP_FULL, 0);
+    queue_check(DROP_BUSY, 0);
+    queue_check(SEED_ACCEPT, 0);
+    queue_check(TRACKS, 0);
+    queue_check(ABANDONED, 0);
+    bus_go();
+  endtask
+
+  task automatic test_saturation();
+    longint first;
+
+    watchdog_arm(1500000.0);
+    reset_both(150.0);
+    check_identity();
+    write_register(CONTROL, 32'h0000_0001);
+
+    first = trig_cycle + 4;
+    count_every_cycle(first, 65534);
+    wait_trig_cycle(first + 65534 + 8);
+    expect_counts(32'hfffe, 32'hfffe);
+
+    first = trig_cycle + 4;
+    count_every_cycle(first, 3);
+    wait_trig_cycle(first + 3 + 8);
+    expect_counts(32'hffff, 32'hffff);
+
+    first = trig_cycle + 4;
+    count_every_cycle(first, 300);
+    wait_trig_cycle(first + 300 + 8);
+    expect_counts(32'hffff, 32'hffff);
+
+    // a write clears its own counter only
+    write_register(DROP_LAYER, $urandom);
+    first = trig_cycle + 4;
+    for (int i = 0; i < 5; i++)
+      push_hit(first + 2 * i, make_hit(1'b0, UNMAPPED_LAYER, 10'($urandom), 12'($urandom), 1'b0));
+    wait_trig_cycle(first + 20);
+    expect_counts(5, 32'hffff);
+    write_register(SEED_REJECT, 32'h0);
+    expect_counts(5, 0);
+    write_register(CONTROL, 32'h0000_0003);
+  endtask
+
+  task automatic wait_until_ns(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // trig_rst_n and fab_rst_n overlapping in either order, each released first, with a write in flight when the
+  // first falls and traffic on both sides
+  task automatic overlap_case(input logic trig_first, input logic trig_released_first, input int write_length);
+    real first_fall;
+    real second_fall;
+    real trig_fall;
+    real fab_fall;
+    int write_result;
+    int result;
+    logic [31:0] value;
+    logic [31:0] window_value;
+    string falling;
+    string rising;
+
+    check_identity();
+    queue_clear();
+    queue_write(12'h008, 32'h0155_0077);
+    queue_write(PRIOR, 32'h0009_0010);
+    queue_write(SLOPE, 32'h0000_0f00);
+    bus_go();
+    loose_tracks = 1'b1;
+    schedule_random_traffic(trig_cycle + 4, 900);
+    wait_trig_cycle(trig_cycle + 200 + $urandom_range(0, 500));
+    window_value = $urandom;
+
+    fork
+      ahb_access(1'b1, 12'h008, window_value, write_result, value);
+      begin
+        wait (bus_active === 1'b1);
+        @(negedge fab_clk);
+        #(fab_period + 0.1 * $urandom_range(0, 10 * int'(fab_period) * write_length - 120));
+        first_fall = $realtime;
+        if (trig_first) begin
+          trig_reset_assert();
+          flush_stimulus();
+          reset_traffic(trig_cycle + 1, 6);
+        end else begin
+          fab_reset_assert();
+        end
+        #(0.05 + 0.1 * $urandom_range(0, 950));
+        second_fall = $realtime;
+        if (trig_first) begin
+          fab_reset_assert();
+        end else begin
+          trig_reset_assert();
+          flush_stimulus();
+          reset_traffic(trig_cycle + 1, 6);
+        end
+      end
+    join
+    trig_fall = trig_first ? first_fall : second_fall;
+    fab_fall = trig_first ? second_fall : first_fall;
+    falling = trig_first ? "trig_rst_n" : "fab_rst_n";
+    rising = trig_released_first ? "trig_rst_n" : "fab_rst_n";
+    $display("overlap_reset: %s falls first, %s is released first, %0.2f ns apart, write in flight gave %s", falling,
+             rising, second_fall - first_fall, result_text(write_result));
+
+    if (trig_released_first) begin
+      wait_until_ns(trig_fall + RESET_MINIMUM_NS + 0.1 * $urandom_range(0, 600));
+      trig_reset_release();
+      probe_after_trig_reset();
+      wait_until_ns(fab_fall + RESET_MINIMUM_NS);
+      #(0.1 * $urandom_range(0, 1500));
+      fab_reset_release();
+    end else begin
+      wait_until_ns(fab_fall + RESET_MINIMUM_NS + 0.1 * $urandom_range(0, 600));
+      fab_reset_release();
+
+      // the fabric side is back while the trigger side is still in reset
+      wait_fab_edges(fab_release_edges);
+      ahb_access(1'b0, CONTROL, 32'h0, result, value);
+      if (result != ERROR)
+        report_error($sformatf("read of CONTROL with fab_rst_n released and trig_rst_n low gave %s", result_text(result)));
+      ahb_access(1'b1, 12'h008, window_value, result, value);
+      if (result != ERROR)
+        report_error($sformatf("write to WINDOW with fab_rst_n released and trig_rst_n low gave %s", result_text(result)));
+      wait_until_ns(trig_fall + RESET_MINIMUM_NS);
+      #(0.1 * $urandom_range(0, 300));
+      trig_reset_release();
+      probe_after_trig_reset();
+    end
+
+    // the write in flight is never done after the trigger reset
+    model_reset();
+    wait_fab_edges(fab_release_edges);
+    first_access_after_trig_reset();
+    queue_clear();
+    for (int a = 0; a < 12'h100; a += 4)
+      if (register_kind(12'(a)) != UNMAPPED)
+        queue_read(12'(a));
+    bus_go();
+    check_probe_counters();
+  endtask
+
+  task automatic test_overlap_reset();
+    int result;
+    logic [31:0] value;
+    int write_length;
+
+    watchdog_arm(800000.0);
+    reset_both(150.0);
+    ahb_access(1'b1, PRIOR, 32'h0, result, value);
+    write_length = operation_wait[0];
+    for (int i = 0; i < 2; i++)
+      for (int order = 0; order < 4; order++)
+        overlap_case(1'(order / 2), 1'(order % 2), write_length);
+  endtask
+
   // test selection
 
   function automatic real phase_for(input string name);
@@ -1756,6 +2004,8 @@ module welland_tf_tb;
       return 11.9;
     if (name == "handshake_reset")
       return 5.3;
+    if (name == "counter_order")
+      return 9.1;
     return 7.3;
   endfunction
 
@@ -1822,7 +2072,8 @@ module welland_tf_tb;
       $display("run %s, trig_clk %0.2f ns, fab_clk %0.2f ns from %0.2f ns", name, trig_period, fab_period, fab_phase);
       if (name == "trig_reset" || name == "fab_reset" || name == "min_reset")
         load_case(traffic);
-      else if (name != "ahb" && name != "handshake_reset")
+      else if (name != "ahb" && name != "handshake_reset" && name != "counter_order" && name != "saturation"
+               && name != "overlap_reset")
         load_case(name);
 
       if (name == "ahb")
@@ -1835,6 +2086,12 @@ module welland_tf_tb;
         test_min_reset();
       else if (name == "handshake_reset")
         test_handshake_reset();
+      else if (name == "counter_order")
+        test_counter_order();
+      else if (name == "saturation")
+        test_saturation();
+      else if (name == "overlap_reset")
+        test_overlap_reset();
       else if (name == "workload")
         run_workload();
       else
