@@ -34,7 +34,7 @@ run that covers it. Bench runs are named by their plusargs.
      - A header word opens every event. Its clear waits while a seed of that
        parity is in flight, hits of the new event are dropped and counted
        meanwhile and its tracks are flagged.
-     - +test=framing: an empty event between two of equal parity, and a header
+     - +test=framing,fill: an empty event between two of equal parity, and a header
        in each cycle of a seed's setup and passes.
    * - R-3
      - Raw chi-square lets a wrong turn with two or three stray hits win, and
@@ -43,7 +43,7 @@ run that covers it. Bench runs are named by their plusargs.
      - The solver returns chi-square per degree of freedom, the hit count and
        a valid bit (three hits or more, non-zero determinant). With no valid
        lane the track carries the seed's circle and no_fit.
-     - +test=lanes: lanes of 0, 2, 3 and 4 hits, and a track with fewer turns
+     - +test=full,lanes,exact_fit: lanes of 0, 2, 3 and 4 hits, and a track with fewer turns
        than lanes.
    * - R-4
      - One hit per bin and layer drops the later turn's hit, which is the hit
@@ -51,7 +51,7 @@ run that covers it. Bench runs are named by their plusargs.
      - serious
      - Two hit indices per bin and stereo layer, a third hit is dropped and
        counted.
-     - +test=full (three hits in one bin and layer) and the workload's
+     - +test=full,lanes,exact_fit (three hits in one bin and layer) and the workload's
        dropped-hit count.
    * - R-5
      - Lanes whose brackets lie in two banks need N reads per slot; a pass
@@ -60,8 +60,9 @@ run that covers it. Bench runs are named by their plusargs.
      - A slot takes up to N windows. A pass that would read after the read
        deadline is abandoned and the track carries the last finished pass
        and a flag. Two seed contexts.
-     - +test=conflict: lanes 8 bins apart in every slot at one seed every
-       96 cycles.
+     - +test=conflict,conflict_turns,deadline: lanes 8 bins apart in every slot at one seed every
+       96 cycles, each turn winning with two windows in every slot, and a
+       third pass abandoned at the read deadline.
    * - R-6
      - A reset of one side of the configuration handshake could change held
        data that the other side is capturing, or return 0 with OKAY.
@@ -70,7 +71,9 @@ run that covers it. Bench runs are named by their plusargs.
        takes the synchronized trigger reset ahead of an acknowledge, and an
        access in flight ends with its own data or with ERROR.
      - The bench's reset runs: each side in each cycle of a write and a read,
-       and an access in the first cycle after each reset.
+       and an access in the first cycle after each reset;
+       +test=counter_order,saturation,overlap_reset: both resets overlapping
+       in either order with a write in flight.
    * - R-7
      - Most cells in a 260 um band gave 78% local density, and the worst band
        cut needed more horizontal tracks than routing can give.
@@ -108,7 +111,7 @@ run that covers it. Bench runs are named by their plusargs.
      - serious
      - A z0 prior (a pseudo-hit at zero path length with a configured z and
        weight) starts every lane's sums.
-     - +test=turns, the case with hits of turn 1 only.
+     - +test=turns_prior,turns_separated,handover, the case with hits of turn 1 only.
    * - R-12
      - In the first pass every lane sums the hits of two turns in one bin,
        fits a line between them and never separates the turns.
@@ -116,7 +119,7 @@ run that covers it. Bench runs are named by their plusargs.
      - A lane keeps at most one hit per layer, the one nearest its z
        prediction. The first pass predicts z from the prior z0 and a
        configured slope, later passes from the winning lane's fit.
-     - +test=turns, the two-turn case.
+     - +test=turns_prior,turns_separated,handover, the two-turn case.
    * - R-13
      - Starting the next seed's first pass only after the previous seed's last
        accumulation occupies the lanes for more than 96 cycles, so seeds fall
@@ -126,7 +129,7 @@ run that covers it. Bench runs are named by their plusargs.
        seeds never wait for each other. Each stage carries its seed context,
        and the sums restart from the prior in the cycle after the last
        accumulation.
-     - +test=handover: ten seeds exactly 96 cycles apart, every track at
+     - +test=turns_prior,turns_separated,handover: ten seeds exactly 96 cycles apart, every track at
        A + 128 with three passes.
    * - R-14
      - Only the header's clear waited for seeds, so hits could be written into
@@ -135,7 +138,7 @@ run that covers it. Bench runs are named by their plusargs.
      - Every hit of a half with a seed in flight is dropped and counted, and
        the tracks of that event carry the incomplete flag. The integration
        notes require an event's last hit before its first seed.
-     - +test=framing, hits into a busy half.
+     - +test=framing,fill, hits into a busy half.
    * - R-15
      - At the first synthesis each lane's two-cycle determinant stage was
        most of the lane (24,093 cells per lane without ABC, against about
@@ -162,4 +165,4 @@ run that covers it. Bench runs are named by their plusargs.
      - moderate
      - In the first pass a lane other than lane 0 wins only with a chi2 at
        most PASS1_LIMIT, or when lane 0 is not valid.
-     - +test=full,lanes (a lane exactly at the limit, and lane 0 not valid).
+     - +test=full,lanes,exact_fit (a lane exactly at the limit, and lane 0 not valid).

@@ -1,40 +1,45 @@
-Mutant survivors
-================
+Mutants
+=======
 
-``signoff run --only lock,design,bench,mutants`` on RTL 5d66b0b passed both
-bars (mutants 2 of 2 items, 308 s), with these survivors. Each needs a better
-test; none has one yet.
+``signoff run --only mutants`` on the bench of commit 93bc4f9 (RTL 32ce60e)
+caught 29 of 30 mutants in the draw over all modules (bar 26) and 20 of 20 in
+control logic (bar 14), in 200 s on four threads.
+
+The one survivor, mutant 27, takes the reset away from ``inc_abandon`` in
+``turn_assign``. Its next value is 0 whenever the synchronized trigger reset
+is low, because every term feeding it is gated by flops that the reset holds
+(``issuing``, ``res_valid``), and the reset synchronizer keeps the reset low
+for at least two ``trig_clk`` edges. The ABANDONED counter shares that reset,
+so no output can differ unless a reset passes without any clock edge.
+
+The survivors of the earlier draw on RTL 5d66b0b now have tests:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - place
      - change
-     - likely reason, from reading the RTL (not yet confirmed by a run)
+     - caught by
    * - 4
-     - ``hit_bank.sv`` line 40
-     - the allocation term of a valid bit stuck at 1
-     - no run reads bank 0's affected word before it is written anyway
+     - the allocation term of a valid bit in ``hit_bank`` stuck at 1
+     - ``+test=framing,fill``: every bin and layer of both halves filled in
+       each bank, plus a third hit into each, so DROP_FULL must read exactly
+       1024
    * - 26
-     - ``fit_solver.sv`` line 303
      - bit 9 of the low Z1 Nt partial product stuck at 0 in C
-     - the chi2 difference stays below the rounding of the normalized
-       division in every vector case
-   * - 27
-     - ``turn_assign.sv`` line 111
-     - ``inc_abandon`` loses its reset
-     - no run reads ABANDONED right after a reset in mid-fit
+     - ``+test=full,lanes,exact_fit``: zero prior weight and radii within
+       three units, so that the determinant is below 100 and that bit moves
+       chi2 in at least 4 of 16 tracks
    * - 96
-     - ``fit_lane.sv`` line 79
-     - ``last_r4`` loses its reset
-     - no run resets between a lane's last read and its close
+     - ``last_r4`` in ``fit_lane`` loses its reset
+     - changes no output, by the same argument as mutant 27 (its next value is
+       ``in_valid & in_last``, and the lane's valid input is held in reset);
+       not in the current draw
    * - 99
-     - ``hyp_gen.sv`` line 328
      - the predictor's stage-2 advance stuck at 1
-     - the predictor's stage-2 values are only used when advanced
+     - ``+test=conflict,conflict_turns,deadline``: each turn wins in some
+       lane with two windows in every slot and path lengths below the clamp
    * - 108
-     - ``hit_bank.sv`` line 30
      - the same-cycle clear term of the allocation check stuck at 0
-     - no case writes a hit into a half in the cycle of its clear while the
-       first index is already used
+     - ``+test=framing,fill``: a waiting clear meets a hit into a full bin and
+       layer, then a second hit with another weight
