@@ -43,10 +43,13 @@ export CORE_WIDTH = 2580
 export CORE_HEIGHT = 1224
 # six rows, so that the core edges lie on the 2.72 um row grid and no row is lost
 export CORE_MARGIN = 16.32
-export OUTER_CHANNEL = 30
+# the outer channels carry the write ports' wires alone; 30 um overflowed at global route (groute-1)
+export OUTER_CHANNEL = 44
 export COLUMN_CHANNEL = 100
 export WEST_STRIP = 180
 export MACRO_HALO = 2
+# a strip along each read-port edge is kept free of cells for pin access
+export MACRO_PIN_KEEPOUT = 10
 # a top edge 0.8 um above a multiple of 6.9 um routed clean on this kit
 export MACRO_ROW_PITCH = 6.9
 export MACRO_ROW_OFFSET = 0.8
@@ -81,3 +84,22 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.60
 export SETUP_REPAIR_PASSES = 4
+# scan stitching: height of the serpentine strips, um
+export STITCH_STRIP = 40
+# global-route capacity kept back per layer, met1 to met4
+export GRT_ADJUST_MET1 = 0.45
+export GRT_ADJUST_MET2 = 0.35
+export GRT_ADJUST_MET3 = 0.10
+export GRT_ADJUST_MET4 = 0.10
+# clock tree
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+export HOLD_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# detailed routing
+export DROUTE_END_ITERATION = 64
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

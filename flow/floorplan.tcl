@@ -53,6 +53,23 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+  # the outer channel is left to the write port's wires, and the read port's edge keeps a strip free
+  # for pin access
+  set keepout [ord::microns_to_dbu $::env(MACRO_PIN_KEEPOUT)]
+  set core_box [$block getCoreArea]
+  if {$orient eq "MX"} {
+    set outer [odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMax] + $grow}] \
+      [expr {[$box xMax] + $grow}] [$core_box yMax]]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMin] - $grow}]
+  } else {
+    set outer [odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [$core_box yMin] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMin] - $grow}]]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMax] + $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $keepout}]
+  }
+  # soft, so that the north ports' buffers may still be legalized there
+  $outer setSoft
   puts [format "bank %d: %s at (%.3f, %.3f) %s, top edge %.3f" $bank [$inst getName] $x $y $orient $top]
 }
 

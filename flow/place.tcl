@@ -20,6 +20,11 @@ source $::env(PROJECT_DIR)/flow/pin_sides.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
+# scan chains by location, then supplies for the new buffers
+file mkdir $::env(BUILD)/reports
+source $::env(PROJECT_DIR)/flow/stitch.tcl
+global_connect
+
 # port buffers and electrical repair
 # the test inputs are constant in functional mode, and buffer_ports and repair_design skip a constant
 # net, so they are freed for the repair alone
@@ -38,6 +43,7 @@ detailed_placement
 check_placement -verbose
 
 # setup at the slow corner
+global_connect
 set reports $::env(BUILD)/reports
 estimate_parasitics -placement
 set wns [sta::worst_slack -corner slow -max]
