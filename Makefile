@@ -30,7 +30,45 @@ $(BUILD)/views/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-$(BUILD)/synth.odb: $(VERILOG_FILES) constraints/func.sdc flow/config.mk $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+# stage inputs by content: a stamp holds the hash of a stage's files and the values of its settings, and
+# is rewritten only when they change, so that a fresh checkout with new dates rebuilds nothing
+SYNTH_VARS = PLATFORM DESIGN_NAME SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS \
+  DONT_USE_CELLS ABC_AREA ADDER_MAP_FILE
+FLOORPLAN_VARS = CORE_WIDTH CORE_HEIGHT CORE_MARGIN OUTER_CHANNEL COLUMN_CHANNEL WEST_STRIP MACRO_HALO \
+  MACRO_PIN_KEEPOUT MACRO_ROW_PITCH MACRO_ROW_OFFSET
+PINS_VARS = PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+TAPS_VARS = TAP_DISTANCE MACRO_HALO MACRO_PIN_KEEPOUT
+PDN_VARS = RAIL_WIDTH STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_PITCH MACRO_HALO
+PLACE_VARS = PLACE_DENSITY SETUP_REPAIR_PASSES STITCH_STRIP DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+CTS_VARS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+  SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+GROUTE_VARS = GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+  SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION
+FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS
+
+.PHONY: FORCE
+FORCE:
+define stamp
+$$(BUILD)/stamps/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) | sha256sum; printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+$(eval $(call stamp,synth,$(VERILOG_FILES) constraints/func.sdc,$(SYNTH_VARS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/setup.tcl,$(FLOORPLAN_VARS)))
+$(eval $(call stamp,pins,flow/pins.tcl flow/pin_sides.tcl,$(PINS_VARS)))
+$(eval $(call stamp,scan,flow/scan.tcl,))
+$(eval $(call stamp,taps,flow/taps.tcl,$(TAPS_VARS)))
+$(eval $(call stamp,pdn,flow/pdn.tcl,$(PDN_VARS)))
+$(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/pin_sides.tcl constraints/func.sdc,$(PLACE_VARS)))
+$(eval $(call stamp,cts,flow/cts.tcl constraints/func.sdc,$(CTS_VARS)))
+$(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
+$(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
+$(eval $(call stamp,final,flow/final.tcl constraints/func.sdc,$(FINAL_VARS)))
+
+$(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	mkdir -p $(BUILD)/logs
 	rm -rf $(ORFS_RESULTS)
 	/usr/bin/time -f 'elapsed %e s, peak %M kB' $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -39,22 +77,22 @@ $(BUILD)/synth.odb: $(VERILOG_FILES) constraints/func.sdc flow/config.mk $(ADDIT
 	cp $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl flow/setup.tcl flow/config.mk
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb $(BUILD)/stamps/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(BUILD)/pins.odb: $(BUILD)/floorplan.odb flow/pins.tcl flow/pin_sides.tcl
+$(BUILD)/pins.odb: $(BUILD)/floorplan.odb $(BUILD)/stamps/pins
 	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/pins.log
 
-$(BUILD)/scan.odb: $(BUILD)/pins.odb flow/scan.tcl
+$(BUILD)/scan.odb: $(BUILD)/pins.odb $(BUILD)/stamps/scan
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/scan.log
 
-$(BUILD)/taps.odb: $(BUILD)/scan.odb flow/taps.tcl
+$(BUILD)/taps.odb: $(BUILD)/scan.odb $(BUILD)/stamps/taps
 	$(OPENROAD) flow/taps.tcl 2>&1 | tee $(BUILD)/logs/taps.log
 
-$(BUILD)/pdn.odb: $(BUILD)/taps.odb flow/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/taps.odb $(BUILD)/stamps/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/pin_sides.tcl constraints/func.sdc
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/stamps/place
 	mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
@@ -104,16 +142,16 @@ final: $(FINAL)/$(DESIGN_NAME).odb
 gds: $(FINAL)/$(DESIGN_NAME).gds
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl constraints/func.sdc
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/grt_common.tcl
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
 
-$(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl flow/grt_common.tcl
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/route.odb flow/final.tcl
+$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/route.odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # gds: the def with the kit's cell and sram layouts, through a technology file whose lef paths are absolute
@@ -139,3 +177,13 @@ $(FINAL)/$(DESIGN_NAME)_%.lib: $(FINAL)/$(DESIGN_NAME).odb flow/views.tcl
 .PHONY: signoff own-checks
 signoff: gds views own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# own checks on the final layout: scan shift, four-state reset, hold-buffer area, clock skew and insertion,
+# and the floorplan targets
+own-checks: $(FINAL)/$(DESIGN_NAME).odb
+	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN_NAME).v $(BUILD)/reports/scan_chains.txt --work $(BUILD)/scan_shift
+	python3 scripts/four_state.py
+	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb openroad -no_init -no_splash -exit scripts/hold_area.tcl
+	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb CLOCK_SPEF=$(FINAL)/$(DESIGN_NAME).spef \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	$(MAKE) check CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb

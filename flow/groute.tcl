@@ -1,18 +1,48 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
-read_stage place
+read_stage cts
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+# both are constant in every mode, so their own paths are not timed in the flow either
+set_false_path -from [get_ports {scan_en scan_mode}]
+source $::env(PROJECT_DIR)/flow/grt_common.tcl
 
-# congestion estimate on the placed database, before the clock tree
 set reports $::env(BUILD)/reports
 file mkdir $reports
+pin_access
 global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
-report_wire_length -net * -global_route -summary
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_timing.rpt
+
+# antennas, with margin: the srams' inputs carry only the area that their run-time lef adds
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/groute_antennas.rpt
 
 estimate_parasitics -global_routing
-set wns [sta::worst_slack -corner slow -max]
-puts [format "setup at ss_100C_1v60 on global routes: wns %.3f ns" $wns]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach corner $::env(CORNERS) {
+  puts [format "%s on global routes: setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/groute_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+report_wire_length -net * -global_route -summary
+report_design_area
 
+write_guides $::env(BUILD)/groute.guide
 write_stage groute

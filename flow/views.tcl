@@ -1,0 +1,25 @@
+# hand-off views from the final database; the Liberty view is written for one corner a session, since with
+# several corners loaded every view takes the slow corner's clock-to-output
+set final $::env(FINAL)
+set name $::env(DESIGN_NAME)
+set_thread_count $::env(NUM_CORES)
+read_db $final/$name.odb
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $final/$name.lef
+  # the constraints of each mode, as the tools read them with the clock tree built
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    write_sdc -no_timestamp $final/${name}_$mode.sdc
+  }
+} else {
+  set corner $::env(VIEW)
+  foreach lib [list $::env(CELL_LIBS)/sky130_fd_sc_hd__$corner.lib $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+  read_spef $final/$name.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+  write_timing_model -library_name ${name}_$corner $final/${name}_$corner.lib
+}
