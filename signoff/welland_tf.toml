@@ -3,12 +3,14 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/synth/welland_tf.v"
+synth = "build/flow/synth.v"
 odb = "build/final/welland_tf.odb"
 gds = "build/final/welland_tf.gds"
 
+# the layout is made with a run-time copy of the sram's lef that gives each input an antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
