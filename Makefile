@@ -46,6 +46,7 @@ CTS_VARS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOL
 GROUTE_VARS = GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION
+ECO_VARS = $(ROUTE_VARS) RCX_RULES CORNERS
 FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS
 
 .PHONY: FORCE
@@ -66,6 +67,7 @@ $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/pin_sides.tcl cons
 $(eval $(call stamp,cts,flow/cts.tcl constraints/func.sdc,$(CTS_VARS)))
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/grt_common.tcl constraints/func.sdc,$(ECO_VARS)))
 $(eval $(call stamp,final,flow/final.tcl constraints/func.sdc,$(FINAL_VARS)))
 
 $(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -130,7 +132,7 @@ ci:
 # clock trees, routing, fill and the hand-off set
 export FINAL ?= $(PROJECT_DIR)/build/final
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: cts groute route final views gds congestion
+.PHONY: cts groute route eco final views gds congestion
 # congestion and timing estimate on the placed database, kept apart from the stages
 congestion: $(BUILD)/place.odb flow/congestion.tcl flow/grt_common.tcl
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
@@ -138,6 +140,7 @@ congestion: $(BUILD)/place.odb flow/congestion.tcl flow/grt_common.tcl
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(FINAL)/$(DESIGN_NAME).odb
 gds: $(FINAL)/$(DESIGN_NAME).gds
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
@@ -151,7 +154,11 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/route.odb $(BUILD)/stamps/final
+# setup, hold, slew and capacitance repaired on the routed database's extracted parasitics
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/stamps/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/eco.odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # gds: the def with the kit's cell and sram layouts, through a technology file whose lef paths are absolute
