@@ -460,7 +460,10 @@ write. Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chain 0 holds the ``fab_clk`` flops, chains 1 to 7 the ``trig_clk`` flops,
 balanced by length. No chain mixes clocks, and none ends on a synchronizer's
 first stage. The flow replaces flops after floorplan and stitches the chains
-by location after global placement.
+by location after global placement: the ``trig_clk`` flops are cut into seven
+columns of equal count, and each chain runs through its column in 40 um
+strips of alternating direction. With 7,614 scan flops, chain 0 holds 82
+and chains 1 to 7 hold 1,076 each, so a shift takes 1,076 cycles.
 
 Size
 ----
@@ -491,13 +494,13 @@ add a few points to the 44.9% at placement.
      - size
      - contents
    * - south channel
-     - 30 um
-     - write-bus repeaters and drivers of the south SRAMs' port 0, taps
+     - 42.4 um
+     - the south SRAMs' port 0 wires, under a soft placement blockage
    * - south SRAM row (banks 4 to 7, R0)
      - 397.5 um
      - read ports facing north
    * - central band
-     - about 369 um
+     - 340.8 um
      - bank output registers at the dout1 pins, crossbar, hypothesis
        generator, solver, turn decision and register file at the centre,
        lanes on both sides
@@ -505,8 +508,9 @@ add a few points to the 44.9% at placement.
      - 397.5 um
      - read ports facing south
    * - north channel
-     - 30 um
-     - write-bus repeaters, the AHB-Lite slave's pins
+     - 45.8 um
+     - the north SRAMs' port 0 wires and the AHB-Lite slave's pins, under a
+       soft placement blockage that still lets port buffers in
    * - west strip
      - 180 um
      - ``hit_ingest``, the hit and seed port registers
@@ -518,13 +522,16 @@ add a few points to the 44.9% at placement.
      - ``track_out`` and the track port registers
 
 Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, and each has a
-2 um halo. The band must stay at or below 65% density. The horizontal track
+2 um halo. Rows stop 10 um short of each SRAM's upper and lower edges, and a
+hard placement blockage covers that strip on the read-port side, so that
+the dout1 and addr1 pins keep room for their wires; global routing of the
+first floorplan overflowed there with cells up to the halo. The band must stay at or below 65% density. The horizontal track
 demand at the worst band cut, a vertical cut just west of the centre, is
 estimated from the buses that cross it: the four western banks' words and
 valid bits to the crossbar (132), their read addresses (36), one lane's
 inputs and held sums (about 215), and the configuration bundle to the
 ingest (about 120), about 500 wires. The band's met1 and met3 give about
-1,620 horizontal tracks over 369 um, so the demand is about 31%, under the
+1,500 horizontal tracks over 340.8 um, so the demand is about 33%, under the
 60% allowed. Global routing will measure it.
 
 Power grid
@@ -546,8 +553,27 @@ Clock structure
 the north edge above the middle column channel. The ``trig_clk`` tree
 reaches the flops, the register file's clock gates and all sixteen SRAM
 clock pins, and ``fab_clk`` only the AHB-Lite slave and its synchronizer.
-The trees route on met3 and met4, with double width and spacing on their
-trunks. The trees are built in the next stage of the flow.
+Both trees are built by the flow's tree builder from clkbuf_4, clkbuf_8 and
+clkbuf_16 cells, with a clkbuf_16 at each root and leaf clusters of at most
+20 sinks within 50 um, and route on met3 and met4. The gated table groups of
+the register file hang below their clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity at ss_100C_1v60
+     - budget
+   * - ``trig_clk`` skew over all sinks, SRAM clock pins included
+     - 0.5 ns
+   * - ``trig_clk`` insertion delay
+     - 3.0 ns
+   * - ``fab_clk`` skew and insertion delay
+     - 0.5 ns and 3.0 ns
+   * - registers on port paths, from the mean arrival at the registers
+     - 0.5 ns
+
+A tree within these budgets leaves about 0.5 ns of the 12 ns period to skew,
+and keeps the port budgets below close to their nominal values.
 
 Timing budgets
 --------------
