@@ -11,6 +11,7 @@ export BUILD PROJECT_DIR RTL_DIR
 
 ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_ROUTE = /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 .PHONY: synth floorplan pins scan taps pdn place check clean
 synth: $(BUILD)/synth.odb
@@ -45,7 +46,7 @@ CTS_VARS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOL
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 GROUTE_VARS = GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION
+ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION ROUTE_THREADS
 ECO_VARS = $(ROUTE_VARS) RCX_RULES CORNERS
 FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS
 
@@ -152,11 +153,11 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
 
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
 # setup, hold, slew and capacitance repaired on the routed database's extracted parasitics
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/stamps/eco
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 $(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/eco.odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log

@@ -87,10 +87,12 @@ export SETUP_REPAIR_PASSES = 4
 # scan stitching: height of the serpentine strips, um
 export STITCH_STRIP = 40
 # global-route capacity kept back per layer, met1 to met4
-export GRT_ADJUST_MET1 = 0.45
-export GRT_ADJUST_MET2 = 0.35
-export GRT_ADJUST_MET3 = 0.10
-export GRT_ADJUST_MET4 = 0.10
+# with 0.45, 0.35 and 0.1, and with 0.2 on every layer, the band under the north row's western banks
+# overflowed by thousands of gcells and never converged (groute-2); with none it routed clean
+export GRT_ADJUST_MET1 = 0
+export GRT_ADJUST_MET2 = 0
+export GRT_ADJUST_MET3 = 0
+export GRT_ADJUST_MET4 = 0
 # clock tree
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
@@ -99,7 +101,8 @@ export CTS_CLUSTER_DIAMETER = 50
 export HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-# detailed routing
+# detailed routing, on a thread count of its own, since results follow the count
+export ROUTE_THREADS = 8
 export DROUTE_END_ITERATION = 64
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

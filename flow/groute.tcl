@@ -7,9 +7,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 
+# the tree's non-default rules left global routing unable to converge near the band's north edge, so
+# the clock nets keep the default width and spacing
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 set reports $::env(BUILD)/reports
 file mkdir $reports
-pin_access
 global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 
 # repair on global-route parasitics

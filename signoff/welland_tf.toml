@@ -30,3 +30,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["trig_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers, trig_rst_n on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["trig_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer and its output inactive while shifting, so the reset ports reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req"]
+reason = "the configuration request, level-held until the acknowledge, into a two-stage synchronizer on trig_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack"]
+reason = "the acknowledge, level-held until the request falls, into a two-stage synchronizer on fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "held from before the request rises until the acknowledge is seen, and captured on trig_clk by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ack_rdata"]
+reason = "held from before the acknowledge rises until the next request, and captured on fab_clk by the synchronized acknowledge"
