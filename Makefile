@@ -48,7 +48,7 @@ GROUTE_VARS = GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HO
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION ROUTE_THREADS
 ECO_VARS = $(ROUTE_VARS) RCX_RULES CORNERS
-FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS
+FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS FINAL_FROM
 
 .PHONY: FORCE
 FORCE:
@@ -143,7 +143,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(FINAL)/$(DESIGN_NAME).odb
-gds: $(FINAL)/$(DESIGN_NAME).gds
+gds: $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/reports/final_layout.png
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/stamps/cts
@@ -159,8 +159,11 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/stamps/eco
 	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
-$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/eco.odb $(BUILD)/stamps/final
+$(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+
+$(BUILD)/reports/final_layout.png: $(FINAL)/$(DESIGN_NAME).odb flow/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture_final.tcl 2>&1 | tee $(BUILD)/logs/picture_final.log
 
 # gds: the def with the kit's cell and sram layouts, through a technology file whose lef paths are absolute
 $(FINAL)/klayout.lyt: $(PLATFORM_DIR)/$(PLATFORM).lyt $(ADDITIONAL_LEFS)
@@ -171,7 +174,7 @@ $(FINAL)/klayout.lyt: $(PLATFORM_DIR)/$(PLATFORM).lyt $(ADDITIONAL_LEFS)
 
 $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/klayout.lyt
 	cd $(FINAL) && QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(FINAL)/$(DESIGN_NAME).def -rd in_files="$(GDS_FILES) $(ADDITIONAL_GDS)" \
+	  -rd in_def=$(FINAL)/$(DESIGN_NAME).def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 

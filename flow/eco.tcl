@@ -76,14 +76,12 @@ global_connect
 
 set reports $::env(BUILD)/reports
 detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas -ratio_margin 30
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
   incr round
 }

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
-read_stage eco
+read_stage $::env(FINAL_FROM)
 
 # filler cells, supplies, then the hand-off database and DEF before extraction, which drops the router's
 # patches

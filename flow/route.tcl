@@ -7,9 +7,7 @@ if {![grt::have_routes]} {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-# met5 carries power alone
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 
 # antennas that detailed routing left: diodes, then route again, at most three rounds
@@ -18,7 +16,6 @@ while {[check_antennas] && $round < 3} {
   repair_antennas -ratio_margin 30
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
   incr round
 }

@@ -7,6 +7,9 @@ read_db $final/$name.odb
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $final/$name.lef
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
   # the constraints of each mode, as the tools read them with the clock tree built
   set ::clock_tree_built 1
   foreach mode {func shift} {
