@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something. Placement runs report setup at
 ss_100C_1v60 with ideal clocks, 5% OCV and 0.36 ns uncertainty, from the
-flow's own timer on placement parasitics. Hold, overflow and DRC come with
-the clock tree and routing, which no run has reached yet. Cells are those of
-the synthesized netlist; utilization is the floorplan check's.
+flow's own timer on placement parasitics; later stages report it with the
+clock trees propagated, on the parasitics named in the row. Hold is at
+ff_n40C_1v95. Cells are those of the synthesized netlist unless the row
+says otherwise; utilization is the floorplan check's.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,53 @@ the synthesized netlist; utilization is the floorplan check's.
      - not run
      - 98,002 / 44.3%
      - place-4.rst
+   * - place-5
+     - 32ce60e
+     - placement, outer channels 44 um, pin keep-outs, chains stitched
+     - -0.39
+     - -4.02
+     - not run
+     - not run
+     - not run
+     - 98,212 / 44.9%
+     - place-5.rst
+   * - cts-1
+     - 32ce60e
+     - clock trees and repair on place-5
+     - -0.57
+     - -3.55
+     - +0.050
+     - not run
+     - not run
+     - 98,212 / see record
+     - cts-1.rst
+   * - groute-2
+     - 32ce60e
+     - global routing of cts-1 with capacity kept back (stopped)
+     -
+     -
+     -
+     - did not converge; 0 without adjustments
+     -
+     -
+     - groute-2.rst
+   * - groute-3
+     - 32ce60e
+     - global routing and repair of cts-1
+     - -1.60 (global-route parasitics)
+     - -116.5
+     - +0.042
+     - 0
+     - not run
+     - 118,024 placed cells
+     - groute-3.rst
+   * - place-6
+     - 32ce60e, Booth multipliers
+     - synthesis, placement stopped before repair
+     - -4.92 (before repair)
+     -
+     -
+     -
+     -
+     - 91,967
+     - place-6.rst

@@ -53,3 +53,11 @@ limit. Placement took 923 s on four threads.
 
 Not checked here: congestion, which the post-tree global route measures
 (groute-2).
+
+CI's flow (``bash .ci/run``) from a fresh clone of commit e4f2938, with an
+empty build folder and no HOME, reproduced these figures to the last digit
+(``wns -0.393 ns, tns -4.020 ns``, the same floorplan check) and exited 0
+after 29 min 57 s, with the tests beside synthesis and placement. Its
+sign-off part passed lock, design, bench (16 items, 53 s), coverage (57 s),
+mutants (225 s), and on the placed database placement, constrained,
+exceptions and sdc.
