@@ -59,3 +59,32 @@ met1 to met4. The block's supply pins are its met5 straps (``VDD``, ``VSS``),
 which the chip's grid joins from above. The static drop inside the block is
 held within 2.5% of the supply, which is the block's share of the chip's
 budget.
+
+Hand-off views
+--------------
+
+``make gds views`` writes the block's views into ``build/final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``welland_tf.gds``
+     - layout with the standard cells and SRAMs merged in
+   * - ``welland_tf.lef``
+     - abstract, with pins on met2 and met3 and obstructions on met1 to met4
+   * - ``welland_tf.v``
+     - final netlist, without fill and tap cells
+   * - ``welland_tf.def``, ``welland_tf.spef``
+     - routed database and its parasitics, extracted with the kit's rules
+   * - ``welland_tf_func.sdc``, ``welland_tf_shift.sdc``
+     - the constraints of each mode, with propagated clocks
+   * - ``welland_tf_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - timing models, each written in a session with that corner alone
+
+The timing models are written from the functional constraints, which
+include the driving cell on every input; a chip that times the block with
+its own drivers counts that cell twice.
+
+The scan chains hold 82 flops (chain 0) and 1,076 flops (chains 1 to 7).

@@ -34,6 +34,33 @@ in a scratch copy, and failed as it should.
    * - floorplan check
      - a settings file with ``MAX_ROUTING_LAYER = met5``
      - routing layers failed, exit 1
+   * - floorplan check
+     - a database with ``hit_valid`` moved to the east edge, and one with a
+       die 2000 um taller
+     - pin sides (1 misplaced) and aspect (0.802) failed
+   * - scan shift (``scripts/scan_shift.py``)
+     - a stitched netlist with one SCD input of chain 3 cut at position 500
+     - chain 3 failed with 64 mismatches from cycle 1071, exit 1
+   * - four-state reset (``scripts/four_state.py``)
+     - an RTL copy without the reset of ``oldest`` in ``hyp_gen``
+       (``tests/cases/hyp_gen_oldest_no_reset.patch``)
+     - ``track_valid`` X or Z in 396 of 400 cycles, exit 1
+   * - hold-buffer area (``scripts/hold_area.tcl``)
+     - a small database whose only cells are six hold buffers and six others
+     - 50.00% of cell area against the 8% limit, exit 1
+   * - clock skew and insertion (``scripts/clock_report.tcl``)
+     - a placed database without clock trees
+     - tree, insertion and skew failed for both clocks at all three
+       corners, exit 1
 
 The mutant run of ``signoff`` (``make test``) passes its bars; its
 survivors are listed in ``runs/mutants.rst`` as weaknesses of the tests.
+
+Not caught by the four-state check: the resets of ``ahb_slave``'s response
+flops removed, because Icarus takes an unknown ``if`` condition as false, so
+the outputs stay known (the bench catches the wrong response instead), and
+the ``alive`` reset of ``hyp_gen`` removed, masked the same way. The scan
+shift check measures each chain's length and correctness, not the order of
+the flops inside a chain, and the hold-buffer check counts the cells that
+hold repair names ``hold``, so buffers that an ECO inserts under another name
+are not counted.
