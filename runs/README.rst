@@ -151,3 +151,13 @@ says otherwise; utilization is the floorplan check's.
      -
      - 91,967
      - place-6.rst
+   * - route-1
+     - 32ce60e
+     - detailed routing of groute-3 (stopped in the second pass)
+     -
+     -
+     -
+     - 0 at global route
+     - 161,530 after the first pass
+     - 118,024 placed cells
+     - route-1.rst

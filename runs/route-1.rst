@@ -20,3 +20,16 @@ capacity back (groute-2), and the placer had packed the band, the column
 channels and the strips evenly to its 60% target density
 (``runs/place-5-density.png``), so met1 between the cells' pins has little
 room left.
+
+The second pass removed markers slowly: 155,837 were left when it had
+covered 30% of the die after 11 minutes, so the run was stopped there,
+without a database. At that rate detailed routing would take many hours
+and still end with shorts. Not run: antenna repair after detailed routing,
+fill, extraction.
+
+Next: keep capacity back on met1 in global routing and spread the
+placement below its current 60% target density, so that global routing
+converges with margin, and judge that at global route before routing again.
+Two variants run for that: a core 66 um taller at a target density of 0.50,
+and the present core at 0.55, both with adjustments of 0.3, 0.15, 0.1 and
+0.1 on met1 to met4.
