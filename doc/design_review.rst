@@ -81,20 +81,24 @@ run that covers it. Bench runs are named by their plusargs.
      - Valid bits and read address logic move to the column channels, the
        outline meets 46% overall and at most 65% in the band.
      - The floorplan check's band density on every placed run, the density
-       map and the layout picture in runs/.
+       map and the layout picture in runs/; global routing of the clock-tree
+       database without overflow (groute-3). Detailed routing is still open:
+       route-1 left 155,837 markers, mostly met1 shorts.
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate
      - met1 rails and met4 straps stop at each SRAM's halo; only met5 crosses
        the SRAMs, joined by via4 to their rings.
-     - Sign-off routing, grid, drc and lvs on the first routed database.
+     - Sign-off routing, grid, drc and lvs on the first routed database,
+       which does not exist yet; pdngen's own check passes on every run.
    * - R-9
      - The SRAM inputs carry a 0.04 ns transition limit that no cell meets at
        the slow corner.
      - moderate
      - A run-time Liberty copy without the limit, the SDC's max transition on
        those pins, and [[timing.macro_pin]] entries with the reason.
-     - Sign-off electrical at the first full pass.
+     - Sign-off electrical at the first full pass, not yet run; the flow's
+       repair reads the SDC's 1.5 ns on those pins at every stage.
    * - R-10
      - The cell ceiling lets a much larger design pass; an ECO clock entry
        naming only one clock leaves the other at 40 ps; the SRAM power adds
