@@ -115,6 +115,7 @@ module fit_solver #(
   logic [NUM_LANES-1:0] lane_s5;
   logic [NUM_LANES-1:0] lane_s6;
   logic [NUM_LANES-1:0] lane_s7;
+  logic [NUM_LANES-1:0] lane_s8;
 
   assign lane_s1 = {feed, sums_valid};
 
@@ -130,6 +131,7 @@ module fit_solver #(
       lane_s5 <= '0;
       lane_s6 <= '0;
       lane_s7 <= '0;
+      lane_s8 <= '0;
     end else begin
       feed <= lane_s1[NUM_LANES-2:0];
       lane_s2 <= lane_s1;
@@ -138,6 +140,7 @@ module fit_solver #(
       lane_s5 <= lane_s4;
       lane_s6 <= lane_s5;
       lane_s7 <= lane_s6;
+      lane_s8 <= lane_s7;
     end
   end
 
@@ -239,20 +242,33 @@ module fit_solver #(
   end
 
   // stage 3: D normalized, numerator magnitudes, partial products of C
-  // C is formed modulo 2^52, which holds it exactly
+  // the partial products are named by their bit offset in C, which is formed
+  // modulo 2^52 and so held exactly
   logic        [6:0]  d_zeros;
   logic        [6:0]  recip_index;
   logic        [38:0] nz_magnitude;
   logic        [28:0] nt_magnitude;
-  logic signed [8:0]  z0_lower_signed;
-  logic signed [12:0] z1_lower_signed;
+  logic signed [12:0] nz_part_0;
+  logic signed [12:0] nz_part_12;
+  logic signed [12:0] nz_part_24;
+  logic signed [3:0]  nz_part_36;
+  logic signed [12:0] z1_part_0;
+  logic signed [11:0] z1_part_12;
+  logic signed [15:0] nt_part_0;
+  logic signed [14:0] nt_part_15;
 
   assign d_zeros = leading_zeros({d_s3, 35'd0});
   assign recip_index = 7'(mantissa({d_s3, 35'd0}, d_zeros[5:0]) >> 4);
   assign nz_magnitude = nz_s3[39] ? 39'(-nz_s3) : nz_s3[38:0];
   assign nt_magnitude = nt_s3[29] ? 29'(-nt_s3) : nt_s3[28:0];
-  assign z0_lower_signed = {1'b0, z0_s3[7:0]};
-  assign z1_lower_signed = {1'b0, z1_s3[11:0]};
+  assign nz_part_0 = {1'b0, nz_s3[11:0]};
+  assign nz_part_12 = {1'b0, nz_s3[23:12]};
+  assign nz_part_24 = {1'b0, nz_s3[35:24]};
+  assign nz_part_36 = nz_s3[39:36];
+  assign z1_part_0 = {1'b0, z1_s3[11:0]};
+  assign z1_part_12 = z1_s3[23:12];
+  assign nt_part_0 = {1'b0, nt_s3[14:0]};
+  assign nt_part_15 = nt_s3[29:15];
 
   logic               d_zero_s4;
   logic        [4:0]  d_exponent_s4;
@@ -261,12 +277,18 @@ module fit_solver #(
   logic        [28:0] nt_magnitude_s4;
   logic               nz_negative_s4;
   logic               nt_negative_s4;
-  logic        [40:0] zzd_lower_s4;
-  logic        [39:0] zzd_upper_s4;
-  logic signed [47:0] z0nz_lower_s4;
-  logic signed [43:0] z0nz_upper_s4;
-  logic signed [41:0] z1nt_lower_s4;
-  logic signed [39:0] z1nt_upper_s4;
+  logic        [26:0] zzd_0_s4;
+  logic        [25:0] zzd_12_s4;
+  logic        [25:0] zzd_15_s4;
+  logic        [24:0] zzd_27_s4;
+  logic signed [27:0] z0nz_0_s4;
+  logic signed [27:0] z0nz_12_s4;
+  logic signed [27:0] z0nz_24_s4;
+  logic        [15:0] z0nz_36_s4;
+  logic        [26:0] z1nt_0_s4;
+  logic signed [27:0] z1nt_12_s4;
+  logic signed [27:0] z1nt_15_s4;
+  logic        [24:0] z1nt_27_s4;
   logic        [3:0]  count_s4;
 
   always_ff @(posedge clk) begin
@@ -278,28 +300,39 @@ module fit_solver #(
     nt_magnitude_s4 <= nt_magnitude;
     nz_negative_s4 <= nz_s3[39];
     nt_negative_s4 <= nt_s3[29];
-    zzd_lower_s4 <= zz_s3[11:0] * d_s3;
-    zzd_upper_s4 <= zz_s3[22:12] * d_s3;
-    z0nz_lower_s4 <= z0_lower_signed * nz_s3;
-    z0nz_upper_s4 <= $signed(z0_s3[14:8]) * nz_s3;
-    z1nt_lower_s4 <= z1_lower_signed * nt_s3;
-    z1nt_upper_s4 <= $signed(z1_s3[23:12]) * nt_s3;
+    zzd_0_s4 <= zz_s3[11:0] * d_s3[14:0];
+    zzd_12_s4 <= zz_s3[22:12] * d_s3[14:0];
+    zzd_15_s4 <= zz_s3[11:0] * d_s3[28:15];
+    zzd_27_s4 <= zz_s3[22:12] * d_s3[28:15];
+    z0nz_0_s4 <= z0_s3 * nz_part_0;
+    z0nz_12_s4 <= z0_s3 * nz_part_12;
+    z0nz_24_s4 <= z0_s3 * nz_part_24;
+    z0nz_36_s4 <= z0_s3 * nz_part_36;
+    z1nt_0_s4 <= z1_s3[11:0] * nt_s3[14:0];
+    z1nt_12_s4 <= z1_part_12 * nt_part_0;
+    z1nt_15_s4 <= z1_part_0 * nt_part_15;
+    z1nt_27_s4 <= z1_part_12 * nt_part_15;
   end
 
-  // stage 4: C, reciprocal, numerators normalized
-  logic        [51:0] c_sum;
+  // stage 4: the three terms of C, reciprocal, numerators normalized
+  logic        [51:0] zzd_sum;
+  logic        [51:0] z0nz_sum;
+  logic        [51:0] z1nt_sum;
   logic        [6:0]  nz_zeros;
   logic        [6:0]  nt_zeros;
 
-  assign c_sum = 52'(zzd_lower_s4) + {zzd_upper_s4, 12'd0} - 52'(z0nz_lower_s4) - {z0nz_upper_s4, 8'd0}
-               - 52'(z1nt_lower_s4) - {z1nt_upper_s4, 12'd0};
+  assign zzd_sum = 52'(zzd_0_s4) + (52'(zzd_12_s4) << 12) + (52'(zzd_15_s4) << 15) + {zzd_27_s4, 27'd0};
+  assign z0nz_sum = 52'(z0nz_0_s4) + (52'(z0nz_12_s4) << 12) + {z0nz_24_s4, 24'd0} + {z0nz_36_s4, 36'd0};
+  assign z1nt_sum = 52'(z1nt_0_s4) + (52'(z1nt_12_s4) << 12) + (52'(z1nt_15_s4) << 15) + {z1nt_27_s4, 27'd0};
   assign nz_zeros = leading_zeros({nz_magnitude_s4, 25'd0});
   assign nt_zeros = leading_zeros({nt_magnitude_s4, 35'd0});
 
   logic               d_zero_s5;
   logic        [4:0]  d_exponent_s5;
   logic        [11:0] recip_s5;
-  logic        [51:0] c_s5;
+  logic        [51:0] zzd_s5;
+  logic        [51:0] z0nz_s5;
+  logic        [51:0] z1nt_s5;
   logic               nz_zero_s5;
   logic               nt_zero_s5;
   logic        [5:0]  nz_exponent_s5;
@@ -318,7 +351,9 @@ module fit_solver #(
     d_zero_s5 <= d_zero_s4;
     d_exponent_s5 <= d_exponent_s4;
     recip_s5 <= RECIP[recip_index_s4*12 +: 12];
-    c_s5 <= c_sum;
+    zzd_s5 <= zzd_sum;
+    z0nz_s5 <= z0nz_sum;
+    z1nt_s5 <= z1nt_sum;
     nz_zero_s5 <= nz_zeros[6];
     nt_zero_s5 <= nt_zeros[6];
     nz_exponent_s5 <= 6'd38 - nz_zeros[5:0];
@@ -329,23 +364,21 @@ module fit_solver #(
     nt_negative_s5 <= nt_negative_s4;
   end
 
-  // stage 5: quotient mantissas and shifts, C normalized, r RDOF[count]
+  // stage 5: C, quotient mantissas and shifts, r RDOF[count]
   // a right shift k <= 0 always saturates and k >= 24 always gives zero,
   // because both mantissa products lie in [2^22, 2^24)
+  logic        [51:0] c_sum;
   logic signed [7:0]  nz_shift;
   logic signed [7:0]  nt_shift;
-  logic        [18:0] weight;
-  logic        [6:0]  c_zeros;
-  logic        [6:0]  weight_zeros;
 
+  assign c_sum = zzd_s5 - z0nz_s5 - z1nt_s5;
   assign nz_shift = 8'(d_exponent_s5) + 8'sd23 - 8'(nz_exponent_s5);
   assign nt_shift = 8'(d_exponent_s5) + 8'sd13 - 8'(nt_exponent_s5);
-  assign weight = recip_s5 * rdof_s5;
-  assign c_zeros = leading_zeros({c_s5, 12'd0});
-  assign weight_zeros = leading_zeros({weight, 45'd0});
 
   logic               d_zero_s6;
   logic        [4:0]  d_exponent_s6;
+  logic        [51:0] c_s6;
+  logic        [18:0] weight_s6;
   logic        [23:0] nz_q_s6;
   logic        [23:0] nt_q_s6;
   logic        [4:0]  nz_shift_s6;
@@ -356,17 +389,14 @@ module fit_solver #(
   logic               nt_zero_s6;
   logic               nz_negative_s6;
   logic               nt_negative_s6;
-  logic               chi_zero_s6;
-  logic        [5:0]  c_exponent_s6;
-  logic        [4:0]  weight_exponent_s6;
-  logic        [11:0] c_mantissa_s6;
-  logic        [11:0] weight_mantissa_s6;
   logic        [3:0]  count_s6;
 
   always_ff @(posedge clk) begin
     count_s6 <= count_s5;
     d_zero_s6 <= d_zero_s5;
     d_exponent_s6 <= d_exponent_s5;
+    c_s6 <= c_sum;
+    weight_s6 <= recip_s5 * rdof_s5;
     nz_q_s6 <= nz_mantissa_s5 * recip_s5;
     nt_q_s6 <= nt_mantissa_s5 * recip_s5;
     nz_shift_s6 <= nz_shift[4:0];
@@ -377,49 +407,75 @@ module fit_solver #(
     nt_zero_s6 <= nt_zero_s5 | (nt_shift >= 8'sd24);
     nz_negative_s6 <= nz_negative_s5;
     nt_negative_s6 <= nt_negative_s5;
-    chi_zero_s6 <= c_zeros[6] | weight_zeros[6];
-    c_exponent_s6 <= 6'd51 - c_zeros[5:0];
-    weight_exponent_s6 <= 5'd18 - weight_zeros[4:0];
-    c_mantissa_s6 <= mantissa({c_s5, 12'd0}, c_zeros[5:0]);
-    weight_mantissa_s6 <= mantissa({weight, 45'd0}, weight_zeros[5:0]);
   end
 
-  // stage 6: z0 and t, chi-square mantissa product and shift
-  logic signed [8:0]  chi_shift;
+  // stage 6: z0 and t, C and the weight normalized
+  logic        [6:0]  c_zeros;
+  logic        [6:0]  weight_zeros;
 
-  assign chi_shift = 9'(d_exponent_s6) + 9'sd42 - 9'(c_exponent_s6) - 9'(weight_exponent_s6);
+  assign c_zeros = leading_zeros({c_s6, 12'd0});
+  assign weight_zeros = leading_zeros({weight_s6, 45'd0});
 
   logic               d_zero_s7;
+  logic        [4:0]  d_exponent_s7;
   logic signed [9:0]  z0_s7;
   logic signed [11:0] t_s7;
-  logic        [23:0] chi_p_s7;
-  logic        [4:0]  chi_shift_s7;
-  logic               chi_saturate_s7;
   logic               chi_zero_s7;
+  logic        [5:0]  c_exponent_s7;
+  logic        [4:0]  weight_exponent_s7;
+  logic        [11:0] c_mantissa_s7;
+  logic        [11:0] weight_mantissa_s7;
   logic        [3:0]  count_s7;
 
   always_ff @(posedge clk) begin
     count_s7 <= count_s6;
     d_zero_s7 <= d_zero_s6;
+    d_exponent_s7 <= d_exponent_s6;
     z0_s7 <= 10'(quotient(nz_q_s6, nz_shift_s6, nz_saturate_s6, nz_zero_s6, nz_negative_s6, 12'd511));
     t_s7 <= quotient(nt_q_s6, nt_shift_s6, nt_saturate_s6, nt_zero_s6, nt_negative_s6, 12'd2047);
-    chi_p_s7 <= c_mantissa_s6 * weight_mantissa_s6;
-    chi_shift_s7 <= chi_shift[4:0];
-    chi_saturate_s7 <= chi_shift <= 9'sd0;
-    chi_zero_s7 <= chi_zero_s6 | (chi_shift >= 9'sd24);
+    chi_zero_s7 <= c_zeros[6] | weight_zeros[6];
+    c_exponent_s7 <= 6'd51 - c_zeros[5:0];
+    weight_exponent_s7 <= 5'd18 - weight_zeros[4:0];
+    c_mantissa_s7 <= mantissa({c_s6, 12'd0}, c_zeros[5:0]);
+    weight_mantissa_s7 <= mantissa({weight_s6, 45'd0}, weight_zeros[5:0]);
   end
 
-  // stage 7: chi-square per degree of freedom, result
+  // stage 7: chi-square mantissa product and shift
+  logic signed [8:0]  chi_shift;
+
+  assign chi_shift = 9'(d_exponent_s7) + 9'sd42 - 9'(c_exponent_s7) - 9'(weight_exponent_s7);
+
+  logic               d_zero_s8;
+  logic signed [9:0]  z0_s8;
+  logic signed [11:0] t_s8;
+  logic        [23:0] chi_p_s8;
+  logic        [4:0]  chi_shift_s8;
+  logic               chi_saturate_s8;
+  logic               chi_zero_s8;
+  logic        [3:0]  count_s8;
+
+  always_ff @(posedge clk) begin
+    count_s8 <= count_s7;
+    d_zero_s8 <= d_zero_s7;
+    z0_s8 <= z0_s7;
+    t_s8 <= t_s7;
+    chi_p_s8 <= c_mantissa_s7 * weight_mantissa_s7;
+    chi_shift_s8 <= chi_shift[4:0];
+    chi_saturate_s8 <= chi_shift <= 9'sd0;
+    chi_zero_s8 <= chi_zero_s7 | (chi_shift >= 9'sd24);
+  end
+
+  // stage 8: chi-square per degree of freedom, result
   logic        [23:0] chi_shifted;
   logic        [15:0] chi2;
   logic        [2:0]  lane_number;
 
-  assign chi_shifted = chi_p_s7 >> chi_shift_s7;
+  assign chi_shifted = chi_p_s8 >> chi_shift_s8;
 
   always_comb begin
-    if (chi_zero_s7) begin
+    if (chi_zero_s8) begin
       chi2 = '0;
-    end else if (chi_saturate_s7 | (chi_shifted > 24'd65535)) begin
+    end else if (chi_saturate_s8 | (chi_shifted > 24'd65535)) begin
       chi2 = 16'hffff;
     end else begin
       chi2 = chi_shifted[15:0];
@@ -429,7 +485,7 @@ module fit_solver #(
   always_comb begin
     lane_number = '0;
     for (int n = 0; n < NUM_LANES; n++) begin
-      lane_number = lane_number | (3'(n) & {3{lane_s7[n]}});
+      lane_number = lane_number | (3'(n) & {3{lane_s8[n]}});
     end
   end
 
@@ -440,18 +496,18 @@ module fit_solver #(
       res_last <= 1'b0;
       res_fit <= 1'b0;
     end else begin
-      res_valid <= |lane_s7;
+      res_valid <= |lane_s8;
       res_lane <= lane_number;
-      res_last <= lane_s7[NUM_LANES-1];
-      res_fit <= (|lane_s7) & ~d_zero_s7 & (count_s7 >= 4'd3);
+      res_last <= lane_s8[NUM_LANES-1];
+      res_fit <= (|lane_s8) & ~d_zero_s8 & (count_s8 >= 4'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    res_z0 <= z0_s7;
-    res_t <= t_s7;
+    res_z0 <= z0_s8;
+    res_t <= t_s8;
     res_chi2 <= chi2;
-    res_count <= count_s7;
+    res_count <= count_s8;
   end
 
 endmodule
