@@ -303,8 +303,9 @@ def handover(lanes):
     case = Case("handover", lanes)
     rng = case.rng
 
-    # the steep first pass takes two windows on each of these layers, which ends pass 3 at the read deadline
-    layers = max(0, (deadline(lanes) - 90 - 2 * lanes) // 2)
+    # the steep first pass takes two windows on each of these layers, which ends pass 3 at the read deadline,
+    # or one cycle short of it where the deadline is odd, because conflict reads come in pairs
+    layers = max(0, (deadline(lanes) - 92 - 2 * lanes) // 2)
     steep_geometry(case, range(layers), 8)
 
     # a true slope near 0.73 keeps the refits in one window at six lanes and gives lane 0 three first-pass hits
@@ -318,7 +319,7 @@ def handover(lanes):
 
     for seed in case.simulate().seeds:
         assert len(seed.passes) == 3 and not seed.abandoned
-        assert seed.passes[2].last_read == seed.cycle + 90 + 2 * lanes + 2 * layers == seed.cycle + 106
+        assert seed.passes[2].last_read == seed.cycle + 92 + 2 * lanes + 2 * layers >= seed.cycle + deadline(lanes) - 1
     return case
 
 

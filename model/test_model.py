@@ -105,17 +105,17 @@ class Schedule(unittest.TestCase):
             self.assertEqual(len(passes), 3)
             self.assertEqual([current.reads for current in passes], [16, 16, 16])
             self.assertEqual(passes[0].hypothesis, seed_cycle + 8)
-            self.assertEqual(passes[1].hypothesis - passes[0].hypothesis, lanes + 32)
-            self.assertEqual(passes[1].hypothesis, passes[0].last_read + lanes + 14)
-            self.assertEqual(passes[2].last_read, seed_cycle + 90 + 2 * lanes)
-            self.assertEqual(passes[2].decision + 1, seed_cycle + 104 + 3 * lanes)
+            self.assertEqual(passes[1].hypothesis - passes[0].hypothesis, lanes + 33)
+            self.assertEqual(passes[1].hypothesis, passes[0].last_read + lanes + 15)
+            self.assertEqual(passes[2].last_read, seed_cycle + 92 + 2 * lanes)
+            self.assertEqual(passes[2].decision + 1, seed_cycle + 107 + 3 * lanes)
 
     def test_deadline(self):
-        self.assertEqual([deadline(lanes) for lanes in range(3, 7)], [106] * 4)
+        self.assertEqual([deadline(lanes) for lanes in range(3, 7)], [106, 106, 106, 105])
 
         # each steep layer adds two conflict reads to the first pass only
         for lanes in range(3, 7):
-            margin = (106 - 90 - 2 * lanes) // 2
+            margin = (deadline(lanes) - 92 - 2 * lanes) // 2
             for layers in (margin, margin + 1):
                 case = gen_vectors.Case("deadline", lanes)
                 gen_vectors.steep_geometry(case, range(layers), 8)
@@ -125,7 +125,7 @@ class Schedule(unittest.TestCase):
                 outcome = case.simulate()
                 seed = outcome.seeds[0]
                 self.assertEqual([current.reads for current in seed.passes], [16 + 2 * layers, 16, 16])
-                self.assertEqual(seed.passes[2].last_read, 40 + 90 + 2 * lanes + 2 * layers)
+                self.assertEqual(seed.passes[2].last_read, 40 + 92 + 2 * lanes + 2 * layers)
                 self.assertEqual(seed.abandoned, layers > margin)
                 self.assertEqual(seed.result.number, 2 if layers > margin else 3)
                 self.assertEqual(outcome.counters["ABANDONED"], int(layers > margin))

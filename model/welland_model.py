@@ -51,7 +51,7 @@ def rdof(count):
 
 
 def deadline(lanes):
-    return min(106, 112 - lanes)
+    return min(106, 111 - lanes)
 
 
 def normalize(value):
@@ -372,7 +372,7 @@ class Fitter:
 
             gate = registers.gate(number == 1)
             current.lanes = [self.lane_pass(n, predictions, memory, parity, gate) for n in range(lanes)]
-            current.decision = current.last_read + lanes + 13
+            current.decision = current.last_read + lanes + 14
             current.winner = decide(current.lanes, registers.pass1_limit if number == 1 else None)
             if current.winner is None:
                 break

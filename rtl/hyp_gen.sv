@@ -31,7 +31,7 @@ module hyp_gen #(
   output logic [NUM_LANES*12-1:0]  release_kappa
 );
 
-  localparam int DEADLINE = (112 - NUM_LANES < 106) ? 112 - NUM_LANES : 106;
+  localparam int DEADLINE = (111 - NUM_LANES < 106) ? 111 - NUM_LANES : 106;
 
   function automatic logic [319:0] path_table();
     for (int i = 0; i < 32; i++) begin
