@@ -22,7 +22,7 @@ run that covers it. Bench runs are named by their plusargs.
      - A three-parameter solve with a division needs more stages than planned,
        which pushed latency past 128 cycles and lane occupancy past 96.
      - serious
-     - The solver fits z0 and tan(lambda) only, in seven stages that also
+     - The solver fits z0 and tan(lambda) only, in eight stages that also
        form each lane's determinant and numerators (see R-15). The specification derives E_3, the read deadline, the
        pad and the margin for 3 to 6 lanes (Schedule).
      - Every track is checked at exactly 128 cycles in every vector run; the

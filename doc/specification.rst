@@ -246,7 +246,7 @@ Solver
 ------
 
 The solver takes one lane's sums a cycle, lane 0 first, and returns each
-lane's result seven cycles later. It first forms the determinant and the
+lane's result eight cycles later. It first forms the determinant and the
 numerators of the normal equations:
 
 - D = S0 S2 - S1^2 (never negative, 30 bits)
@@ -281,6 +281,37 @@ of a good fit. Only the last division and the RDOF table round, which
 leaves chi2 within about 2% of its exact value.
 
 For an invalid lane the values are computed all the same and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - computes
+   * - 1
+     - partial products of D, Nz and Nt, with S1 and Z0 split in halves
+   * - 2
+     - D, Nz and Nt
+   * - 3
+     - e and the table index of r, \|Nz\| and \|Nt\|, the twelve partial
+       products of C
+   * - 4
+     - ZZ D, Z0 Nz and Z1 Nt modulo 2^52, each from four partial products,
+       r, mx and ex of both numerators
+   * - 5
+     - C, q and sh of both quotients, r RDOF[count]
+   * - 6
+     - z0 and t, mc and ec, mr and er
+   * - 7
+     - p and the shift of chi2
+   * - 8
+     - chi2, into the result register
+
+Eight hits and the prior keep C below 2^52, so C is formed modulo 2^52.
+Its partial products split ZZ and Z1 at bit 12, D and Nt at bit 15, and Nz
+at bits 12, 24 and 36. No product in stage 3 is then wider than 12 by 15
+bits and their signs, and no stage adds more than four 52-bit operands.
+C takes three stages because products of 13 by 30 bits in one cycle missed
+the 12.0 ns period at ss_100C_1v60 by 1.6 ns (run groute-3).
 
 Turn decision
 -------------
@@ -338,9 +369,9 @@ Cycles count from the seed's cycle A. The stages of a pass are:
    * - lane n enters the solver
      - E_p + 7 + n
    * - lane n's result
-     - E_p + 14 + n
+     - E_p + 15 + n
    * - decision (X_p)
-     - E_p + N + 13
+     - E_p + N + 14
    * - next hypothesis registers (H_(p+1))
      - X_p + 1
    * - result into the track holding register
@@ -349,13 +380,13 @@ Cycles count from the seed's cycle A. The stages of a pass are:
      - A + 128
 
 Without conflicts a slot takes one read, so E_p = R_p + 15 and a pass spans
-H_(p+1) - H_p = N + 32 cycles. The read deadline is cycle A + DL with
-DL = min(106, 112 - N), which is 106 for every lane count from 3 to 6. A
+H_(p+1) - H_p = N + 33 cycles. The read deadline is cycle A + DL with
+DL = min(106, 111 - N), which is 106 for 3 to 5 lanes and 105 for 6. A
 pass that would read after A + DL is abandoned: no read is made after the
-deadline, its sums are dropped, and it gives no result. The bound 112 - N
+deadline, its sums are dropped, and it gives no result. The bound 111 - N
 keeps the last decision at A + 125, and the bound 106 keeps every read of
 the seed before the first read of the next seed, which can come at
-A + 96 + 11. Without conflicts E_3 = A + 90 + 2N and X_3 + 1 = A + 104 + 3N.
+A + 96 + 11. Without conflicts E_3 = A + 92 + 2N and X_3 + 1 = A + 107 + 3N.
 
 .. list-table::
    :header-rows: 1
@@ -366,28 +397,29 @@ A + 96 + 11. Without conflicts E_3 = A + 90 + 2N and X_3 + 1 = A + 104 + 3N.
      - result valid (X_3 + 1)
      - pad to A + 126
    * - 3
-     - A + 96
-     - 10
-     - A + 113
-     - 13
-   * - 4
      - A + 98
      - 8
      - A + 116
      - 10
-   * - 5
+   * - 4
      - A + 100
      - 6
      - A + 119
      - 7
-   * - 6
+   * - 5
      - A + 102
      - 4
      - A + 122
      - 4
+   * - 6
+     - A + 104
+     - 0
+     - A + 125
+     - 1
 
 Both slots of a layer read the same windows, so conflict reads come in
-pairs. A conflict costs its reads in every pass that meets it.
+pairs, and the one cycle that six lanes leave before the deadline holds
+none. A conflict costs its reads in every pass that meets it.
 
 Because every seed's reads lie in [A + 11, A + 106] and seeds are at least 96
 cycles apart, two seeds never share the read path, the lanes' sums or the
