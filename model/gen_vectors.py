@@ -646,9 +646,10 @@ def deadline_case(lanes):
     case = Case("deadline", lanes)
     rng = case.rng
 
-    # three steep layers close in put the refits of a slope near 2 into two windows, the first pass at slope 0
-    # in one; the first pass keeps four hits and the refit eight, so pass 3 starts and meets the deadline
-    steep = (1, 4, 6)
+    # steep layers close in, three at three lanes and two at four, put the refits of a slope near 2 into two
+    # windows, the first pass at slope 0 in one; the first pass keeps four hits and the refit eight, so pass 3
+    # starts and meets the deadline
+    steep = (1, 4, 6)[:max(0, (deadline(lanes) - 94 - 2 * lanes) // 2)]
     for k in range(LAYERS):
         if k in steep:
             geometry = (10 + 10 * steep.index(k)) | (-8 & 0xFF) << 16 | (-128 & 0xFF) << 24
