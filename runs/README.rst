@@ -161,3 +161,23 @@ says otherwise; utilization is the floorplan check's.
      - 161,530 after the first pass
      - 118,024 placed cells
      - route-1.rst
+   * - groute-4
+     - 32ce60e, core 2580 x 1290, density 0.50, adjustments 0.3/0.15/0.1/0.1
+     - global routing and repair
+     - -2.72 (global-route parasitics)
+     - -258.8
+     - -0.065
+     - 0
+     - not run
+     - 41.5% at placement
+     - groute-4.rst
+   * - groute-5
+     - 32ce60e, density 0.55, adjustments 0.3/0.15/0.1/0.1
+     - global routing
+     - -0.76 (after the tree)
+     -
+     -
+     - 74
+     - not run
+     -
+     - groute-4.rst
