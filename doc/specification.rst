@@ -628,5 +628,6 @@ At ss_100C_1v60 with 5% OCV and 360 ps of setup uncertainty:
    * - AHB-Lite
      - 20.0 - 9.0 - 0.36 leaves about 10.6 ns from pin to register and register to pin
    * - any pipeline stage
-     - about eight full-adder or mux4 levels, multipliers of 12 x 12 bits or
-       two stages
+     - about eight full-adder or mux4 levels; a product of at most about
+       12 by 15 bits in one stage (the solver's stage-1 products of 8 by 24
+       bits are the exception), wider products over two stages
