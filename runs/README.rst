@@ -181,3 +181,13 @@ says otherwise; utilization is the floorplan check's.
      - not run
      -
      - groute-4.rst
+   * - place-7
+     - 8bca356 (eight-stage solver)
+     - placement, place-5's floorplan
+     - -0.19
+     - -0.58
+     - not run
+     - not run
+     - not run
+     - 98,278 / 44.7%
+     - place-7.rst
