@@ -191,3 +191,23 @@ says otherwise; utilization is the floorplan check's.
      - not run
      - 98,278 / 44.7%
      - place-7.rst
+   * - cts-2
+     - 8bca356
+     - clock trees and repair on place-7
+     - -0.07
+     - -0.13
+     - +0.050
+     - not run
+     - not run
+     - see record
+     - cts-2.rst
+   * - groute-6
+     - 8bca356
+     - global routing and repair of cts-2
+     - -1.03 (global-route parasitics)
+     - -97.3
+     - +0.019
+     - 0
+     - not run
+     - see record
+     - groute-6.rst

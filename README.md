@@ -13,63 +13,61 @@ flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 The picture is the placed database of run place-5 (RTL 32ce60e). The SRAMs
 are the pink blocks; the north row is mirrored so that every read port
 faces the central band that holds the fit core, and the outer channels are
-left to the SRAMs' write-port wires.
+left to the SRAMs' write-port wires. No routed layout exists yet.
 
 ## Targets
 
 Figures name the run that made them; runs are listed in `runs/README.rst`
-with the commit of their RTL. The figures below come from the flow of
-commit 8c72787 on RTL 32ce60e (place-5, cts-1, groute-3), and CI's flow
-from a clean checkout of e4f2938 reproduced place-5 exactly. Nothing below is
-signed off: detailed routing has not finished, and no whole `signoff run`
-has been made.
+with the commit of their RTL. The figures below come from the flow at
+commit 8bca356 (the eight-stage solver: place-7, cts-2, groute-6), except
+where a row names an earlier run. CI's flow from a clean checkout of
+e4f2938 reproduced place-5 exactly. Nothing below is signed off: detailed
+routing has not finished, and no whole `signoff run` has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.39 ns placed (ideal clocks); -0.57 ns after the tree; -1.60 ns, TNS -116.5 ns on global-route parasitics | place-5, cts-1, groute-3 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.19 ns placed (ideal clocks); -0.07 ns after the tree; -1.03 ns on global-route parasitics, 260 endpoints | place-7, cts-2, groute-6 |
 | fab_clk setup | slack >= 0 at 20.0 ns | met on global routes | groute-3 |
-| hold at ff_n40C_1v95, 40 ps | slack >= 0 | +0.042 ns on global routes | groute-3 |
-| global routing | no overflow | 0 overflowing gcells | groute-3 |
-| detailed routing | no violation | not finished (161,530 markers after the first pass) | route-1 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.29 ns and 3.59 to 4.88 ns; fab_clk 0.20 ns and 1.80 to 2.00 ns | cts-1 |
-| hold buffers | under 8% of cell area | 276 buffers from hold repair, not yet measured on a final layout | cts-1, groute-3 |
+| hold at ff_n40C_1v95, 40 ps | slack >= 0 | +0.050 ns after the tree and after global-route repair | cts-2, groute-6 |
+| global routing | no overflow | 0 overflowing gcells, with no capacity kept back | groute-6 |
+| detailed routing | no violation | not finished: 161,530 markers after the first pass of groute-3's database | route-1 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.27 ns and 3.62 to 4.88 ns; fab_clk 0.23 ns and 1.04 to 1.27 ns | cts-2 |
+| hold buffers | under 8% of cell area | 159 buffers from hold repair; not yet measured on a final layout | cts-2, groute-6 |
 | seed-to-track latency | 128 cycles | 128 | bench, workload run |
 | seed interval | one seed every 96 cycles | 96 | bench, workload run |
-| coverage | 90% of lines and branches | 100% of both | bench, `make test` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` |
-| cell count | about 35,000 planned, at most 105,000 synthesized | 98,212 synthesized, 118,024 placed after repair | place-5, groute-3 |
-| utilization | 46% | 44.9% at placement | place-5 |
-| band density | at most 65% | 55.6% | place-5 |
+| coverage | 90% of lines and branches | 100% of both | `make test` on 8bca356 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` on 8bca356 |
+| cell count | about 35,000 planned, at most 105,000 synthesized | 98,278 synthesized | place-7 |
+| utilization | 46% | 44.7% at placement | place-7 |
+| band density | at most 65% | 54.6% | place-7 |
 | outline aspect | 1.8 to 2.2 | 2.08 (die 2612.64 x 1256.64 um) | place-5 |
 | signal layers | met1 to met4, met5 power only | set in the flow | |
 | static IR drop | 2.5% per rail | not run | |
-| modes | func and shift, full scan, clock gating | both SDCs; 7,614 scan flops in 8 chains (82 and 7 x 1,076) | place-5 |
+| modes | func and shift, full scan, clock gating | both SDCs; 7,614 scan flops in 8 chains (82 and 7 x 1,076) at place-5 | place-5 |
 
 ## Status
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
 the design review table (`doc/design_review.rst`), the reference model and
-its vectors, the RTL at full size, the self-checking testbench with twelve
-runs passing at 100% line and branch coverage, constraints for both modes,
-scan stitching by location, clock trees, global routing without overflow,
-the flow's stages from detailed routing to GDS and the hand-off views, and
-the own checks (scan shift, four-state reset, hold-buffer area, clock skew
-and insertion, floorplan targets), each seen to fail on a bad input
-(`runs/checks.rst`).
+its vectors, the RTL at full size with an eight-stage solver, the
+self-checking testbench with twelve runs passing at 100% line and branch
+coverage, constraints for both modes, scan stitching by location, clock
+trees, global routing without overflow, the flow's stages from detailed
+routing to GDS and the hand-off views, and the own checks (scan shift,
+four-state reset, hold-buffer area, clock skew and insertion, floorplan
+targets), each seen to fail on a bad input (`runs/checks.rst`).
 
 Open:
-- setup at the slow corner: the solver's stage-3 partial products of C
-  (12 by 30 to 40 bits in one cycle) are 1.6 ns too slow on global routes,
-  and its other stages sit within 0.1 ns of the period at placement. The
-  solver needs another pipeline stage, which changes the specification's
-  schedule and the model, so RTL freeze is not yet declared
-  (`runs/groute-3.rst`, `runs/place-6.rst`);
-- detailed routing of groute-3 left 161,530 markers after its first pass,
-  most of them met1 shorts, with no capacity kept back in global routing
-  (`runs/route-1.rst`); a taller core that lowers the band's density is
-  being tried;
-- the clock tree misses its skew and insertion budgets; its root net drives
-  seven tree roots with a 1.46 ns slew (`runs/cts-1.rst`);
+- RTL freeze is not declared. On global routes the worst paths are now the
+  lanes' ZZ sum, where a square and a 23-bit add feed both the accumulator
+  and the held sums in one cycle (`g_lane[0].u_lane/held_zz`), then the
+  solver's new stage-3 products and its stage-1 products (`runs/groute-6.rst`);
+- detailed routing: with no capacity kept back in global routing it left
+  161,530 markers, mostly met1 shorts (`runs/route-1.rst`); with capacity
+  kept back only a 66 um taller core at a lower density routed globally,
+  at 1.1 ns of setup (`runs/groute-4.rst`);
+- the clock trees miss their skew and insertion budgets, and the root's
+  port net drives seven tree roots with a 1.46 ns slew (`runs/cts-1.rst`);
 - no final layout, GDS, hand-off views or whole `signoff run` yet, so no
   `runs/signoff.csv`; the ECO stage (`flow/eco.tcl`) has not been run;
 - the cell count is 2.8 times the planned 35,000, a third of it the
@@ -101,6 +99,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make own-checks` | the own checks on the final layout |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` |
 | `make ci` | the tests beside the flow through placement, `signoff run --early` and `make check` |
+| `make congestion` | a global-routing estimate of the placed database |
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang),
 Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the sky130A PDK with
