@@ -68,6 +68,9 @@ Open:
   at 1.1 ns of setup (`runs/groute-4.rst`);
 - the clock trees miss their skew and insertion budgets, and the root's
   port net drives seven tree roots with a 1.46 ns slew (`runs/cts-1.rst`);
+- antenna repair on global routes leaves 752 pins over the 1.5 ns slew
+  limit, most of them the diodes' own, so electrical repair must follow it
+  (`runs/groute-6.rst`);
 - no final layout, GDS, hand-off views or whole `signoff run` yet, so no
   `runs/signoff.csv`; the ECO stage (`flow/eco.tcl`) has not been run;
 - the cell count is 2.8 times the planned 35,000, a third of it the
