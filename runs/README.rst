@@ -173,9 +173,9 @@ says otherwise; utilization is the floorplan check's.
      - groute-4.rst
    * - groute-5
      - 32ce60e, density 0.55, adjustments 0.3/0.15/0.1/0.1
-     - global routing
-     - -0.76 (after the tree)
-     -
+     - global routing and repair (stopped before antenna repair)
+     - -2.25 (global-route parasitics)
+     - -560.4 (start-point sum)
      -
      - 74
      - not run

@@ -45,14 +45,14 @@ to met4:
    * - WNS on global routes after repair
      - -1.60 ns
      - -2.72 ns, TNS -258.8 ns
-     - see below
+     - -2.25 ns, 429 endpoints (stopped before antenna repair)
    * - hold at ff after antenna repair
      - +0.042 ns
      - -0.065 ns
      -
 
-Only the taller core routes globally with margin. Its spread placement
-costs setup, though: the solver's products and the lane sums travel
+Only the taller core routes globally with margin. Spreading the placement
+costs setup in both variants, though: the solver's products and the lane sums travel
 further, and the worst endpoint (``u_solver/zzd_lower_s4``) is 1.1 ns worse
 than in groute-3. Antenna repair after hold repair also left hold 65 ps
 short at the fast corner, so hold repair has to follow the antenna diodes.
