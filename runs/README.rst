@@ -175,7 +175,7 @@ says otherwise; utilization is the floorplan check's.
      - 32ce60e, density 0.55, adjustments 0.3/0.15/0.1/0.1
      - global routing and repair (stopped before antenna repair)
      - -2.25 (global-route parasitics)
-     - -560.4 (start-point sum)
+     - -180.7
      -
      - 74
      - not run
