@@ -28,7 +28,7 @@ routing has not finished, and no whole `signoff run` has been made.
 |---|---|---|---|
 | trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.19 ns placed (ideal clocks); -0.07 ns after the tree; -1.03 ns on global-route parasitics, 260 endpoints | place-7, cts-2, groute-6 |
 | fab_clk setup | slack >= 0 at 20.0 ns | met on global routes | groute-3 |
-| hold at ff_n40C_1v95, 40 ps | slack >= 0 | +0.050 ns after the tree and after global-route repair | cts-2, groute-6 |
+| hold at ff_n40C_1v95, 40 ps | slack >= 0 | +0.050 ns after the tree; +0.019 ns on global routes after antenna repair | cts-2, groute-6 |
 | global routing | no overflow | 0 overflowing gcells, with no capacity kept back | groute-6 |
 | detailed routing | no violation | not finished: 161,530 markers after the first pass of groute-3's database | route-1 |
 | clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.27 ns and 3.62 to 4.88 ns; fab_clk 0.23 ns and 1.04 to 1.27 ns | cts-2 |
