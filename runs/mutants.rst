@@ -3,7 +3,10 @@ Mutants
 
 ``signoff run --only mutants`` on the bench of commit 93bc4f9 (RTL 32ce60e)
 caught 29 of 30 mutants in the draw over all modules (bar 26) and 20 of 20 in
-control logic (bar 14), in 200 s on four threads.
+control logic (bar 14), in 200 s on four threads. ``make test`` on commit
+cb3589b, with the eight-stage solver, gave the same counts and the same
+survivor in 269 s, and coverage of 973 of 973 lines and 339 of 339
+branches.
 
 The one survivor, mutant 27, takes the reset away from ``inc_abandon`` in
 ``turn_assign``. Its next value is 0 whenever the synchronized trigger reset

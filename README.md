@@ -35,8 +35,8 @@ routing has not finished, and no whole `signoff run` has been made.
 | hold buffers | under 8% of cell area | 159 buffers from hold repair; not yet measured on a final layout | cts-2, groute-6 |
 | seed-to-track latency | 128 cycles | 128 | bench, workload run |
 | seed interval | one seed every 96 cycles | 96 | bench, workload run |
-| coverage | 90% of lines and branches | 100% of both | `make test` on 8bca356 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` on 8bca356 |
+| coverage | 90% of lines and branches | 100% of both (973 lines, 339 branches) | `make test` on cb3589b |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` on cb3589b |
 | cell count | about 35,000 planned, at most 105,000 synthesized | 98,278 synthesized | place-7 |
 | utilization | 46% | 44.7% at placement | place-7 |
 | band density | at most 65% | 54.6% | place-7 |
