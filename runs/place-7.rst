@@ -38,3 +38,10 @@ The nine failing endpoints are one of the new stage-3 products
 sums (-0.13 to -0.03 ns), one stage-1 product of the solver (-0.08 ns), a
 lane's z step and one predictor context register. Placement took 1,116 s
 on four threads.
+
+CI's flow (``bash .ci/run``) from a fresh clone of commit dbe7a2b, with an
+empty build folder and no HOME, reproduced these figures exactly
+(``wns -0.192 ns, tns -0.583 ns``) and exited 0 after 29 min 30 s. Its
+sign-off part passed lock, design, bench, coverage and mutants (264 s), and
+on the placed database placement, constrained, exceptions and sdc; the
+floorplan check reported its targets met.

@@ -21,7 +21,7 @@ Figures name the run that made them; runs are listed in `runs/README.rst`
 with the commit of their RTL. The figures below come from the flow at
 commit 8bca356 (the eight-stage solver: place-7, cts-2, groute-6), except
 where a row names an earlier run. CI's flow from a clean checkout of
-e4f2938 reproduced place-5 exactly. Nothing below is signed off: detailed
+dbe7a2b reproduced place-7 exactly and passed in 29.5 minutes. Nothing below is signed off: detailed
 routing has not finished, and no whole `signoff run` has been made.
 
 | target | specification | measured | run |
@@ -75,7 +75,7 @@ Open:
   `runs/signoff.csv`; the ECO stage (`flow/eco.tcl`) has not been run;
 - the cell count is 2.8 times the planned 35,000, a third of it the
   solver's exact chi-square products;
-- CI (`make ci`) took 30 minutes from a clean checkout, not 20;
+- CI (`make ci`) took 29.5 minutes from a clean checkout, not 20;
 - the production ECO.
 
 Open items of the sign-off command stand in `signoff/pending`.
