@@ -88,8 +88,9 @@ export SETUP_REPAIR_PASSES = 4
 export STITCH_STRIP = 40
 # global-route capacity kept back per layer, met1 to met4
 # with 0.45, 0.35 and 0.1, and with 0.2 on every layer, the band under the north row's western banks
-# overflowed by thousands of gcells and never converged (groute-2); with none it routed clean
-export GRT_ADJUST_MET1 = 0
+# overflowed by thousands of gcells and never converged (groute-2); with none, global routing converged
+# but left 100,000 met1 shorts to detailed routing (route-1), and 0.3 on met1 alone converged (groute-8)
+export GRT_ADJUST_MET1 = 0.3
 export GRT_ADJUST_MET2 = 0
 export GRT_ADJUST_MET3 = 0
 export GRT_ADJUST_MET4 = 0

@@ -12,6 +12,13 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# trig_clk's port net reaches the roots of every tree and gate across the band, which the port's assumed
+# driver took to a 1.46 ns slew (cts-2), so a root buffer at the pin takes the net over
+set block [ord::get_db_block]
+set box [[$block findBTerm trig_clk] getBBox]
+insert_buffer -net trig_clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name trig_clk_port_buffer \
+  -net_name trig_clk_root -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 detailed_placement
 
 # port budgets follow the tree: source the constraints again with the tree built

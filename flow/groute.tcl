@@ -34,6 +34,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # antennas, with margin: the srams' inputs carry only the area that their run-time lef adds
 repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+
+# the diodes load long nets past the slew limit (752 pins in groute-6), so electrical repair runs again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_antennas.rpt
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/groute_antennas.rpt

@@ -7,22 +7,39 @@ if {![grt::have_routes]} {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
+proc route_markers {report} {
+  set count 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+set markers [route_markers $reports/route_drc.rpt]
+puts "detailed routing: $markers markers"
 
 # antennas that detailed routing left: diodes, then route again, at most three rounds
+# each round reroutes the whole die, so it runs only on a route without markers
 set round 0
-while {[check_antennas] && $round < 3} {
+while {$markers == 0 && [check_antennas] && $round < 3} {
   repair_antennas -ratio_margin 30
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set markers [route_markers $reports/route_drc.rpt]
   incr round
 }
 check_antennas -report_file $reports/route_antennas.rpt
+report_design_area
 if {![design_is_routed]} {
+  # kept apart for a look at the unrouted nets, since make drops a failed stage's output
+  write_stage route_unrouted
   error "nets are left unrouted"
 }
-report_design_area
 
 write_stage route
