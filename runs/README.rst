@@ -211,3 +211,33 @@ says otherwise; utilization is the floorplan check's.
      - not run
      - see record
      - groute-6.rst
+   * - cts-3
+     - 8bca356
+     - clock trees on place-7, root buffer at the trig_clk pin
+     - -0.07
+     - -0.13
+     - +0.050
+     - not run
+     - not run
+     - see record
+     - cts-3.rst
+   * - groute-7
+     - 8bca356
+     - global routing and repair of cts-3, nothing kept back
+     - -1.01 (global-route parasitics)
+     - -83.1
+     - +0.033
+     - 0
+     - not run
+     - see record
+     - groute-7.rst
+   * - groute-8
+     - 8bca356
+     - global routing and repair of cts-3, 0.3 of met1 kept back
+     - -1.38 (global-route parasitics)
+     - -132.1
+     - -0.001
+     - 0
+     - not run
+     - see record
+     - groute-7.rst
