@@ -83,6 +83,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.60
+# sites kept free on the right of every cell, and routability-driven global placement
+export PLACE_PADDING = 0
+export PLACE_ROUTABILITY = 0
 export SETUP_REPAIR_PASSES = 4
 # scan stitching: height of the serpentine strips, um
 export STITCH_STRIP = 40
@@ -103,8 +106,10 @@ export HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # detailed routing, on a thread count of its own, since results follow the count
-export ROUTE_THREADS = 8
-export DROUTE_END_ITERATION = 64
+# the first full pass stops after two passes: its second pass removed a sixth of the markers in the part of
+# the die that it covered, so that 64 passes would take many hours and still end with shorts (route-2)
+export ROUTE_THREADS = 4
+export DROUTE_END_ITERATION = 1
 # the stage that the final database is filled from: route, or eco once the eco stage has been proven
 export FINAL_FROM = route
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

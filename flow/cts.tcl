@@ -5,6 +5,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(PLACE_PADDING) > 0} {
+  set_placement_padding -global -right $::env(PLACE_PADDING)
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # trees for trig_clk (flops, clock gates, sram clock pins) and fab_clk

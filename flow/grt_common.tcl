@@ -7,4 +7,7 @@ set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
 set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(PLACE_PADDING) > 0} {
+  set_placement_padding -global -right $::env(PLACE_PADDING)
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -14,11 +14,19 @@ foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AN
   repair_tie_fanout -separation 2 $library/$cell/$port
 }
 
+# free sites beside every cell for the router's pin access, in global and detailed placement
+set padding {}
+if {$::env(PLACE_PADDING) > 0} {
+  set_placement_padding -global -right $::env(PLACE_PADDING)
+  set padding [list -pad_right $::env(PLACE_PADDING)]
+}
+
 # global placement, then pins follow their cells
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$padding
 source $::env(PROJECT_DIR)/flow/pin_sides.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability {*}$padding
 
 # scan chains by location, then supplies for the new buffers
 file mkdir $::env(BUILD)/reports
