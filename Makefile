@@ -186,15 +186,20 @@ $(FINAL)/$(DESIGN_NAME)_%.lib: $(FINAL)/$(DESIGN_NAME).odb flow/views.tcl
 
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
 .PHONY: signoff own-checks
-signoff: gds views own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# a failed own check does not stop the sign-off run; make fails at the end if either failed
+signoff: gds views
+	status=0; $(MAKE) own-checks || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; exit $$status
 
 # own checks on the final layout: scan shift, four-state reset, hold-buffer area, clock skew and insertion,
-# and the floorplan targets
+# and the floorplan targets; every one runs, and the target fails if any of them failed
 own-checks: $(FINAL)/$(DESIGN_NAME).odb
-	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN_NAME).v $(BUILD)/reports/scan_chains.txt --work $(BUILD)/scan_shift
-	python3 scripts/four_state.py
-	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb openroad -no_init -no_splash -exit scripts/hold_area.tcl
+	status=0; \
+	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN_NAME).v $(BUILD)/reports/scan_chains.txt \
+	  --work $(BUILD)/scan_shift || status=1; \
+	python3 scripts/four_state.py || status=1; \
+	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb openroad -no_init -no_splash -exit scripts/hold_area.tcl || status=1; \
 	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb CLOCK_SPEF=$(FINAL)/$(DESIGN_NAME).spef \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
-	$(MAKE) check CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	$(MAKE) check CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb || status=1; \
+	exit $$status
