@@ -242,6 +242,15 @@ When the pass's last read has been accumulated, the lane copies its sums
 into output registers, which hold them for the solver while the sums start
 on the next pass or seed.
 
+The lane forms the weighted terms w s z and w z^2 of both words of a window
+in the cycle of the choice, and keeps those of the index-0 slot's candidate
+for the index-1 slot. The cycle of the sums then only selects a term and
+adds it. S2, Z1 and ZZ are accumulated as their low 12 bits, the bits above
+them and the carry out of the low bits, which the next step adds, to keep
+every carry in that cycle within 12 bits. The output registers hold these
+three sums in that form, with the carry as one more bit, and the solver adds
+the carry in its first two stages.
+
 Solver
 ------
 
@@ -288,9 +297,10 @@ For an invalid lane the values are computed all the same and ignored.
    * - stage
      - computes
    * - 1
-     - partial products of D, Nz and Nt, with S1 and Z0 split in halves
+     - partial products of D, Nz and Nt, with the carries of S2 and Z1,
+       reduced to three rows each
    * - 2
-     - D, Nz and Nt
+     - D, Nz and Nt, Z1 and ZZ with their carries
    * - 3
      - e and the table index of r, \|Nz\| and \|Nt\|, the twelve partial
        products of C
@@ -364,7 +374,7 @@ Cycles count from the seed's cycle A. The stages of a pass are:
      - H_p + 3
    * - last read of pass p (E_p)
      - R_p + (read cycles) - 1
-   * - bank register, crossbar, z, rz and choice, products, sums (for read r)
+   * - bank register, crossbar, z, rz, choice and products, sums (for read r)
      - r + 1 to r + 6, so the sums are complete in E_p + 7
    * - lane n enters the solver
      - E_p + 7 + n
@@ -629,5 +639,6 @@ At ss_100C_1v60 with 5% OCV and 360 ps of setup uncertainty:
      - 20.0 - 9.0 - 0.36 leaves about 10.6 ns from pin to register and register to pin
    * - any pipeline stage
      - about eight full-adder or mux4 levels; a product of at most about
-       12 by 15 bits in one stage (the solver's stage-1 products of 8 by 24
-       bits are the exception), wider products over two stages
+       12 by 15 bits in one stage, wider products over two stages (the
+       solver's first stage takes D, Nz and Nt to carry-save rows, which its
+       second stage adds)

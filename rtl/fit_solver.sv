@@ -4,15 +4,16 @@ module fit_solver #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    sums_valid,
-  // every sum fits in one bit less than its port, see the bounds below
+  // S0, S1 and Z0 fit in one bit less than their ports, see the bounds below,
+  // and the top bit of S2, Z1 and ZZ is the carry out of their low 12 bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]              sum_s0,
   input  logic [14:0]             sum_s1,
-  input  logic [24:0]             sum_s2,
   input  logic [15:0]             sum_z0,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [24:0]             sum_s2,
   input  logic [24:0]             sum_z1,
   input  logic [23:0]             sum_zz,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]              hit_count,
   output logic                    hold_shift,
   output logic                    res_valid,
@@ -42,16 +43,32 @@ module fit_solver #(
   localparam logic [1535:0] RECIP = recip_table();
   localparam logic [127:0] RDOF = rdof_table();
 
-  // square from the diagonal bits and the doubled cross products, which takes
-  // about half the partial products of a multiplier
-  function automatic logic [27:0] square(input logic [13:0] value);
-    square = '0;
-    for (int i = 0; i < 14; i++) begin
-      square = square + (28'(value[i]) << (2 * i));
-      for (int j = i + 1; j < 14; j++) begin
-        square = square + (28'(value[i] & value[j]) << (i + j + 1));
+  // up to 32 rows of 40 bits reduced to three rows of the same sum, three rows
+  // into two at each level, so that carries run only in the add that follows
+  function automatic logic [2:0][39:0] compress(input logic [31:0][39:0] rows, input int count);
+    logic [31:0][39:0] level;
+    logic [39:0]       sum;
+    logic [39:0]       carry;
+    int                remaining;
+    int                kept;
+    level = rows;
+    remaining = count;
+    while (remaining > 3) begin
+      kept = 0;
+      for (int i = 0; i + 2 < remaining; i += 3) begin
+        sum = level[i] ^ level[i+1] ^ level[i+2];
+        carry = (level[i] & level[i+1]) | (level[i] & level[i+2]) | (level[i+1] & level[i+2]);
+        level[kept] = sum;
+        level[kept+1] = carry << 1;
+        kept += 2;
       end
+      for (int i = remaining - remaining % 3; i < remaining; i++) begin
+        level[kept] = level[i];
+        kept += 1;
+      end
+      remaining = kept;
     end
+    compress = level[2:0];
   endfunction
 
   // leading zeros of a 64-bit word by a tree of halves, bit 6 set for zero
@@ -153,75 +170,158 @@ module fit_solver #(
   logic        [23:0] s2_early;
   logic signed [14:0] z0_early;
   logic signed [23:0] z1_early;
+  logic               s2_carry;
+  logic               z1_carry;
 
   assign s0_early = sum_s0[4:0];
   assign s1_early = sum_s1[13:0];
   assign s2_early = sum_s2[23:0];
   assign z0_early = sum_z0[14:0];
   assign z1_early = sum_z1[23:0];
+  assign s2_carry = sum_s2[24];
+  assign z1_carry = sum_z1[24];
 
-  // stage 1: partial products of D, Nz and Nt, S1 and Z0 split in halves
-  logic        [6:0]  s1_upper;
-  logic        [6:0]  s1_lower;
-  logic signed [7:0]  s1_upper_signed;
-  logic signed [7:0]  s1_lower_signed;
-  logic signed [5:0]  s0_signed;
-  logic signed [24:0] s2_signed;
-  logic signed [7:0]  z0_upper;
-  logic        [6:0]  z0_lower;
+  // stage 1: D, Nz and Nt as three rows each
+  // a negative term takes the ones' complement of its partial products and the
+  // units that this drops are added back, which for -x y with x unsigned is x
+  // itself, a signed multiplicand has its sign bit inverted in every row with a
+  // constant that makes up for it, so that no row is sign-extended, and the
+  // carries of S2 and Z1 enter as rows of their own at bit 12
+  logic        [31:0][39:0] d_rows;
+  logic        [31:0][39:0] nz_rows;
+  logic        [31:0][39:0] nt_rows;
+  logic        [39:0]       d_constant;
+  logic        [39:0]       nz_constant;
+  logic        [39:0]       nt_constant;
 
-  assign s1_upper = s1_early[13:7];
-  assign s1_lower = s1_early[6:0];
-  assign s1_upper_signed = {1'b0, s1_upper};
-  assign s1_lower_signed = {1'b0, s1_lower};
-  assign s0_signed = {1'b0, s0_early};
-  assign s2_signed = {1'b0, s2_early};
-  assign z0_upper = z0_early[14:7];
-  assign z0_lower = z0_early[6:0];
+  // D = S0 S2 - S1^2, with row i of the square holding bit i squared and its
+  // cross products with the bits above it, and rows i and i+8 sharing a row
+  // because they never overlap
+  always_comb begin
+    d_rows = '0;
+    d_constant = '0;
+    for (int i = 0; i < 5; i++) begin
+      d_rows[i] = s0_early[i] ? 40'(s2_early) << i : 40'd0;
+    end
+    for (int i = 0; i < 14; i++) begin
+      d_rows[5 + i % 8][2 * i] = ~s1_early[i];
+      d_constant = d_constant - (40'd1 << (2 * i));
+      for (int j = i + 1; j < 14; j++) begin
+        d_rows[5 + i % 8][i + j + 1] = ~(s1_early[i] & s1_early[j]);
+        d_constant = d_constant - (40'd1 << (i + j + 1));
+      end
+    end
+    d_rows[13] = d_constant;
+    d_rows[14] = s2_carry ? 40'(s0_early) << 12 : 40'd0;
+  end
 
-  logic        [28:0] s0s2_s2;
-  logic        [27:0] s1_square_s2;
-  logic signed [31:0] s2z0_upper_s2;
-  logic        [30:0] s2z0_lower_s2;
-  logic signed [30:0] s1z1_upper_s2;
-  logic signed [30:0] s1z1_lower_s2;
-  logic signed [28:0] s0z1_s2;
-  logic signed [21:0] s1z0_upper_s2;
-  logic signed [21:0] s1z0_lower_s2;
+  // Nz = S2 Z0 - S1 Z1, with the sign row of Z0 negated
+  always_comb begin
+    nz_rows = '0;
+    nz_constant = '0;
+    for (int i = 0; i < 14; i++) begin
+      nz_rows[i] = z0_early[i] ? 40'(s2_early) << i : 40'd0;
+    end
+    for (int k = 0; k < 24; k++) begin
+      nz_rows[14][14 + k] = ~(z0_early[14] & s2_early[k]);
+      nz_constant = nz_constant - (40'd1 << (14 + k));
+    end
+    for (int i = 0; i < 14; i++) begin
+      for (int k = 0; k < 23; k++) begin
+        nz_rows[15 + i][i + k] = s1_early[i] & ~z1_early[k];
+      end
+      nz_rows[15 + i][i + 23] = ~(s1_early[i] & ~z1_early[23]);
+      nz_constant = nz_constant - (40'd1 << (i + 23));
+    end
+
+    // the added S1 takes bit i of row i+1, and its bit 13 the free bit 13 of
+    // the negated row
+    for (int i = 0; i < 13; i++) begin
+      nz_rows[16 + i][i] = s1_early[i];
+    end
+    nz_rows[14][13] = s1_early[13];
+
+    // carries of S2 and Z1
+    for (int k = 0; k < 14; k++) begin
+      nz_rows[30][12 + k] = s2_carry & z0_early[k];
+      nz_rows[31][12 + k] = ~(z1_carry & s1_early[k]);
+      nz_constant = nz_constant - (40'd1 << (12 + k));
+    end
+    nz_rows[30][26] = ~(s2_carry & z0_early[14]);
+    nz_constant = nz_constant - (40'd1 << 26);
+    nz_rows[29] = nz_constant;
+  end
+
+  // Nt = S0 Z1 - S1 Z0, with the added S1 as in Nz and its bit 13 in the
+  // constant row, whose low 14 bits are zero
+  always_comb begin
+    nt_rows = '0;
+    nt_constant = '0;
+    for (int i = 0; i < 5; i++) begin
+      for (int k = 0; k < 23; k++) begin
+        nt_rows[i][i + k] = s0_early[i] & z1_early[k];
+      end
+      nt_rows[i][i + 23] = ~(s0_early[i] & z1_early[23]);
+      nt_constant = nt_constant - (40'd1 << (i + 23));
+    end
+    for (int i = 0; i < 14; i++) begin
+      for (int k = 0; k < 14; k++) begin
+        nt_rows[5 + i][i + k] = s1_early[i] & ~z0_early[k];
+      end
+      nt_rows[5 + i][i + 14] = ~(s1_early[i] & ~z0_early[14]);
+      nt_constant = nt_constant - (40'd1 << (i + 14));
+    end
+    for (int i = 0; i < 13; i++) begin
+      nt_rows[6 + i][i] = s1_early[i];
+    end
+    nt_rows[19] = nt_constant | {26'd0, s1_early[13], 13'd0};
+    nt_rows[20] = z1_carry ? 40'(s0_early) << 12 : 40'd0;
+  end
+
+  logic        [2:0][39:0]  d_reduced;
+  logic        [2:0][39:0]  nz_reduced;
+  logic        [2:0][39:0]  nt_reduced;
+  logic        [2:0][28:0]  d_s2;
+  logic        [2:0][39:0]  nz_s2;
+  logic        [2:0][29:0]  nt_s2;
+
+  assign d_reduced = compress(d_rows, 15);
+  assign nz_reduced = compress(nz_rows, 32);
+  assign nt_reduced = compress(nt_rows, 21);
 
   always_ff @(posedge clk) begin
-    s0s2_s2 <= s0_early * s2_early;
-    s1_square_s2 <= square(s1_early);
-    s2z0_upper_s2 <= s2_signed * z0_upper;
-    s2z0_lower_s2 <= s2_early * z0_lower;
-    s1z1_upper_s2 <= s1_upper_signed * z1_early;
-    s1z1_lower_s2 <= s1_lower_signed * z1_early;
-    s0z1_s2 <= s0_signed * z1_early;
-    s1z0_upper_s2 <= s1_upper_signed * z0_early;
-    s1z0_lower_s2 <= s1_lower_signed * z0_early;
+    for (int i = 0; i < 3; i++) begin
+      d_s2[i] <= d_reduced[i][28:0];
+      nz_s2[i] <= nz_reduced[i];
+      nt_s2[i] <= nt_reduced[i][29:0];
+    end
   end
 
   // sums and count carried for the later stages
   logic signed [14:0] z0_s2;
   logic signed [23:0] z1_s2;
   logic        [22:0] zz_s2;
+  logic               z1_carry_s2;
+  logic               zz_carry_s2;
   logic        [3:0]  count_s2;
 
   always_ff @(posedge clk) begin
     z0_s2 <= z0_early;
     z1_s2 <= z1_early;
     zz_s2 <= sum_zz[22:0];
+    z1_carry_s2 <= z1_carry;
+    zz_carry_s2 <= sum_zz[23];
     count_s2 <= hit_count;
   end
 
-  // stage 2: D, Nz and Nt
+  // stage 2: D, Nz and Nt, and Z1 and ZZ with their carries
   logic        [28:0] d_sum;
   logic signed [39:0] nz_sum;
   logic signed [29:0] nt_sum;
 
-  assign d_sum = s0s2_s2 - 29'(s1_square_s2);
-  assign nz_sum = (40'(s2z0_upper_s2) <<< 7) + 40'(s2z0_lower_s2) - (40'(s1z1_upper_s2) <<< 7) - 40'(s1z1_lower_s2);
-  assign nt_sum = 30'(s0z1_s2) - (30'(s1z0_upper_s2) <<< 7) - 30'(s1z0_lower_s2);
+  assign d_sum = d_s2[0] + d_s2[1] + d_s2[2];
+  assign nz_sum = nz_s2[0] + nz_s2[1] + nz_s2[2];
+  assign nt_sum = nt_s2[0] + nt_s2[1] + nt_s2[2];
 
   logic        [28:0] d_s3;
   logic signed [39:0] nz_s3;
@@ -236,8 +336,8 @@ module fit_solver #(
     nz_s3 <= nz_sum;
     nt_s3 <= nt_sum;
     z0_s3 <= z0_s2;
-    z1_s3 <= z1_s2;
-    zz_s3 <= zz_s2;
+    z1_s3 <= z1_s2 + (24'(z1_carry_s2) << 12);
+    zz_s3 <= zz_s2 + (23'(zz_carry_s2) << 12);
     count_s3 <= count_s2;
   end
 
