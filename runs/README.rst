@@ -241,3 +241,43 @@ says otherwise; utilization is the floorplan check's.
      - not run
      - see record
      - groute-7.rst
+   * - route-2
+     - 8bca356
+     - two passes of detailed routing of groute-8
+     - -1.26 (extracted, flow)
+     - -108.8
+     - -0.024
+     - 0 at global route
+     - 85,505 after the second pass
+     - 783,145 um2 of cells
+     - route-2.rst
+   * - signoff-1
+     - 8bca356
+     - whole sign-off run on route-2, both modes, every corner
+     - -1.88
+     - see signoff.csv
+     - -0.017 (tt)
+     -
+     - 35,032 router, 18,281 DRC
+     - 98,270 synthesized
+     - route-2.rst
+   * - place-8, groute-9
+     - 8bca356, one site of padding
+     - placement and global routing
+     - -0.61 placed, -2.37 global route
+     -
+     - -0.069
+     - 0
+     - not run
+     -
+     - place-8.rst
+   * - place-9, groute-10
+     - caf4040 (frozen RTL)
+     - placement, tree, global routing
+     - -1.22 placed, -1.85 global route
+     - -65.4
+     - +0.020
+     - 0
+     - not run
+     -
+     - place-8.rst
