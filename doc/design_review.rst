@@ -81,24 +81,26 @@ run that covers it. Bench runs are named by their plusargs.
      - Valid bits and read address logic move to the column channels, the
        outline meets 46% overall and at most 65% in the band.
      - The floorplan check's band density on every placed run, the density
-       map and the layout picture in runs/; global routing of the clock-tree
-       database without overflow (groute-3). Detailed routing is still open:
-       route-1 left 155,837 markers, mostly met1 shorts.
+       map and the layout picture in runs/; global routing without overflow (groute-8). The whole sign-off run
+       signoff-1 on route-2 fails routing (35,032 markers): density in the
+       band rises to 92% after repair, so R-7 stays open.
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate
      - met1 rails and met4 straps stop at each SRAM's halo; only met5 crosses
        the SRAMs, joined by via4 to their rings.
-     - Sign-off routing, grid, drc and lvs on the first routed database,
-       which does not exist yet; pdngen's own check passes on every run.
+     - signoff-1 on route-2: grid and macros pass; drc and lvs fail on the
+       unfinished signal routing, so the straps' own clearance is not yet
+       shown clean.
    * - R-9
      - The SRAM inputs carry a 0.04 ns transition limit that no cell meets at
        the slow corner.
      - moderate
      - A run-time Liberty copy without the limit, the SDC's max transition on
        those pins, and [[timing.macro_pin]] entries with the reason.
-     - Sign-off electrical at the first full pass, not yet run; the flow's
-       repair reads the SDC's 1.5 ns on those pins at every stage.
+     - signoff-1: electrical holds the 440 listed SRAM pins to the SDC's
+       limits and finds no miss on them; the SRAM dout1 loads are a miss of
+       their own.
    * - R-10
      - The cell ceiling lets a much larger design pass; an ECO clock entry
        naming only one clock leaves the other at 40 ps; the SRAM power adds

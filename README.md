@@ -8,75 +8,66 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![placed layout](runs/place-5-layout.png)
+![routed layout](runs/route-2-layout.png)
 
-The picture is the placed database of run place-5 (RTL 32ce60e). The SRAMs
-are the pink blocks; the north row is mirrored so that every read port
-faces the central band that holds the fit core, and the outer channels are
-left to the SRAMs' write-port wires. No routed layout exists yet.
+The picture is the routed database of run route-2 (RTL 8bca356). The SRAMs
+sit in two rows of four, the north row mirrored so that every read port
+faces the central band that holds the fit core. The routing is not clean.
 
 ## Targets
 
-Figures name the run that made them; runs are listed in `runs/README.rst`
-with the commit of their RTL. The figures below come from the flow at
-commit 8bca356 (the eight-stage solver: place-7, cts-2, groute-6), except
-where a row names an earlier run. CI's flow from a clean checkout of
-dbe7a2b reproduced place-7 exactly and passed in 29.5 minutes. Nothing below is signed off: detailed
-routing has not finished, and no whole `signoff run` has been made.
+Figures come from the whole sign-off run signoff-1 (`runs/route-2.rst`,
+`runs/signoff.csv`) on the routed base route-2, made at commit d423cca with
+RTL 8bca356, unless a row names another run. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.19 ns placed (ideal clocks); -0.07 ns after the tree; -1.03 ns on global-route parasitics, 260 endpoints | place-7, cts-2, groute-6 |
-| fab_clk setup | slack >= 0 at 20.0 ns | met on global routes | groute-3 |
-| hold at ff_n40C_1v95, 40 ps | slack >= 0 | +0.050 ns after the tree; +0.019 ns on global routes after antenna repair | cts-2, groute-6 |
-| global routing | no overflow | 0 overflowing gcells, with no capacity kept back | groute-6 |
-| detailed routing | no violation | not finished: 161,530 markers after the first pass of groute-3's database | route-1 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.27 ns and 3.62 to 4.88 ns; fab_clk 0.23 ns and 1.04 to 1.27 ns | cts-2 |
-| hold buffers | under 8% of cell area | 159 buffers from hold repair; not yet measured on a final layout | cts-2, groute-6 |
-| seed-to-track latency | 128 cycles | 128 | bench, workload run |
-| seed interval | one seed every 96 cycles | 96 | bench, workload run |
-| coverage | 90% of lines and branches | 100% of both (973 lines, 339 branches) | `make test` on cb3589b |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` on cb3589b |
-| cell count | about 35,000 planned, at most 105,000 synthesized | 98,278 synthesized | place-7 |
-| utilization | 46% | 44.7% at placement | place-7 |
-| band density | at most 65% | 54.6% | place-7 |
-| outline aspect | 1.8 to 2.2 | 2.08 (die 2612.64 x 1256.64 um) | place-5 |
-| signal layers | met1 to met4, met5 power only | set in the flow | |
-| static IR drop | 2.5% per rail | not run | |
-| modes | func and shift, full scan, clock gating | both SDCs; 7,614 scan flops in 8 chains (82 and 7 x 1,076) at place-5 | place-5 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -1.88 ns, 1,325 endpoints | signoff-1 |
+| trig_clk setup, frozen RTL | slack >= 0 | -1.85 ns on global-route parasitics | groute-10 |
+| hold, every corner, 40 ps | slack >= 0 | -0.017 ns at tt (two SRAM addr1 pins); +0.008 ss, +0.011 ff | signoff-1 |
+| detailed routing, DRC, LVS | clean | 35,032 router markers, 18,281 DRC, 3,025 shorts | signoff-1 |
+| antenna | none | 189 nets | signoff-1 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.40 ns and 3.06 to 4.46 ns | own clock report on route-2 |
+| hold buffers | under 8% of cell area | 0.13% | own check on route-2 |
+| static IR drop | 2.5% | 0.03% | signoff-1 |
+| power | | 119.8 mW (49.8 mW SRAM) | signoff-1 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | signoff-1 bench |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches, 30 of 30, 20 of 20 on the frozen RTL | `make test` on caf4040 |
+| cell count | at most 105,000 synthesized | 98,270 | signoff-1 |
+| utilization, band density | 46%, at most 65% | 44.7%, 54.6% at placement | place-7 |
+| outline | aspect 1.8 to 2.2 | die 2612.64 x 1256.64 um, core 2579.68 x 1224.0 um (2.08) | signoff-1 |
+| modes | func and shift | both timed at every corner; 7,874 scan flops in 8 chains, all shifted | signoff-1, own scan shift |
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
-the design review table (`doc/design_review.rst`), the reference model and
-its vectors, the RTL at full size with an eight-stage solver, the
-self-checking testbench with twelve runs passing at 100% line and branch
-coverage, constraints for both modes, scan stitching by location, clock
-trees, global routing without overflow, the flow's stages from detailed
-routing to GDS and the hand-off views, and the own checks (scan shift,
-four-state reset, hold-buffer area, clock skew and insertion, floorplan
-targets), each seen to fail on a bad input (`runs/checks.rst`).
+RTL freeze is declared at commit caf4040. From here on an RTL change needs
+a reason from a report, a review or a failing test. The first such reason
+is known: groute-10 puts the hypothesis generator's z prediction
+(`u_hyp/g_lane[2].p1_z`, -1.85 ns) and its turn setup (`ctx_kappa`, -1.88 ns
+in signoff-1) at the top.
+
+Closed: the specification, interface and design review, the model and
+vectors, the full-size RTL, the testbench with coverage and mutants in CI,
+constraints for both modes, scan stitching, clock trees with a root buffer
+at the pin, global routing without overflow, a routed base taken through
+fill, GDS and the hand-off views (LEF, Liberty at three corners in separate
+sessions, netlist, SPEF, SDC of each mode), a whole `signoff run` in both
+modes with `runs/signoff.csv`, and the own checks, each seen to fail on a
+bad input.
 
 Open:
-- RTL freeze is not declared. On global routes the worst paths are now the
-  lanes' ZZ sum, where a square and a 23-bit add feed both the accumulator
-  and the held sums in one cycle (`g_lane[0].u_lane/held_zz`), then the
-  solver's new stage-3 products and its stage-1 products (`runs/groute-6.rst`);
-- detailed routing: with no capacity kept back in global routing it left
-  161,530 markers, mostly met1 shorts (`runs/route-1.rst`); with capacity
-  kept back only a 66 um taller core at a lower density routed globally,
-  at 1.1 ns of setup (`runs/groute-4.rst`);
-- the clock trees miss their skew and insertion budgets, and the root's
-  port net drives seven tree roots with a 1.46 ns slew (`runs/cts-1.rst`);
-- antenna repair on global routes leaves 752 pins over the 1.5 ns slew
-  limit, most of them the diodes' own, so electrical repair must follow it
-  (`runs/groute-6.rst`);
-- no final layout, GDS, hand-off views or whole `signoff run` yet, so no
-  `runs/signoff.csv`; the ECO stage (`flow/eco.tcl`) has not been run;
-- the cell count is 2.8 times the planned 35,000, a third of it the
-  solver's exact chi-square products;
-- CI (`make ci`) took 29.5 minutes from a clean checkout, not 20;
-- the production ECO.
+- detailed routing does not converge: the band's local density rises from
+  at most 68% at placement to 92% after repair, and two passes leave 85,505
+  markers (`runs/route-2.rst`, `runs/place-8.rst`);
+- setup at ss (-1.88 ns) in the hypothesis generator; hold at tt on two
+  SRAM address pins;
+- trig_clk skew and insertion, clock slew at tt, the SRAM dout1 loads and
+  the slew of diode-loaded nets;
+- the rtl check's unmatched registers, [[allow]] reasons for constant and
+  unread bits, and the stale shift crossing entry;
+- the ECO stage (`flow/eco.tcl`) has not been run; the production ECO;
+- CI takes about 30 minutes, not 20;
+- the cell count is 2.8 times the planned 35,000.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
