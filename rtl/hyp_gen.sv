@@ -61,15 +61,50 @@ module hyp_gen #(
     end
   endfunction
 
+  // three rows to two of the same sum, the carries shifted up
+  function automatic logic [1:0][22:0] add3(
+    input logic [22:0] a,
+    input logic [22:0] b,
+    input logic [22:0] c
+  );
+    add3[0] = a ^ b ^ c;
+    add3[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // slope times path plus z0 scaled up by 1024, as eleven rows reduced in five levels of full adders
+  // so that carries run only in the last add; its top 13 bits are the rise shifted down plus z0
   function automatic logic signed [9:0] layer_z(
     input logic signed [9:0]  z0,
     input logic signed [11:0] slope,
     input logic [9:0]         path
   );
-    logic signed [22:0] rise;
+    logic [10:0][22:0] row;
+    logic [1:0][22:0]  level1a;
+    logic [1:0][22:0]  level1b;
+    logic [1:0][22:0]  level1c;
+    logic [1:0][22:0]  level2a;
+    logic [1:0][22:0]  level2b;
+    logic [1:0][22:0]  level3a;
+    logic [1:0][22:0]  level3b;
+    logic [1:0][22:0]  level4;
+    logic [1:0][22:0]  level5;
+    logic [22:0]       total;
     logic signed [12:0] sum;
-    rise = slope * signed'({1'b0, path});
-    sum = 13'(rise >>> 10) + 13'(z0);
+    for (int i = 0; i < 10; i++) begin
+      row[i] = path[i] ? 23'(slope) << i : 23'd0;
+    end
+    row[10] = 23'(z0) << 10;
+    level1a = add3(row[0], row[1], row[2]);
+    level1b = add3(row[3], row[4], row[5]);
+    level1c = add3(row[6], row[7], row[8]);
+    level2a = add3(level1a[0], level1a[1], level1b[0]);
+    level2b = add3(level1b[1], level1c[0], level1c[1]);
+    level3a = add3(level2a[0], level2a[1], level2b[0]);
+    level3b = add3(level2b[1], row[9], row[10]);
+    level4 = add3(level3a[0], level3a[1], level3b[0]);
+    level5 = add3(level4[0], level4[1], level3b[1]);
+    total = level5[0] + level5[1];
+    sum = signed'(total[22:10]);
     if (sum > 13'sd511) begin
       layer_z = 10'sd511;
     end else if (sum < -13'sd511) begin

@@ -31,18 +31,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# ports that the formats leave unused
+[[allow]]
+what = "constant_output"
+names = ["track_data[15]", "track_data[16]", "track_data[17]"]
+reason = "the track word's lanes field has a bit for each of up to six lanes, and the bits of lanes 3 to 5 read 0 with three lanes"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[0]", "hit_data[1]"]
+reason = "bits 1:0 of the hit word are ignored by the format"
+
+[[allow]]
+what = "unread_input"
+names = ["seed_data[0]", "seed_data[1]", "seed_data[2]", "seed_data[3]", "seed_data[4]", "seed_data[5]", "seed_data[6]", "seed_data[7]", "seed_data[8]", "seed_data[9]", "seed_data[10]", "seed_data[11]", "seed_data[12]", "seed_data[13]", "seed_data[14]", "seed_data[15]", "seed_data[16]", "seed_data[17]", "seed_data[18]", "seed_data[19]", "seed_data[20]", "seed_data[21]"]
+reason = "bits 21:0 of the seed word are ignored by the format"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a sequential transfer is served as a non-sequential one, so only htrans[1] (a transfer, not idle or busy) is read"
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
 from = ["trig_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers, trig_rst_n on each clock"
-
-[[crossing]]
-scheme = "other"
-from = ["trig_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds every reset synchronizer and its output inactive while shifting, so the reset ports reach no register"
 
 [[crossing]]
 scheme = "synchroniser"
