@@ -163,6 +163,10 @@ t_ref (see `Turn decision`_), the sign sg = +1 for charge 0 and -1 for charge
 The two bins b_lo and b_hi bracket phi_e. The first pass uses z0_ref = the
 prior z0 (PRIOR[9:0]) and t_ref = SLOPE.
 
+z_pred is formed in the cycle after t_ref is loaded. The rows of t_ref * s
+and z0_ref * 1024 are reduced by five levels of full adders ahead of one
+add, whose bits 22:10 are z0_ref + ((t_ref * s) >>> 10).
+
 Read schedule
 -------------
 
