@@ -87,8 +87,6 @@ export PLACE_DENSITY = 0.60
 export PLACE_PADDING = 0
 export PLACE_ROUTABILITY = 0
 export SETUP_REPAIR_PASSES = 4
-# timing-driven global placement (CI's quick placement turns it off, with no repair passes)
-export PLACE_TIMING_DRIVEN = 1
 # scan stitching: height of the serpentine strips, um
 export STITCH_STRIP = 40
 # global-route capacity kept back per layer, met1 to met4
@@ -103,6 +101,10 @@ export GRT_ADJUST_MET4 = 0
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# clock buffers with at most CTS_SMALL_FANOUT sinks within CTS_SMALL_SPAN um (half perimeter) after the tree
+export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CTS_SMALL_FANOUT = 8
+export CTS_SMALL_SPAN = 80
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
 export HOLD_MARGIN = 0.05

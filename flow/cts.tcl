@@ -13,12 +13,32 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # trees for trig_clk (flops, clock gates, sram clock pins) and fab_clk
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# the tree builder gives every gated net its own tree of root and leaf buffers, three clkbuf_16 for a gate's
+# eight registers, which packed the register file's column channel to 95% (cts-5); buffers that drive a few
+# sinks close by are taken down to a small buffer
+set block [ord::get_db_block]
+set small [lindex [get_lib_cells */$::env(CTS_SMALL_BUFFER)] 0]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $::env(CTS_SMALL_BUFFER)} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set box [$net getTermBBox]
+  set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+  if {$sinks <= $::env(CTS_SMALL_FANOUT) && $span < $::env(CTS_SMALL_SPAN)} {
+    replace_cell [$inst getName] $small
+    incr resized
+  }
+}
+puts "clock buffers taken down to $::env(CTS_SMALL_BUFFER): $resized"
 
 # trig_clk's port net reaches the roots of every tree and gate across the band, which the port's assumed
 # driver took to a 1.46 ns slew (cts-2), so a root buffer at the pin takes the net over
-set block [ord::get_db_block]
 set box [[$block findBTerm trig_clk] getBBox]
 insert_buffer -net trig_clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name trig_clk_port_buffer \
   -net_name trig_clk_root -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]

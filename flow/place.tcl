@@ -26,9 +26,7 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$padding
 source $::env(PROJECT_DIR)/flow/pin_sides.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
-# timing-driven global placement is left out only by CI's quick placement (PLACE_TIMING_DRIVEN = 0)
-set timing [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement -density $::env(PLACE_DENSITY) {*}$timing {*}$routability {*}$padding
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability {*}$padding
 
 # scan chains by location, then supplies for the new buffers
 file mkdir $::env(BUILD)/reports
@@ -45,10 +43,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # setup repair against the slow corner
-# (CI's quick placement sets no passes and runs none)
-if {$::env(SETUP_REPAIR_PASSES) > 0} {
-  repair_timing -setup -setup_margin 0.1 -max_passes $::env(SETUP_REPAIR_PASSES)
-}
+repair_timing -setup -setup_margin 0.1 -max_passes $::env(SETUP_REPAIR_PASSES)
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
