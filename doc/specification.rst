@@ -525,13 +525,17 @@ Floorplan
 
 The outline follows from the placed cell area and the SRAMs. Placement of
 the three-lane netlist with scan flops, taps and repair buffers holds
-733,330 um2 of standard cells (run place-1 in ``runs/``), and the eight
+764,286 um2 of standard cells (run place-13 in ``runs/``), and the eight
 SRAMs take 8 x 479.78 x 397.5 = 1,525,700 um2. At 46% utilization of the
-free area the core needs 733,330 / 0.46 + 1,525,700 = 3.12 mm2, which at an
-aspect of 2.1 is about 2560 x 1220 um. The core is 2580 x 1224 um (450
-rows) inside a 15 um margin, an aspect of 2.07 for the die. Utilization is
-measured on the final routed database, where the clock tree and hold repair
-add a few points to the 44.9% at placement.
+free area the core needs 764,286 / 0.46 + 1,525,700 = 3.19 mm2. The SRAMs
+block met1 to met4, so every signal wire of the fit core runs in the band
+between the two rows, and the band's height rather than the die's width
+limits routing. The first outline, 2580 x 1224 um at an aspect of 2.08, left
+a band of 340.8 um, and its detailed routing did not converge (route-2). The
+core is therefore 2420 x 1305.6 um (480 rows, 3.16 mm2) inside a 16.32 um
+margin, so the die is 2452.64 x 1338.24 um, an aspect of 1.83, and the band
+is 423.6 um tall. Utilization is 46.8% at placement and is measured again on
+the final routed database, where the clock tree and repair add a few points.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +550,7 @@ add a few points to the 44.9% at placement.
      - 397.5 um
      - read ports facing north
    * - central band
-     - 340.8 um
+     - 423.6 um
      - bank output registers at the dout1 pins, crossbar, hypothesis
        generator, solver, turn decision and register file at the centre,
        lanes on both sides
@@ -554,17 +558,17 @@ add a few points to the 44.9% at placement.
      - 397.5 um
      - read ports facing south
    * - north channel
-     - 45.8 um
+     - 44.6 um
      - the north SRAMs' port 0 wires and the AHB-Lite slave's pins, under a
        soft placement blockage that still lets port buffers in
    * - west strip
-     - 180 um
+     - 115 um
      - ``hit_ingest``, the hit and seed port registers
    * - column channels
-     - 3 x 100 um
+     - 3 x 90 um
      - valid bits and read address logic of the neighbouring banks
    * - east strip
-     - about 181 um
+     - 115.5 um
      - ``track_out`` and the track port registers
 
 Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, and each has a
@@ -577,7 +581,7 @@ estimated from the buses that cross it: the four western banks' words and
 valid bits to the crossbar (132), their read addresses (36), one lane's
 inputs and held sums (about 215), and the configuration bundle to the
 ingest (about 120), about 500 wires. The band's met1 and met3 give about
-1,500 horizontal tracks over 340.8 um, so the demand is about 33%, under the
+1,870 horizontal tracks over 423.6 um, so the demand is about 27%, under the
 60% allowed. Global routing will measure it.
 
 Power grid
@@ -601,8 +605,10 @@ reaches the flops, the register file's clock gates and all sixteen SRAM
 clock pins, and ``fab_clk`` only the AHB-Lite slave and its synchronizer.
 Both trees are built by the flow's tree builder from clkbuf_4, clkbuf_8 and
 clkbuf_16 cells, with a clkbuf_16 at each root and leaf clusters of at most
-20 sinks within 50 um, and route on met3 and met4. The gated table groups of
-the register file hang below their clock gates.
+40 sinks within 100 um, and route on met3 and met4. The gated table groups of
+the register file hang below their clock gates. The tree builder gives each
+gated net its own root and leaf buffers, so a clock buffer that drives at most
+eight sinks within 80 um (half perimeter) is a clkbuf_4.
 
 .. list-table::
    :header-rows: 1

@@ -39,14 +39,16 @@ export ADDER_MAP_FILE =
 export WORK_HOME = $(BUILD)/orfs
 
 # floorplan, um
-export CORE_WIDTH = 2580
-export CORE_HEIGHT = 1224
+# the band between the rows holds the fit core; at 2580 x 1224 (aspect 2.08) it was 341 um tall and detailed
+# routing left 85,505 markers (route-2), so the outline is taller at about the same area
+export CORE_WIDTH = 2420
+export CORE_HEIGHT = 1305.6
 # six rows, so that the core edges lie on the 2.72 um row grid and no row is lost
 export CORE_MARGIN = 16.32
 # the outer channels carry the write ports' wires alone; 30 um overflowed at global route (groute-1)
 export OUTER_CHANNEL = 44
-export COLUMN_CHANNEL = 100
-export WEST_STRIP = 180
+export COLUMN_CHANNEL = 90
+export WEST_STRIP = 115
 export MACRO_HALO = 2
 # a strip along each read-port edge is kept free of cells for pin access
 export MACRO_PIN_KEEPOUT = 10
@@ -82,7 +84,8 @@ export SCAN_EXEMPT =
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
-export PLACE_DENSITY = 0.60
+# 0.60 packed bins of the band to 75% at placement (place-10)
+export PLACE_DENSITY = 0.50
 # sites kept free on the right of every cell, and routability-driven global placement
 export PLACE_PADDING = 0
 export PLACE_ROUTABILITY = 0
@@ -105,16 +108,14 @@ export CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_SMALL_FANOUT = 8
 export CTS_SMALL_SPAN = 80
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 100
 export HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # detailed routing, on a thread count of its own, since results follow the count
-# the first full pass stops after two passes: its second pass removed a sixth of the markers in the part of
-# the die that it covered, so that 64 passes would take many hours and still end with shorts (route-2)
-export ROUTE_THREADS = 4
-export DROUTE_END_ITERATION = 1
+export ROUTE_THREADS = 8
+export DROUTE_END_ITERATION = 20
 # the stage that the final database is filled from: route, or eco once the eco stage has been proven
 export FINAL_FROM = route
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
