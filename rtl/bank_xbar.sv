@@ -133,9 +133,9 @@ module bank_xbar #(
   logic                       first_r [3];
   logic                       last_r [3];
   logic                       index_r [3];
-  logic [2:0]                 layer_r [3];
-  logic                       refit_r [3];
-  logic [NUM_LANES*3-1:0]     bank_r [3];
+  logic [2:0][2:0]            layer_r;
+  logic [2:0]                 refit_r;
+  logic [2:0][NUM_LANES*3-1:0] bank_r;
   logic [NUM_LANES*16-1:0]    phi_c_r [3];
   logic [NUM_LANES*10-1:0]    z_r [3];
   logic [NUM_LANES*10-1:0]    s_r [3];

@@ -231,7 +231,7 @@ module fit_lane (
   logic               kept_heavy;
   logic signed [10:0] kept_z;
   logic signed [20:0] kept_z1;
-  logic        [18:0] kept_zz;
+  logic        [18:1] kept_zz;
   logic               kept_wins_lo;
   logic               kept_wins_hi;
   logic               take_best;
@@ -250,7 +250,7 @@ module fit_lane (
       kept_heavy <= best_heavy;
       kept_z <= best_z;
       kept_z1 <= best_z1;
-      kept_zz <= best_zz;
+      kept_zz <= best_zz[18:1];
     end
   end
 
@@ -272,10 +272,10 @@ module fit_lane (
   logic               first_r6;
   logic               last_r6;
   logic        [9:0]  s_r6;
-  logic        [19:0] s_square_r6;
+  logic        [19:1] s_square_r6;
   logic signed [10:0] best_z_r6;
   logic signed [20:0] best_z1_r6;
-  logic        [18:0] best_zz_r6;
+  logic        [18:1] best_zz_r6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,10 +297,10 @@ module fit_lane (
 
   always_ff @(posedge clk) begin
     s_r6 <= s_r5;
-    s_square_r6 <= square(s_r5);
+    s_square_r6 <= 19'(square(s_r5) >> 1);
     best_z_r6 <= best_z;
     best_z1_r6 <= best_z1;
-    best_zz_r6 <= best_zz;
+    best_zz_r6 <= best_zz[18:1];
   end
 
   // prior pseudo-hit, from static configuration
@@ -327,10 +327,10 @@ module fit_lane (
 
   assign w_step = {double_r6, single_r6};
   assign s_step = ({11{single_r6}} & {1'b0, s_r6}) | ({11{double_r6}} & {s_r6, 1'b0});
-  assign s2_step = ({21{single_r6}} & {1'b0, s_square_r6}) | ({21{double_r6}} & {s_square_r6, 1'b0});
+  assign s2_step = ({21{single_r6}} & {1'b0, s_square_r6, s_r6[0]}) | ({21{double_r6}} & {s_square_r6, s_r6[0], 1'b0});
   assign z_step = ({11{add_best_r6}} & best_z_r6) | ({11{add_kept_r6}} & kept_z);
   assign z1_step = ({21{add_best_r6}} & best_z1_r6) | ({21{add_kept_r6}} & kept_z1);
-  assign zz_step = ({19{add_best_r6}} & best_zz_r6) | ({19{add_kept_r6}} & kept_zz);
+  assign zz_step = ({19{add_best_r6}} & {best_zz_r6, best_z_r6[0]}) | ({19{add_kept_r6}} & {kept_zz, kept_z[0]});
 
   // normal-equation sums
   // eight hits of weight two and a prior weight of 15 at most keep every sum

@@ -124,6 +124,7 @@ module fit_solver #(
   endfunction
 
   // lane feed: sums_valid delayed by n cycles marks lane n
+  logic [NUM_LANES+6:1] lane_delay;
   logic [NUM_LANES-1:0] lane_s1;
   logic [NUM_LANES-1:1] feed;
   logic [NUM_LANES-1:0] lane_s2;
@@ -135,29 +136,23 @@ module fit_solver #(
   logic [NUM_LANES-1:0] lane_s8;
 
   assign lane_s1 = {feed, sums_valid};
+  assign feed = lane_delay[NUM_LANES-1:1];
+  assign lane_s2 = lane_delay[NUM_LANES:1];
+  assign lane_s3 = lane_delay[NUM_LANES+1:2];
+  assign lane_s4 = lane_delay[NUM_LANES+2:3];
+  assign lane_s5 = lane_delay[NUM_LANES+3:4];
+  assign lane_s6 = lane_delay[NUM_LANES+4:5];
+  assign lane_s7 = lane_delay[NUM_LANES+5:6];
+  assign lane_s8 = lane_delay[NUM_LANES+6:7];
 
   // lane n's sums reach lane 0's output registers n cycles after sums_valid
   assign hold_shift = |lane_s1[NUM_LANES-2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      feed <= '0;
-      lane_s2 <= '0;
-      lane_s3 <= '0;
-      lane_s4 <= '0;
-      lane_s5 <= '0;
-      lane_s6 <= '0;
-      lane_s7 <= '0;
-      lane_s8 <= '0;
+      lane_delay <= '0;
     end else begin
-      feed <= lane_s1[NUM_LANES-2:0];
-      lane_s2 <= lane_s1;
-      lane_s3 <= lane_s2;
-      lane_s4 <= lane_s3;
-      lane_s5 <= lane_s4;
-      lane_s6 <= lane_s5;
-      lane_s7 <= lane_s6;
-      lane_s8 <= lane_s7;
+      lane_delay <= {lane_delay[NUM_LANES+5:1], sums_valid};
     end
   end
 
@@ -381,13 +376,13 @@ module fit_solver #(
   logic        [25:0] zzd_12_s4;
   logic        [25:0] zzd_15_s4;
   logic        [24:0] zzd_27_s4;
-  logic signed [27:0] z0nz_0_s4;
-  logic signed [27:0] z0nz_12_s4;
-  logic signed [27:0] z0nz_24_s4;
+  logic signed [26:0] z0nz_0_s4;
+  logic signed [26:0] z0nz_12_s4;
+  logic signed [26:0] z0nz_24_s4;
   logic        [15:0] z0nz_36_s4;
   logic        [26:0] z1nt_0_s4;
-  logic signed [27:0] z1nt_12_s4;
-  logic signed [27:0] z1nt_15_s4;
+  logic signed [26:0] z1nt_12_s4;
+  logic signed [26:0] z1nt_15_s4;
   logic        [24:0] z1nt_27_s4;
   logic        [3:0]  count_s4;
 
@@ -422,7 +417,7 @@ module fit_solver #(
   logic        [6:0]  nt_zeros;
 
   assign zzd_sum = 52'(zzd_0_s4) + (52'(zzd_12_s4) << 12) + (52'(zzd_15_s4) << 15) + {zzd_27_s4, 27'd0};
-  assign z0nz_sum = 52'(z0nz_0_s4) + (52'(z0nz_12_s4) << 12) + {z0nz_24_s4, 24'd0} + {z0nz_36_s4, 36'd0};
+  assign z0nz_sum = 52'(z0nz_0_s4) + (52'(z0nz_12_s4) << 12) + {z0nz_24_s4[26], z0nz_24_s4, 24'd0} + {z0nz_36_s4, 36'd0};
   assign z1nt_sum = 52'(z1nt_0_s4) + (52'(z1nt_12_s4) << 12) + (52'(z1nt_15_s4) << 15) + {z1nt_27_s4, 27'd0};
   assign nz_zeros = leading_zeros({nz_magnitude_s4, 25'd0});
   assign nt_zeros = leading_zeros({nt_magnitude_s4, 35'd0});
@@ -593,14 +588,26 @@ module fit_solver #(
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_lane <= '0;
-      res_last <= 1'b0;
       res_fit <= 1'b0;
     end else begin
       res_valid <= |lane_s8;
       res_lane <= lane_number;
-      res_last <= lane_s8[NUM_LANES-1];
       res_fit <= (|lane_s8) & ~d_zero_s8 & (count_s8 >= 4'd3);
     end
+  end
+
+  if (((NUM_LANES - 1) & (NUM_LANES - 2)) == 0) begin : g_last_bit
+    assign res_last = res_lane[$clog2(NUM_LANES - 1)];
+  end else begin : g_last_reg
+    logic last_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_q <= 1'b0;
+      end else begin
+        last_q <= lane_s8[NUM_LANES-1];
+      end
+    end
+    assign res_last = last_q;
   end
 
   always_ff @(posedge clk) begin

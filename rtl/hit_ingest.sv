@@ -82,7 +82,7 @@ module hit_ingest (
   logic [2:0]  mapped_layer;
   logic [9:0]  mapped_wire;
   logic [11:0] mapped_drift;
-  logic [8:0]  mapped_offset;
+  logic [8:1]  mapped_offset;
   logic [7:0]  mapped_pitch;
 
   logic        scaled_valid;
@@ -90,13 +90,13 @@ module hit_ingest (
   logic        scaled_parity;
   logic [2:0]  scaled_layer;
   logic [11:0] scaled_drift;
-  logic [8:0]  scaled_offset;
+  logic [8:1]  scaled_offset;
   logic [17:0] scaled_product;
 
   logic signed [19:0] phi_sum;
   logic [15:0] phi;
 
-  logic [15:0] write_phi;
+  logic [12:0] write_phi;
   logic [11:0] write_drift;
   logic [63:22] seed_word_q;
 
@@ -264,7 +264,7 @@ module hit_ingest (
     mapped_layer <= stereo_layer;
     mapped_wire <= hit_wire;
     mapped_drift <= hit_drift;
-    mapped_offset <= drift_offset;
+    mapped_offset <= drift_offset[8:1];
     mapped_pitch <= stereo_pitch;
   end
 
@@ -286,7 +286,7 @@ module hit_ingest (
     scaled_product <= mapped_wire * mapped_pitch;
   end
 
-  assign phi_sum = signed'({2'b00, scaled_product}) + 20'(signed'(scaled_offset));
+  assign phi_sum = signed'({2'b00, scaled_product}) + 20'(signed'({scaled_offset, scaled_drift[4]}));
 
   always_comb begin
     if (phi_sum < 0) begin
@@ -311,10 +311,10 @@ module hit_ingest (
 
   always_ff @(posedge clk) begin
     wr_base <= {scaled_parity, phi[15:13], scaled_layer};
-    write_phi <= phi;
+    write_phi <= phi[12:0];
     write_drift <= scaled_drift;
   end
 
-  assign wr_word = {write_phi, write_drift, 4'd0};
+  assign wr_word = {wr_base[5:3], write_phi, write_drift, 4'd0};
 
 endmodule
