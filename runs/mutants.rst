@@ -46,3 +46,18 @@ The survivors of the earlier draw on RTL 5d66b0b now have tests:
      - the same-cycle clear term of the allocation check stuck at 0
      - ``+test=framing,fill``: a waiting clear meets a hit into a full bin and
        layer, then a second hit with another weight
+   * - 16
+     - bit 3 of a full adder's carry inverted in lane 1's layer z prediction
+       (``hyp_gen``, the carry-save form of 990fe49)
+     - ``+test=full,lanes,exact_fit`` with ``tests/cases/rounding.vec``
+       (written by ``tb/rounding_case.py``): 24 seeds whose final hypothesis
+       puts t_ref * s within 16 of a multiple of 1024 on some layer, with a
+       pair of hits one unit either side of z_pred there, so that z_pred one
+       off changes at least four tracks for each lane and direction
+
+``signoff run --only lock,design,bench,coverage,mutants`` on RTL 33c085e with
+that case caught 30 of 30 and 20 of 20, with coverage of 1,051 of 1,051 lines
+and 357 of 357 branches; the run ``+test=full,lanes,exact_fit`` takes about
+0.4 s of the bench's 8.8 s. The same bench with the mutant put into a copy of
+the RTL by hand reported four wrong tracks (tan_lambda one or two units off)
+and BENCH FAIL.

@@ -2096,6 +2096,12 @@ module welland_tf_tb;
         run_workload();
       else
         play_case(1'b1);
+
+      // z_pred at its rounding boundary
+      if (name == "exact_fit") begin
+        load_case("rounding");
+        play_case(1'b1);
+      end
     end
 
     repeat (4) @(negedge trig_clk);

@@ -107,7 +107,7 @@ the project's sign-off.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and the vector generator |
-| `tests/cases/` | vectors written by `model/gen_vectors.py`, and the own checks' bad inputs |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` and `tb/rounding_case.py`, and the own checks' bad inputs |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and the Tcl stages |
 | `scripts/` | the own checks |
