@@ -588,26 +588,14 @@ module fit_solver #(
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_lane <= '0;
+      res_last <= 1'b0;
       res_fit <= 1'b0;
     end else begin
       res_valid <= |lane_s8;
       res_lane <= lane_number;
+      res_last <= lane_s8[NUM_LANES-1];
       res_fit <= (|lane_s8) & ~d_zero_s8 & (count_s8 >= 4'd3);
     end
-  end
-
-  if (((NUM_LANES - 1) & (NUM_LANES - 2)) == 0) begin : g_last_bit
-    assign res_last = res_lane[$clog2(NUM_LANES - 1)];
-  end else begin : g_last_reg
-    logic last_q;
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        last_q <= 1'b0;
-      end else begin
-        last_q <= lane_s8[NUM_LANES-1];
-      end
-    end
-    assign res_last = last_q;
   end
 
   always_ff @(posedge clk) begin
