@@ -89,7 +89,8 @@ export PLACE_DENSITY = 0.50
 # sites kept free on the right of every cell, and routability-driven global placement
 export PLACE_PADDING = 0
 export PLACE_ROUTABILITY = 0
-export SETUP_REPAIR_PASSES = 4
+# four passes left -0.878 ns at placement and ten -0.389 ns, in about the same time (place-15, place-16)
+export SETUP_REPAIR_PASSES = 10
 # scan stitching: height of the serpentine strips, um
 export STITCH_STRIP = 40
 # global-route capacity kept back per layer, met1 to met4

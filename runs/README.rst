@@ -281,3 +281,73 @@ says otherwise; utilization is the floorplan check's.
      - not run
      -
      - place-8.rst
+   * - place-10, cts-4, E2, E3
+     - 990fe49
+     - placement, tree, two variants
+     - -0.231 placed, -0.430 after the tree
+     - -0.774, -1.261
+     - +0.051
+     - not run
+     - not run
+     - 102,053 / 46.4%
+     - place-10.rst
+   * - place-11, cts-5
+     - 990fe49 (checkout e4b2f7b)
+     - placement and tree on a new machine, same figures as place-10 and cts-4
+     - -0.231 placed, -0.430 after the tree
+     - -0.774, -1.261
+     - +0.051
+     - not run
+     - not run
+     - 102,053 / 46.4%
+     - place-13.rst
+   * - place-12
+     - 990fe49
+     - placement at density 0.50
+     - -0.334
+     - -0.398
+     - not run
+     - not run
+     - not run
+     - 102,053
+     - place-13.rst
+   * - place-13, cts-6, cts-7
+     - 990fe49, core 2420 x 1305.6 um
+     - placement, tree without and with small buffers under the gates
+     - -0.306 placed, -0.145 after the tree (cts-7)
+     - -2.454, -0.492
+     - +0.049
+     - not run
+     - not run
+     - 102,053 / 46.8%
+     - place-13.rst
+   * - groute-11
+     - 990fe49, core 2420 x 1305.6 um
+     - global routing and repair of cts-7
+     - -1.187 (global-route parasitics)
+     - -54.1
+     - +0.053
+     - 0
+     - not run
+     -
+     - place-13.rst
+   * - groute-12
+     - 990fe49, adjustments 0.45/0.35/0.1/0.1
+     - global routing of cts-7 (stopped)
+     -
+     -
+     -
+     - 7,874 after 50 extra iterations
+     -
+     -
+     - place-13.rst
+   * - route-3
+     - 990fe49
+     - detailed routing of groute-11 (stopped in the second pass)
+     -
+     -
+     -
+     - 0 at global route
+     - 138,266 after the first pass
+     -
+     - route-3.rst

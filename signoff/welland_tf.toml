@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# with three lanes res_last always equals res_lane[1], and synthesis keeps one flop for both; storing it
+# once in the RTL as well sent ABC's fraig step on fit_solver from 76 s to 941 s
+[[retimed]]
+registers = ["u_solver.res_last"]
+reason = "synthesis merges res_last with res_lane[1], which it equals whenever the solver has three lanes"
+
 # ports that the formats leave unused
 [[allow]]
 what = "constant_output"
