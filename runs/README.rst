@@ -351,3 +351,33 @@ says otherwise; utilization is the floorplan check's.
      - 138,266 after the first pass
      -
      - route-3.rst
+   * - place-14, cts-8, groute-13
+     - 33c085e
+     - placement, tree, global routing
+     - -0.761 placed, -1.529 global route
+     - -4.708, -35.46
+     - +0.013
+     - 0
+     - not run
+     - 103,347
+     - place-16.rst
+   * - place-15
+     - bd3fba7, four repair passes
+     - placement
+     - -0.878
+     - -2.548
+     - not run
+     - not run
+     - not run
+     - 103,312 / 46.8%
+     - place-16.rst
+   * - place-16, cts-9, groute-14
+     - bd3fba7, ten repair passes (checkout 035e7e1)
+     - placement, tree, global routing
+     - -0.389 placed, -0.476 after the tree, -0.961 global route
+     - -0.724, -0.719, -18.93
+     - +0.041
+     - 0
+     - not run
+     - 103,312 / 46.9%
+     - place-16.rst

@@ -8,66 +8,73 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/route-2-layout.png)
+![placed layout](runs/place-16-layout.png)
 
-The picture is the routed database of run route-2 (RTL 8bca356). The SRAMs
-sit in two rows of four, the north row mirrored so that every read port
-faces the central band that holds the fit core. The routing is not clean.
+The picture is the placed database of run place-16 (commit 035e7e1). The
+SRAMs sit in two rows of four, the north row mirrored so that every read
+port faces the central band that holds the fit core. The routed picture of
+the earlier outline, route-2, is `runs/route-2-layout.png`; its routing is
+not clean.
 
 ## Targets
 
-Figures come from the whole sign-off run signoff-1 (`runs/route-2.rst`,
-`runs/signoff.csv`) on the routed base route-2, made at commit d423cca with
-RTL 8bca356, unless a row names another run. The design is not signed off.
+The last whole sign-off run is signoff-1 (`runs/route-2.rst`,
+`runs/signoff.csv`), made at commit d423cca with RTL 8bca356 on the earlier
+outline (core 2580 x 1224 um). Its figures stand in the rows that name it.
+The rows that name a later run come from commit 035e7e1 and the runs in
+`runs/place-16.rst`. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -1.88 ns, 1,325 endpoints | signoff-1 |
-| trig_clk setup, frozen RTL | slack >= 0 | -1.85 ns on global-route parasitics | groute-10 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.389 ns placed (TNS -0.724), -0.961 ns on global-route parasitics (TNS -18.9) | place-16, groute-14 |
+| trig_clk setup, routed and extracted | slack >= 0 | -1.88 ns, 1,325 endpoints | signoff-1 |
 | hold, every corner, 40 ps | slack >= 0 | -0.017 ns at tt (two SRAM addr1 pins); +0.008 ss, +0.011 ff | signoff-1 |
-| detailed routing, DRC, LVS | clean | 35,032 router markers, 18,281 DRC, 3,025 shorts | signoff-1 |
+| detailed routing, DRC, LVS | clean | 138,266 markers after the first pass on the present outline; 35,032 router markers, 18,281 DRC, 3,025 shorts | route-3; signoff-1 |
 | antenna | none | 189 nets | signoff-1 |
 | clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.40 ns and 3.06 to 4.46 ns | own clock report on route-2 |
 | hold buffers | under 8% of cell area | 0.13% | own check on route-2 |
 | static IR drop | 2.5% | 0.03% | signoff-1 |
 | power | | 119.8 mW (49.8 mW SRAM) | signoff-1 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | signoff-1 bench |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches, 30 of 30, 20 of 20 on the frozen RTL | `make test` on caf4040 |
-| cell count | at most 105,000 synthesized | 98,270 | signoff-1 |
-| utilization, band density | 46%, at most 65% | 44.7%, 54.6% at placement | place-7 |
-| outline | aspect 1.8 to 2.2 | die 2612.64 x 1256.64 um, core 2579.68 x 1224.0 um (2.08) | signoff-1 |
-| modes | func and shift | both timed at every corner; 7,874 scan flops in 8 chains, all shifted | signoff-1, own scan shift |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `make test` on bd3fba7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,051 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 33c085e and bd3fba7 |
+| RTL against the netlist | rtl check passes | passes on the placed netlist, 31 of 25,429 points on random runs | `signoff run --only rtl` on place-15 |
+| cell count | at most 105,000 synthesized | 103,312 | place-16 |
+| utilization, band density | 46%, at most 65% | 46.9%, 54.3% at placement | place-16 |
+| outline | aspect 1.8 to 2.2 | die 2452.64 x 1338.24 um, core 2419.60 x 1305.60 um (1.83) | place-16 |
+| modes | func and shift | both timed at every corner; 8,307 scan flops in 8 chains | signoff-1, place-16 |
+| CI | about 20 minutes | 16 min 20 s, reproducing place-16 | `.ci/run` on 035e7e1 |
 
 ## Status
 
-RTL freeze is declared at commit caf4040. From here on an RTL change needs
-a reason from a report, a review or a failing test. The first such reason
-is known: groute-10 puts the hypothesis generator's z prediction
-(`u_hyp/g_lane[2].p1_z`, -1.85 ns) and its turn setup (`ctx_kappa`, -1.88 ns
-in signoff-1) at the top.
+RTL freeze was declared at commit caf4040. Three changes followed, each for
+a reason from a report: 990fe49 forms the layer z prediction as a
+carry-save tree (groute-10's worst paths), 33c085e stores once each register
+that always equals another (signoff-1's rtl check), and bd3fba7 keeps one of
+those registers after all, because without it synthesis took 1,081 s
+instead of 174 s (`runs/place-16.rst`).
 
 Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
 constraints for both modes, scan stitching, clock trees with a root buffer
-at the pin, global routing without overflow, a routed base taken through
+at the pin and small buffers under the clock gates, the outline of 2420 x
+1305.6 um, global routing without overflow, a routed base taken through
 fill, GDS and the hand-off views (LEF, Liberty at three corners in separate
 sessions, netlist, SPEF, SDC of each mode), a whole `signoff run` in both
-modes with `runs/signoff.csv`, and the own checks, each seen to fail on a
-bad input.
+modes with `runs/signoff.csv`, the rtl check on the placed netlist, and the
+own checks, each seen to fail on a bad input.
 
 Open:
-- detailed routing does not converge: the band's local density rises from
-  at most 68% at placement to 92% after repair, and two passes leave 85,505
-  markers (`runs/route-2.rst`, `runs/place-8.rst`);
-- setup at ss (-1.88 ns) in the hypothesis generator; hold at tt on two
-  SRAM address pins;
-- trig_clk skew and insertion, clock slew at tt, the SRAM dout1 loads and
-  the slew of diode-loaded nets;
-- the rtl check's unmatched registers, [[allow]] reasons for constant and
-  unread bits, and the stale shift crossing entry;
+- detailed routing does not converge: on the present outline the first pass
+  leaves 138,266 markers, with 38% of the wire on met1 spread over the whole
+  band (`runs/route-3.rst`);
+- setup: the solver's stage-4 products reach -0.4 to -0.9 ns at placement
+  depending on synthesis, and -0.96 ns at global route with the SRAM read path
+  of bank 7 beside them (-0.92 ns);
+- no whole sign-off run on the present outline and RTL; the figures of
+  signoff-1 (hold at tt, clock skew, insertion and slew, the SRAM dout1
+  loads, the slew of diode-loaded nets) stand until one is made;
 - the ECO stage (`flow/eco.tcl`) has not been run; the production ECO;
-- CI takes about 30 minutes, not 20;
-- the cell count is 2.8 times the planned 35,000.
+- the cell count is 2.95 times the planned 35,000.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
