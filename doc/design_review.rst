@@ -83,7 +83,10 @@ run that covers it. Bench runs are named by their plusargs.
      - The floorplan check's band density on every placed run, the density
        map and the layout picture in runs/; global routing without overflow (groute-8). The whole sign-off run
        signoff-1 on route-2 fails routing (35,032 markers): density in the
-       band rises to 92% after repair, so R-7 stays open.
+       band rises to 92% after repair. The outline of 2420 x 1305.6 um
+       makes the band 423.6 um tall (place-13); its first detailed-routing
+       pass still left 138,266 markers, spread over the band, with 38% of
+       the wire on met1 (route-3), so R-7 stays open.
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate
