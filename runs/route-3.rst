@@ -59,6 +59,33 @@ band west of the centre, and the top of the west strip. No small hot spot
 explains the count, which fits the account above of met1 carrying too much
 of the band's horizontal wire.
 
+Global routing alone of cts-9 (RTL bd3fba7, the same outline), with more
+kept back on met1 and none above, shows how little can move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1 kept back
+     - met1 demand
+     - met3 demand
+     - overflow
+     - extra iterations
+   * - 0.3 (groute-14)
+     - 221,278
+     - 171,403
+     - 0
+     -
+   * - 0.4
+     - 209,333
+     - 186,338
+     - 0
+     - about 40
+   * - 0.5
+     - 189,876
+     - 203,977
+     - 646
+     - 50, not converged
+
 Not run: antenna repair after detailed routing, fill, extraction. Next: less
 horizontal wire in the band, by where the units sit along it, or more
 horizontal capacity, before detailed routing is tried again.
