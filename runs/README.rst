@@ -381,3 +381,13 @@ says otherwise; utilization is the floorplan check's.
      - not run
      - 103,312 / 46.9%
      - place-16.rst
+   * - route-4
+     - bd3fba7 (checkout 035e7e1)
+     - first pass of detailed routing alone on groute-14
+     -
+     -
+     -
+     - 0 at global route
+     - 143,196 after the first pass
+     -
+     - route-3.rst

@@ -1,5 +1,5 @@
-route-3: detailed routing of groute-11 (stopped)
-================================================
+route-3 and route-4: detailed routing of groute-11 and groute-14
+================================================================
 
 ``make route`` on groute-11 (the 2420 x 1305.6 um outline, RTL 990fe49) on
 eight threads, up to 20 passes. Pin access took about 5 minutes and the first
@@ -85,6 +85,11 @@ kept back on met1 and none above, shows how little can move:
      - 203,977
      - 646
      - 50, not converged
+
+route-4 is the first pass alone on groute-14 (RTL bd3fba7, ten repair
+passes), on eight threads, 21 minutes: 143,196 violations, 72,940 of them
+met1 shorts, with 1.72 m of the 4.58 m of wire on met1. The newer RTL and
+repair leave the picture as it was.
 
 Not run: antenna repair after detailed routing, fill, extraction. Next: less
 horizontal wire in the band, by where the units sit along it, or more

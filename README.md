@@ -29,7 +29,7 @@ The rows that name a later run come from commit 035e7e1 and the runs in
 | trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.389 ns placed (TNS -0.724), -0.961 ns on global-route parasitics (TNS -18.9) | place-16, groute-14 |
 | trig_clk setup, routed and extracted | slack >= 0 | -1.88 ns, 1,325 endpoints | signoff-1 |
 | hold, every corner, 40 ps | slack >= 0 | -0.017 ns at tt (two SRAM addr1 pins); +0.008 ss, +0.011 ff | signoff-1 |
-| detailed routing, DRC, LVS | clean | 138,266 markers after the first pass on the present outline; 35,032 router markers, 18,281 DRC, 3,025 shorts | route-3; signoff-1 |
+| detailed routing, DRC, LVS | clean | 143,196 markers after the first pass on the present outline; 35,032 router markers, 18,281 DRC, 3,025 shorts | route-4; signoff-1 |
 | antenna | none | 189 nets | signoff-1 |
 | clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.40 ns and 3.06 to 4.46 ns | own clock report on route-2 |
 | hold buffers | under 8% of cell area | 0.13% | own check on route-2 |
@@ -65,8 +65,9 @@ own checks, each seen to fail on a bad input.
 
 Open:
 - detailed routing does not converge: on the present outline the first pass
-  leaves 138,266 markers, with 38% of the wire on met1 spread over the whole
-  band (`runs/route-3.rst`);
+  leaves 138,266 markers (143,196 at 035e7e1), with 38% of the wire on met1
+  and markers spread over the whole band, and global routing cannot move
+  much wire off met1 (`runs/route-3.rst`);
 - setup: the solver's stage-4 products reach -0.4 to -0.9 ns at placement
   depending on synthesis, and -0.96 ns at global route with the SRAM read path
   of bank 7 beside them (-0.92 ns);
