@@ -139,8 +139,12 @@ export CAP_MARGIN = 20
 # detailed routing, on a thread count of its own, since results follow the count
 export ROUTE_THREADS = 12
 export DROUTE_END_ITERATION = 64
-# the stage that the final database is filled from: route, or repair once the repair stage has been proven
-export FINAL_FROM = route
+# antenna ratio margin, in percent, for diodes placed on detailed wires in the repair stage; the routes are
+# known there, so the margin covers only the small detours that joining the diodes adds
+export ANTENNA_MARGIN_ROUTED = 20
+# the stage that the final database is filled from: repair, whose timing, electrical and antenna repair
+# on the routed database ends in the one detailed route after the first
+export FINAL_FROM = repair
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 

@@ -32,11 +32,27 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# antennas on the detailed wires: diodes beside the gates, before timing repair, so that repair sees their
+# load and the die is routed in detail once for both; the wires of these nets stay, and detailed routing
+# joins the diodes to them
+set reports $::env(BUILD)/reports
+file mkdir $reports
+check_antennas -report_file $reports/repair_antennas_before.rpt
+repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
+set diodes {}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} {
+    lappend diodes [$inst getName]
+  }
+}
+puts "repair: [llength $diodes] diodes on the detailed wires"
+
 # slew and capacitance, then setup and hold, on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.02 -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_report "after repair, on the extracted parasitics and estimates for new wires"
 
 # legalize the new and resized cells alone
 set changed {}
@@ -44,7 +60,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-  } else {
+  } elseif {[lsearch -exact $diodes $name] < 0} {
     lappend changed $inst
   }
 }
@@ -55,7 +71,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the wires of every net on a changed cell are routed again
+# the wires of every net on a new, resized or moved cell are routed again; a diode alone keeps its net's wire
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -74,12 +96,11 @@ puts "repair: [llength $changed] cells added or resized, [dict size $nets] nets 
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
 global_connect
 
-set reports $::env(BUILD)/reports
 detailed_route -output_drc $reports/repair_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(DROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin 30
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
   global_connect
   detailed_route -output_drc $reports/repair_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1

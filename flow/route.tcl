@@ -24,17 +24,8 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_ma
 set markers [route_markers $reports/route_drc.rpt]
 puts "detailed routing: $markers markers"
 
-# antennas that detailed routing left: diodes, then route again, at most three rounds
-# each round reroutes the whole die, so it runs only on a route without markers
-set round 0
-while {$markers == 0 && [check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin 30
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-  set markers [route_markers $reports/route_drc.rpt]
-  incr round
-}
+# antennas that detailed routing leaves are repaired in the repair stage, together with timing, so that
+# the die is routed in detail only once more (an antenna round here cost route-6 as much as the route)
 check_antennas -report_file $reports/route_antennas.rpt
 report_design_area
 if {![design_is_routed]} {

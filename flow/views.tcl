@@ -26,8 +26,19 @@ if {$::env(VIEW) eq "lef"} {
   }
   read_spef $final/$name.spef
   set ::clock_tree_built 1
+  # the model is written without the inputs' driving cell, since write_timing_model counts that cell into
+  # every arc, and the chip times the block's inputs with its own drivers
   foreach file [list constraints/func.sdc {*}$extra_sdc] {
-    read_sdc $::env(PROJECT_DIR)/$file
+    set channel [open $::env(PROJECT_DIR)/$file]
+    set text [read $channel]
+    close $channel
+    set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+    set copy $::env(BUILD)/views_[file tail $final]_${corner}_[file tail $file]
+    set channel [open $copy w]
+    puts $channel $text
+    close $channel
+    puts "views: $file read without its $dropped set_driving_cell commands"
+    read_sdc $copy
   }
   write_timing_model -library_name ${name}_$corner $final/${name}_$corner.lib
 }
