@@ -142,6 +142,10 @@ export DROUTE_END_ITERATION = 64
 # antenna ratio margin, in percent, for diodes placed on detailed wires in the repair stage; the routes are
 # known there, so the margin covers only the small detours that joining the diodes adds
 export ANTENNA_MARGIN_ROUTED = 20
+# repair on the routed database: setup margin in ns, since sign-off extracts with the kit's rules at maximum RC
+# and the flow with its nominal rules; clock pin slew target at tt in ns, against sign-off's 0.15
+export REPAIR_SETUP_MARGIN = 0.1
+export CLOCK_SLEW_TARGET = 0.13
 # the stage that the final database is filled from: repair, whose timing, electrical and antenna repair
 # on the routed database ends in the one detailed route after the first
 export FINAL_FROM = repair

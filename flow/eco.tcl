@@ -22,9 +22,10 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 # parasitics of the base: sign-off's file for each corner, named after the corner's cell library, or
 # with ECO_SPEF_DIR empty one extraction with the flow's rules for every corner
 if {$::env(ECO_SPEF_DIR) eq ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(BUILD)/eco_before.spef
+  # in a process of its own, since OpenRCX rewrites the wires that it extracts (flow/extract.tcl)
+  set ::env(EXTRACT_DB) $::env(ECO_BASE)
+  set ::env(EXTRACT_SPEF) $::env(BUILD)/eco_before.spef
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
 }
 foreach corner $::env(CORNERS) {
   regexp {sky130_fd_sc_hd__(\w+)\.lib} $::env([string toupper $corner]_LIB_FILES) -> library_corner

@@ -7,18 +7,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# insert_buffer numbers a tree buffer and its output net alike, and a netlist reader rejects a wire and a
-# cell of one name, so such nets get a name of their own
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+source $::env(PROJECT_DIR)/flow/rename_nets.tcl
+rename_nets_apart
 
+set block [ord::get_db_block]
 set final $::env(FINAL)
 file mkdir $final
 write_db $final/$::env(DESIGN_NAME).odb

@@ -1,5 +1,9 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_stage route
+source $::env(PROJECT_DIR)/flow/rename_nets.tcl
+rename_nets_apart
+write_db $::env(BUILD)/repair_input.odb
+file mkdir $::env(BUILD)/reports
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
@@ -7,11 +11,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # both are constant in every mode, so their own paths are not timed in the flow either
 set_false_path -from [get_ports {scan_en scan_mode}]
 
-# parasitics extracted from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics extracted from the routed wires, in a process of its own (flow/extract.tcl says why), and
+# the clock drivers over the clock pin slew target at tt, in a process with that corner alone
 set spef $::env(BUILD)/repair_before.spef
-write_spef $spef
+set ::env(EXTRACT_DB) $::env(BUILD)/repair_input.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
+set ::env(CLOCK_SLEW_LIST) $::env(BUILD)/reports/repair_clock_slew.txt
+exec openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/clock_slew.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -47,10 +54,34 @@ foreach inst [$block getInsts] {
 }
 puts "repair: [llength $diodes] diodes on the detailed wires"
 
+# clock pin slew at the typical corner, which sign-off holds to 150 ps on its own extraction: each clock
+# driver that flow/clock_slew.tcl listed takes the next larger clkbuf, once
+set sizes {1 2 4 8 16}
+set upsized 0
+set channel [open $::env(CLOCK_SLEW_LIST)]
+set listed [split [string trim [read $channel]] \n]
+close $channel
+foreach line $listed {
+  if {$line eq ""} continue
+  lassign $line name master slew
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size]} {
+    puts "repair: clock pin slew $slew ns at tt below $name ($master), not a clkbuf"
+    continue
+  }
+  set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+  if {$next eq ""} {
+    puts "repair: clock pin slew $slew ns at tt below $name, already clkbuf_16"
+    continue
+  }
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$next]
+  incr upsized
+}
+puts "repair: [llength $listed] clock drivers with a pin over $::env(CLOCK_SLEW_TARGET) ns at tt, $upsized upsized"
+
 # slew and capacitance, then setup and hold, on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.02 -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_report "after repair, on the extracted parasitics and estimates for new wires"
 
@@ -62,6 +93,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   } elseif {[lsearch -exact $diodes $name] < 0} {
     lappend changed $inst
+    # an upsized tree buffer was placed fixed by the tree builder, and must move to be legal
+    if {[$inst getPlacementStatus] in {FIRM FIXED}} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 detailed_placement
