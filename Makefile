@@ -70,7 +70,7 @@ $(eval $(call stamp,place,flow/place.tcl flow/bank_registers.tcl flow/stitch.tcl
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc,$(CTS_VARS)))
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
-$(eval $(call stamp,repair,flow/repair.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
+$(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
 $(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -220,7 +220,7 @@ export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_BUFFER_PERCENT ECO_DELAY_CELL \
   ECO_MEND_SETUP_SLACK ECO_STOP
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco
 eco: $(ECO)/$(DESIGN_NAME).odb

@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_db $::env(ECO_BASE)
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
+source $::env(PROJECT_DIR)/flow/droute.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -167,12 +168,12 @@ puts "eco: $unrouted nets without wires after global routing"
 if {$::env(ECO_STOP) eq "groute"} {
   set stage eco_groute
 } else {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  droute_incremental $reports/eco_drc.rpt
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas -ratio_margin 30
     global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+    droute_incremental $reports/eco_drc.rpt
     incr round
   }
   check_antennas -report_file $reports/eco_antennas.rpt

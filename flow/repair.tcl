@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_stage route
 source $::env(PROJECT_DIR)/flow/rename_nets.tcl
+source $::env(PROJECT_DIR)/flow/droute.tcl
 rename_nets_apart
 write_db $::env(BUILD)/repair_input.odb
 file mkdir $::env(BUILD)/reports
@@ -131,14 +132,12 @@ puts "repair: [llength $changed] cells added or resized, [dict size $nets] nets 
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
 global_connect
 
-detailed_route -output_drc $reports/repair_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+droute_incremental $reports/repair_drc.rpt
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
   global_connect
-  detailed_route -output_drc $reports/repair_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  droute_incremental $reports/repair_drc.rpt
   incr round
 }
 check_antennas -report_file $reports/repair_antennas.rpt
