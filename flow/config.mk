@@ -146,9 +146,9 @@ export ANTENNA_MARGIN_ROUTED = 20
 # and the flow with its nominal rules; clock pin slew target at tt in ns, against sign-off's 0.15
 export REPAIR_SETUP_MARGIN = 0.1
 export CLOCK_SLEW_TARGET = 0.13
-# the stage that the final database is filled from: repair, whose timing, electrical and antenna repair
-# on the routed database ends in the one detailed route after the first
-export FINAL_FROM = repair
+# the stage that the final database is filled from: route, until the repair stage's detailed route on the
+# routed database converges (repair-1 stalled at about 18,000 markers, runs/route-7.rst)
+export FINAL_FROM = route
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
