@@ -39,3 +39,85 @@ proc droute_incremental {drc_report} {
     }
   }
 }
+
+# nets whose li1 or met1 wires, or whose vias, lie within 0.2 um of any of the given cells. Cells that are
+# placed on a routed database (diodes, new and moved cells) sit under wires of nets that were not changed;
+# the router keeps those wires, and the markers where they meet the new cells' pins do not clear
+# (repair-1: about 18,000 markers left after ten passes), so these nets are routed again as well.
+proc nets_over_cells {insts} {
+  set bin 5000
+  set halo 200
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via 1
+        set layer [[$decoder getLayer] getName]
+      } else {
+        set via 0
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT && !$via} continue
+      if {$via} {
+        if {$previous eq ""} continue
+        lassign $previous x y
+        set segment [list $x $y $x $y]
+      } else {
+        lassign [$decoder getPoint] x y
+        if {$previous eq "" || $layer ni {li1 met1}} {
+          set previous [list $x $y]
+          if {$layer ni {li1 met1}} continue
+          set segment [list $x $y $x $y]
+        } else {
+          lassign $previous px py
+          set segment [list [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]
+          set previous [list $x $y]
+        }
+      }
+      lassign $segment sx0 sy0 sx1 sy1
+      for {set i [expr {$sx0 / $bin}]} {$i <= $sx1 / $bin && !$hit} {incr i} {
+        for {set j [expr {$sy0 / $bin}]} {$j <= $sy1 / $bin && !$hit} {incr j} {
+          if {![dict exists $boxes $i,$j]} continue
+          foreach box [dict get $boxes $i,$j] {
+            lassign $box bx0 by0 bx1 by1
+            if {$sx1 >= $bx0 && $sx0 <= $bx1 && $sy1 >= $by0 && $sy0 <= $by1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}

@@ -106,8 +106,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement -verbose
 
-# the wires of every net on a new, resized or moved cell are routed again; a diode alone keeps its net's wire
+# the wires of every net on a new, resized or moved cell are routed again, with those of every net whose
+# wires pass over such a cell or a diode; a diode alone keeps its own net's wire
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
@@ -123,12 +125,31 @@ foreach inst $changed {
     }
   }
 }
+set placed $changed
+foreach name $diodes {
+  lappend placed [$block findInst $name]
+}
+set diode_nets [dict create]
+foreach name $diodes {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set diode_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set over 0
+foreach net [nets_over_cells $placed] {
+  if {![dict exists $nets [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
+    dict set nets [$net getName] $net
+    incr over
+  }
+}
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "repair: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+puts "repair: [llength $changed] cells added, resized or moved, [llength $diodes] diodes, [dict size $nets] nets to route again ($over of them only for wires over those cells)"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
 global_connect
 
