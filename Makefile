@@ -49,7 +49,8 @@ CTS_VARS = CORNERS PLACE_PADDING CTS_BUFFER CTS_LEAF_CAP CTS_LEAF_SPAN CTS_TAP_L
 GROUTE_VARS = CORNERS PLACE_PADDING GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION ROUTE_THREADS
-REPAIR_VARS = $(ROUTE_VARS) RCX_RULES ANTENNA_MARGIN_ROUTED REPAIR_SETUP_MARGIN CLOCK_SLEW_TARGET
+REPAIR_VARS = $(ROUTE_VARS) RCX_RULES ANTENNA_MARGIN_ROUTED REPAIR_SETUP_MARGIN CLOCK_SLEW_TARGET REPAIR_SPEF_DIR \
+  REPAIR_REROUTE
 FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS FINAL_FROM
 
 .PHONY: FORCE
@@ -157,8 +158,19 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
+# sign-off's extraction of the route stage's final database, one SPEF a corner, for the repair stage
+ROUTE_FINAL = $(PROJECT_DIR)/build/final_route
+$(ROUTE_FINAL)/$(DESIGN_NAME).odb: $(BUILD)/route.odb flow/final.tcl flow/rename_nets.tcl
+	mkdir -p $(@D)
+	FINAL=$(ROUTE_FINAL) FINAL_FROM=route $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final_route.log
+
+$(REPAIR_SPEF_DIR)/ss_100C_1v60.spef: $(ROUTE_FINAL)/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) -D final=$(ROUTE_FINAL) --only parasitics --out $(dir $(REPAIR_SPEF_DIR)) \
+	  -j $(SIGNOFF_JOBS)
+	test -f $@
+
 # setup, hold, slew and capacitance repaired on the routed database's extracted parasitics
-$(BUILD)/repair.odb: $(BUILD)/route.odb $(BUILD)/stamps/repair
+$(BUILD)/repair.odb: $(BUILD)/route.odb $(BUILD)/stamps/repair $(if $(REPAIR_SPEF_DIR),$(REPAIR_SPEF_DIR)/ss_100C_1v60.spef)
 	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair.log
 
 $(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final

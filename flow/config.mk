@@ -144,11 +144,16 @@ export DROUTE_END_ITERATION = 64
 export ANTENNA_MARGIN_ROUTED = 20
 # repair on the routed database: setup margin in ns, since sign-off extracts with the kit's rules at maximum RC
 # and the flow with its nominal rules; clock pin slew target at tt in ns, against sign-off's 0.15
-export REPAIR_SETUP_MARGIN = 0.1
+export REPAIR_SETUP_MARGIN = 0.15
 export CLOCK_SLEW_TARGET = 0.13
-# the stage that the final database is filled from: route, until the repair stage's detailed route on the
-# routed database converges (repair-1 stalled at about 18,000 markers, runs/route-7.rst)
-export FINAL_FROM = route
+# parasitics that the repair stage reads: sign-off's extraction of the route stage's final database
+export REPAIR_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_route/parasitics
+# what the repair stage routes again: changed (the changed nets and those over changed cells, in detail
+# only) or all (every net, from global routing)
+export REPAIR_REROUTE = all
+# the stage that the final database is filled from: repair, whose timing, electrical and clock slew repair
+# on sign-off's parasitics of the routed database ends in routing the die again
+export FINAL_FROM = repair
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 

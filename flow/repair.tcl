@@ -12,15 +12,37 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # both are constant in every mode, so their own paths are not timed in the flow either
 set_false_path -from [get_ports {scan_en scan_mode}]
 
-# parasitics extracted from the routed wires, in a process of its own (flow/extract.tcl says why), and
-# the clock drivers over the clock pin slew target at tt, in a process with that corner alone
-set spef $::env(BUILD)/repair_before.spef
+# parasitics of the routed wires: with REPAIR_SPEF_DIR set, those that sign-off extracted from the route
+# stage's final database, one file a corner named after its cell library (the flow's nominal extraction read
+# setup 0.63 ns better at ss than sign-off did on route-7); without it, one extraction with the flow's rules,
+# in a process of its own (flow/extract.tcl says why). The clock drivers over the clock pin slew target at
+# tt are surveyed in a process with that corner alone.
 set ::env(EXTRACT_DB) $::env(BUILD)/repair_input.odb
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
+set spefs [dict create]
+if {$::env(REPAIR_SPEF_DIR) eq ""} {
+  set spef $::env(BUILD)/repair_before.spef
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    dict set spefs $corner $spef
+  }
+} else {
+  foreach corner $::env(CORNERS) {
+    regexp {sky130_fd_sc_hd__(\w+)\.lib} $::env([string toupper $corner]_LIB_FILES) -> library_corner
+    set spef $::env(REPAIR_SPEF_DIR)/$library_corner.spef
+    if {![file exists $spef]} {
+      error "no parasitics for $corner: $spef"
+    }
+    dict set spefs $corner $spef
+    if {$library_corner eq "tt_025C_1v80"} {
+      set ::env(EXTRACT_SPEF) $spef
+    }
+  }
+}
 set ::env(CLOCK_SLEW_LIST) $::env(BUILD)/reports/repair_clock_slew.txt
 exec openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/clock_slew.tcl >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
+dict for {corner spef} $spefs {
+  puts "repair: $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
 proc repair_report {label} {
@@ -42,11 +64,16 @@ foreach inst [$block getInsts] {
 
 # antennas on the detailed wires: diodes beside the gates, before timing repair, so that repair sees their
 # load and the die is routed in detail once for both; the wires of these nets stay, and detailed routing
-# joins the diodes to them
+# joins the diodes to them. With REPAIR_REROUTE = all the die is routed again from global routing, and
+# antennas are repaired on the new global routes instead.
 set reports $::env(BUILD)/reports
 file mkdir $reports
 check_antennas -report_file $reports/repair_antennas_before.rpt
-repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
+if {$::env(REPAIR_REROUTE) eq "changed"} {
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
+} elseif {$::env(REPAIR_REROUTE) ne "all"} {
+  error "REPAIR_REROUTE is $::env(REPAIR_REROUTE), not changed or all"
+}
 set diodes {}
 foreach inst [$block getInsts] {
   if {![info exists before([$inst getName])]} {
@@ -108,62 +135,97 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# the wires of every net on a new, resized or moved cell are routed again, with those of every net whose
-# wires pass over such a cell or a diode; a diode alone keeps its own net's wire
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
-    lappend changed $inst
-  }
-}
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+if {$::env(REPAIR_REROUTE) eq "all"} {
+  # every signal wire is removed and the die is routed again, from global routing with its antenna repair
+  # as in the global-route stage; the incremental routes of repair-1 and repair-2 did not converge
+  global_route -end_incremental -allow_congestion
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
-}
-set placed $changed
-foreach name $diodes {
-  lappend placed [$block findInst $name]
-}
-set diode_nets [dict create]
-foreach name $diodes {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set diode_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-set over 0
-foreach net [nets_over_cells $placed] {
-  if {![dict exists $nets [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
-    dict set nets [$net getName] $net
-    incr over
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "repair: [llength $changed] cells added, resized or moved, [llength $diodes] diodes, [dict size $nets] nets to route again ($over of them only for wires over those cells)"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
-global_connect
-
-droute_incremental $reports/repair_drc.rpt
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
+  puts "repair: [llength $changed] cells added or resized, the wires of all $removed routed nets removed"
+  global_route -congestion_report_file $reports/repair_congestion.rpt -allow_congestion -verbose
+  repair_antennas -iterations 3 -ratio_margin 30
   global_connect
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_congestion_antennas.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  repair_report "after global routing again, on global-route parasitics"
+  detailed_route -output_drc $reports/repair_drc.rpt -output_maze $reports/repair_maze.log \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  check_antennas -report_file $reports/repair_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+} else {
+  # the wires of every net on a new, resized or moved cell are routed again, with those of every net whose
+  # wires pass over such a cell or a diode; a diode alone keeps its own net's wire
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set placed $changed
+  foreach name $diodes {
+    lappend placed [$block findInst $name]
+  }
+  set diode_nets [dict create]
+  foreach name $diodes {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set diode_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set over 0
+  foreach net [nets_over_cells $placed] {
+    if {![dict exists $nets [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr over
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "repair: [llength $changed] cells added, resized or moved, [llength $diodes] diodes, [dict size $nets] nets to route again ($over of them only for wires over those cells)"
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
+  global_connect
+
   droute_incremental $reports/repair_drc.rpt
-  incr round
-}
-check_antennas -report_file $reports/repair_antennas.rpt
-if {![design_is_routed]} {
-  error "nets are left unrouted"
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
+    global_connect
+    droute_incremental $reports/repair_drc.rpt
+    incr round
+  }
+  check_antennas -report_file $reports/repair_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
 }
 
 write_stage repair

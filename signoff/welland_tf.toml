@@ -2,10 +2,14 @@ include = "signoff/welland_tf.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final database's folder; the repair stage's parasitics come from a run with final = build/final_route
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/final/welland_tf.odb"
-gds = "build/final/welland_tf.gds"
+odb = "$final/welland_tf.odb"
+gds = "$final/welland_tf.gds"
 
 # the layout is made with a run-time copy of the sram's lef that gives each input an antenna gate area
 [[macro]]
