@@ -89,16 +89,18 @@ run that covers it. Bench runs are named by their plusargs.
        pass still left 138,266 markers, spread over the band, with 38% of
        the wire on met1 (route-3). The outline of 2475 x 1354.56 um makes
        the band 471.9 um tall, and its detailed routing ended with no
-       marker after 22 passes (route-6). R-7 stays open until sign-off's
-       routing and drc checks pass on that base.
+       marker after 22 passes (route-6, repeated by route-7), and on route-7's
+       database sign-off's routing, drc and lvs checks pass (signoff-2).
+       Closed for the route stage; a repair that routes the die again is
+       judged the same way.
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate
      - met1 rails and met4 straps stop at each SRAM's halo; only met5 crosses
        the SRAMs, joined by via4 to their rings.
      - signoff-1 on route-2: grid and macros pass; drc and lvs fail on the
-       unfinished signal routing, so the straps' own clearance is not yet
-       shown clean.
+       unfinished signal routing. signoff-2 on route-7: grid, macros, drc
+       and lvs pass.
    * - R-9
      - The SRAM inputs carry a 0.04 ns transition limit that no cell meets at
        the slow corner.

@@ -2,8 +2,37 @@ Integration notes
 =================
 
 Welland-TF is a hard block with its own power grid, eight SRAMs and two clock
-domains. This page gives what the chip around it must provide. Ports,
-formats and registers are in ``interface.rst``.
+domains. This page gives what the chip around it must provide, and what the
+two steppings of the block hand over. Ports, formats and registers are in
+``interface.rst``.
+
+Two steppings
+-------------
+
+The block is handed over in two steppings, each built from the same RTL and
+signed off against its own targets:
+
+- the engineering stepping, the routed base, built by the flow from
+  synthesis to GDS (``make gds views``, views in ``build/final``), signed off
+  against ``signoff/welland_tf.toml``;
+- the production stepping, a hold-and-slew ECO on the routed base database
+  (``make eco eco-gds eco-views``, views in ``build/eco``), signed off against
+  ``signoff/welland_tf_eco.toml``.
+
+The ECO only adds and resizes cells and routes the changed nets again. The
+ports, pins, outline, SRAM placement, clock tree and logic are those of the
+base, so the two steppings have the same LEF pins, the same netlist function
+and the same clock structure.
+
+Neither stepping is signed off yet. The engineering stepping's latest whole
+sign-off run is signoff-2 (``runs/route-7.rst``): routing, DRC, LVS, hold,
+IR drop and 18 other checks pass, and setup at ss (-1.613 ns), antennas
+(238 nets), slew and capacitance on diode-loaded nets, and clock pin slew at
+tt (152.9 ps on 4 pins) are open. The production stepping has not yet been
+built on a routed base without markers: its stage ran to global routing on
+an earlier base only (``runs/eco-1.rst``), so the figures that tell the two
+steppings apart are not yet measured. The README's targets table and
+``signoff/pending`` give the present state of each.
 
 Upstream order of hits and seeds
 --------------------------------
@@ -37,9 +66,10 @@ Clocks and resets
 
 ``trig_clk`` (83.3 MHz) and ``fab_clk`` (50 MHz) are asynchronous to each
 other. In shift mode both run at 20 MHz. Each reset is asserted
-asynchronously and must be held low for at least 100 ns. The AHB-Lite master
-must be held in reset with ``fab_rst_n``. While ``trig_rst_n`` is low the
-block answers every AHB-Lite access with ERROR and ignores hits and seeds.
+asynchronously and must be held low for at least 100 ns (9 cycles of
+``trig_clk``, 5 of ``fab_clk``). The AHB-Lite master must be held in reset
+with ``fab_rst_n``. While ``trig_rst_n`` is low the block answers every
+AHB-Lite access with ERROR and ignores hits and seeds.
 
 Test
 ----
@@ -49,42 +79,136 @@ both are 1, the clock gates are transparent and the asynchronous resets are
 held inactive. Chain 0 is clocked by ``fab_clk`` and chains 1 to 7 by
 ``trig_clk``, so the tester pulses both clocks while shifting.
 
-Physical
---------
+Pins
+----
 
-Hits, seeds, ``trig_clk`` and ``trig_rst_n`` enter on the west edge, tracks
-leave on the east edge, and the AHB-Lite bus, ``fab_clk``, ``fab_rst_n`` and
-the scan ports are on the north edge. The south edge has no pins. Signals use
-met1 to met4. The block's supply pins are its met5 straps (``VDD``, ``VSS``),
-which the chip's grid joins from above. The static drop inside the block is
-held within 2.5% of the supply, which is the block's share of the chip's
-budget.
+The die is 2507.64 x 1387.2 um. Signal pins sit on met3 on the west and east
+edges and on met2 on the north edge; the south edge has no pins. The pin
+order along each edge is fixed by ``flow/pin_sides.tcl``, and the LEF of
+either stepping gives every pin's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - ports
+   * - west, met3
+     - ``trig_clk``, ``trig_rst_n``, ``hit_data[31:0]``, ``hit_valid``,
+       ``seed_data[63:0]``, ``seed_valid`` (99 inputs)
+   * - east, met3
+     - ``track_data[95:0]``, ``track_valid`` (97 outputs)
+   * - north, met2
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_haddr[11:0]``, ``ahb_hsel``,
+       ``ahb_hready``, ``ahb_hsize[2:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hwdata[31:0]`` (55 inputs), ``ahb_hrdata[31:0]``,
+       ``ahb_hreadyout``, ``ahb_hresp`` (34 outputs), ``scan_en``,
+       ``scan_mode``, ``scan_in[7:0]`` (10 inputs), ``scan_out[7:0]`` (8
+       outputs)
+   * - met5 straps over the core
+     - ``VDD``, ``VSS``
+
+Timing views
+------------
+
+Each stepping hands over a Liberty model for each of ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, each written by ``write_timing_model`` in a
+session with that corner's cell library alone, since with several corners
+loaded the fast model takes the slow clock-to-output. Use them so:
+
+- The models are of the functional mode (``func``), with both clocks
+  propagated through the block's own trees. Shift mode is timed on the flat
+  layout only, by sign-off, with the SDC ``welland_tf_shift.sdc``.
+- Time the block at the chip's ss corner for setup and at every corner for
+  hold, with the chip's own uncertainty and derates, since the models carry
+  the block's insertion delay but no uncertainty.
+- The clock arcs include each tree's insertion delay from the port: the
+  chip's tree should arrive at ``trig_clk`` and ``fab_clk`` early by about
+  the block's mean register latency. On the flow's extraction of signoff-2's
+build, without derates, the ``trig_clk`` registers and SRAM clock pins are
+reached 2.64 to 3.19 ns after the port at ss, 1.52 to 1.79 ns at tt and
+1.03 to 1.22 ns at ff, and the ``fab_clk`` registers 0.85 to 0.96, 0.49 to
+0.57 and 0.33 to 0.39 ns (own clock report).
+- The models are written without the inputs' driving cell, so the chip's
+  own drivers are counted once.
+- The production stepping's models differ from the base's only where the
+  ECO added or resized cells, on paths that hold and slew repair touched.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``, joined from above on the block's
+met5 straps. On the functional workload of the testbench at tt_025C_1v80,
+sign-off (signoff-2) reads 110.7 mW: 49.7 mW in the SRAMs, 18.9 mW in the
+clock network, 29.3 mW in the registers, 12.8 mW in the other logic, and
+0.08 mW of leakage. The static drop is 0.032% on ``VDD`` and 0.030% on
+``VSS`` with ideal supplies on all met5 straps, against the block's budget
+of 2.5%; the chip's own grid and bumps come on top.
+
+Rules for the integrator
+------------------------
+
+- Hold each reset low for at least 100 ns, and the AHB-Lite master in reset
+  with ``fab_rst_n``.
+- Send hits before the seeds of their event, headers of one parity at least
+  107 cycles after that parity's last seed, and seeds at least 96 cycles
+  apart.
+- Write the configuration only while no seed is in flight; a write during a
+  fit may take effect at any stage of that fit.
+- Keep ``scan_mode`` and ``scan_en`` at 0 outside test.
+- Route nothing over the block on met1 to met4; join the met5 straps from
+  above.
 
 Hand-off views
 --------------
 
-``make gds views`` writes the block's views into ``build/final``:
+``make gds views`` writes the engineering stepping's views into
+``build/final`` and ``make eco-gds eco-views`` the production stepping's
+into ``build/eco``, with the same names:
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``welland_tf.gds``
-     - layout with the standard cells and SRAMs merged in
+   * - ``welland_tf.odb``, ``welland_tf.gds``
+     - routed database, and the layout with the standard cells and SRAMs
+       merged in
    * - ``welland_tf.lef``
      - abstract, with pins on met2 and met3 and obstructions on met1 to met4
    * - ``welland_tf.v``
      - final netlist, without fill and tap cells
    * - ``welland_tf.def``, ``welland_tf.spef``
-     - routed database and its parasitics, extracted with the kit's rules
+     - routed DEF and its parasitics, extracted with the flow's rules
    * - ``welland_tf_func.sdc``, ``welland_tf_shift.sdc``
      - the constraints of each mode, with propagated clocks
    * - ``welland_tf_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
      - timing models, each written in a session with that corner alone
 
-The timing models are written from the functional constraints, which
-include the driving cell on every input; a chip that times the block with
-its own drivers counts that cell twice.
+The parasitics for each corner, extracted by the sign-off run with the kit's
+rules (maximum RC at ss, minimum at ff, typical at tt), are written by
+``signoff run`` into ``build/signoff/welland_tf/parasitics`` and
+``build/signoff/welland_tf_eco/parasitics``.
 
-The scan chains hold 82 flops (chain 0) and 1,076 flops (chains 1 to 7).
+The scan chains of place-18 hold 82 flops (chain 0) and 1,200 or 1,201 flops
+(chains 1 to 7), 8,486 in all.
+
+Known limits and open items
+---------------------------
+
+Every row of ``signoff/pending`` is an open item of the block:
+
+- setup at ss_100C_1v60 misses by 1.613 ns (signoff-2), worst from the
+  ingest's write base to the banks' valid bits; the block does not yet run
+  at 83.3 MHz at the slow corner;
+- 238 nets break the antenna rule;
+- 48 pins exceed the 1.5 ns slew limit and 5 their capacitance limit at ss,
+  on nets that antenna diodes load;
+- clock pin slew at tt reaches 152.9 ps against 150 ps on 4 pins;
+- the ``trig_clk`` tree measures 0.556 ns of skew and up to 3.194 ns of
+  insertion at ss, against the specification's 0.5 and 3.0 ns;
+- utilization on the routed database is 44.2%, against 46% within one
+  point;
+- the four-state reset check cannot run with Icarus Verilog on the present
+  RTL;
+- the production stepping is not built on a routed base, and neither
+  stepping is released.

@@ -453,3 +453,23 @@ says otherwise; utilization is the floorplan check's.
      - see record
      - 103,888 / 44.2% at global route
      - route-6.rst
+   * - route-7, signoff-2
+     - 3ed818a (checkout 6ffec4e, sign-off at 4b44870)
+     - detailed routing of groute-17, final database from the route stage, whole sign-off run
+     - -0.984 flow extraction, -1.613 sign-off
+     - -256.0 flow extraction
+     - +0.043 flow extraction, +0.055 sign-off
+     - 0
+     - 0 markers after pass 21; sign-off's drc, lvs and routing pass
+     - 103,880 synthesized
+     - route-7.rst
+   * - repair-1, repair-2
+     - 3ed818a (checkouts 1e86093, 9f4ce46)
+     - repair on route-7's extracted parasitics, then incremental detailed routing
+     - +0.070 after repair on estimates for new wires
+     - 0
+     - +0.056
+     - 0
+     - repair-1 stalled near 18,000 markers; repair-2 see record
+     - 288 cells changed, 883 diodes
+     - route-7.rst

@@ -8,44 +8,69 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![placed layout](runs/place-18-layout.png)
+![routed layout](runs/route-7-layout.png)
 
-The picture is the placed database of run place-18. The SRAMs sit in two
-rows of four, the north row mirrored so that every read port faces the
-central band that holds the fit core. The routed picture of the first
-outline, route-2, is `runs/route-2-layout.png`; its routing is not clean.
+The picture is the routed final database of run route-7. The SRAMs sit in
+two rows of four, the north row mirrored so that every read port faces the
+central band that holds the fit core. The placed picture of the same build
+is `runs/place-18-layout.png`.
 
 ## Targets
 
-The design is not signed off. The rows that name place-18, cts-11,
-groute-17 and route-6 come from a build at commit fa6b9e4 (`runs/place-18.rst`,
-`runs/route-6.rst`), on the present outline and RTL. The last whole
-sign-off run is still signoff-1 (`runs/route-2.rst`, `runs/signoff.csv`),
-made at commit d423cca with RTL 8bca356 on the first outline (core 2580 x
-1224 um). Its figures stand in the rows that name it, until a routed base
-of the present outline is signed off.
+The design is not signed off. The figures below come from the whole
+sign-off run signoff-2 (`signoff run signoff/welland_tf.toml --record`,
+`runs/signoff.csv`), made at commit 4b44870 on a build of that commit: RTL
+3ed818a, place-18, cts-11, groute-17, route-7, and a final database filled
+from the route stage, since the repair stage's detailed route has not yet
+converged (`runs/route-7.rst`). Its verdict is SIGNOFF FAIL: `antenna`,
+`slack`, `clocks` and `electrical` miss (open in `signoff/pending`), and
+`routing`, `drc` and `lvs` pass but failed because `signoff/pending` still
+held rows for them, which are now removed. The other 22 checks pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps | slack >= 0 at 12.0 ns | -0.068 ns placed, +0.047 ns after the tree, -0.180 ns on global-route parasitics (TNS -1.646) | place-18, cts-11, groute-17 |
-| trig_clk setup, routed and extracted | slack >= 0 | -1.88 ns, 1,325 endpoints | signoff-1 |
-| hold, every corner, 40 ps | slack >= 0 | +0.175 ss, +0.143 tt, +0.061 ff on global-route parasitics; -0.017 ns at tt routed | groute-17; signoff-1 |
-| detailed routing, DRC, LVS | clean | no router marker after 22 passes on the present outline (104,851 after the first); 18,281 DRC and 3,025 shorts on the first outline | route-6; signoff-1 |
-| antenna | none | 26 nets at global route after 8,476 diodes; 189 nets routed | groute-17; signoff-1 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.412 ns and 2.504 to 2.916 ns on placement parasitics | own clock report on cts-11 |
-| clock pin slew at tt | 0.15 ns | 0.133 ns on placement parasitics; 539 ps routed | cts-11; signoff-1 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -1.613 ns, 1,617 of 17,391 endpoints (ingest write base to bank 2's valid bits) | signoff-2 |
+| setup on the flow's own extraction | | -0.984 ns at ss (route-7); +0.070 ns after repair on estimates for new wires, not yet routed | repair-1 |
+| hold, every corner, 40 ps | slack >= 0 | +0.055 ns | signoff-2 |
+| detailed routing, DRC, LVS | clean | no router marker (22 passes); `routing`, `drc` and `lvs` pass | route-7, signoff-2 |
+| antenna | none | 238 nets over the rule | signoff-2 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 48 pins over 1.5 ns (worst 1.637 ns), 5 over capacitance, on diode-loaded nets | signoff-2 |
+| clock pin slew at tt | 0.15 ns | 152.9 ps on 4 of 8,486 pins | signoff-2 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.556 ns and 2.638 to 3.194 ns | own clock report on signoff-2's build |
 | bank output register to its dout1 pin | at most 100 um | 26.7 um | floorplan check on place-18 |
-| hold buffers | under 8% of cell area | 0.13% | own check on route-2 |
-| static IR drop | 2.5% | 0.03% | signoff-1 |
-| power | | 119.8 mW (49.8 mW SRAM) | signoff-1 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `make test` on 3ed818a |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,091 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 3ed818a |
-| RTL against the netlist | rtl check passes | passes on groute-17's netlist, 25 of 26,042 points on random cycles | `signoff run --only rtl` on groute-17 |
-| cell count | at most 200,000 synthesized | 103,888 | place-18 |
-| utilization, band density | 46% +-1 on the routed database, at most 65% | 41.8% and 47.7% placed, 44.2% and 50.1% at global route | place-18, groute-17 |
-| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81), core 2474.34 x 1354.56 um | place-18 |
-| modes | func and shift | both timed at every corner; 8,486 scan flops in 8 chains | signoff-1, place-18 |
-| CI | about 20 minutes | 21 min 52 s beside a detailed route, reproducing place-18 | `.ci/run` on 9a0d4ec |
+| hold buffers | under 8% of cell area | 0.09% | own check on signoff-2's build |
+| static IR drop | 2.5% | passes (`ir`) | signoff-2 |
+| power | | 110.7 mW | signoff-2 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `make test` on 3ed818a; `bench` in signoff-2 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,091 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 3ed818a; signoff-2 |
+| RTL against the routed netlist | rtl check passes | passes, 25 of 26,042 points on random cycles | signoff-2 |
+| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-2's build |
+| four-state reset | no control output unknown after reset | cannot run: Icarus Verilog does not elaborate the solver since 2e75caf | own check, signoff-2's build |
+| cell count | at most 200,000 synthesized | 103,880 | signoff-2 |
+| utilization, band density | 46% +-1 on the routed database, at most 65% | 44.2% (missed) and 50.1% on the routed database | floorplan check on signoff-2's build |
+| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-2 |
+| modes | func and shift | both timed at every corner | signoff-2 |
+| CI | about 20 minutes | 19 min 19 s, passed | `.ci/run` on 1e86093 |
+
+The worst setup path of signoff-2 (excerpt of
+`build/signoff/welland_tf/timing/func/ss_100C_1v60/setup.rpt`):
+
+```
+Startpoint: u_ingest/wr_base[3]$_SDFF_PP0_
+Endpoint: u_bank_2/valid_q[72]$_DFF_PN0_
+     15  212.1423    0.9410    1.4276    4.5017 ^ u_ingest/wr_base[3]$_SDFF_PP0_/Q (sky130_fd_sc_hd__sdfxtp_4)
+      1  219.3590    0.9496    1.1713    5.6730 ^ place13463/X (sky130_fd_sc_hd__buf_4)
+      2  232.4426    1.0063    1.3377    7.0107 ^ place13462/X (sky130_fd_sc_hd__buf_4)
+      5  144.3337    0.6270    1.1601    8.1708 ^ place13461/X (sky130_fd_sc_hd__buf_4)
+     ... 14 cells in u_bank_2 ...
+                                       15.3518   data arrival time
+                                       13.7392   data required time
+                                       -1.6126   slack (VIOLATED)
+```
+
+The write base crosses from the ingest at the west edge to bank 2 through
+three buf_4 repeaters, each loaded with over 200 fF, which take 3.7 ns
+together; the capture clock arrives 0.3 ns before the launch clock.
 
 ## Status
 
@@ -62,36 +87,36 @@ Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
 constraints for both modes, scan stitching, the outline for 46% on the
 routed database within the die-area limit, the bank output registers at
-their dout1 pins, clock trees designed from the floorplan within the skew,
-insertion and slew budgets on placement parasitics, setup met after the tree
-and hold repaired at every corner through global routing, global routing
+their dout1 pins, clock trees designed from the floorplan, global routing
 without overflow with capacity kept back on every layer, detailed routing
-with no router marker before the antenna rounds (route-6), the rtl check on
-the present RTL's globally routed netlist, the production
-ECO's configuration, constraints, macro check and stage
-(`signoff/welland_tf_eco.toml`, `flow/eco.tcl`, `runs/eco-1.rst`), and the
-own checks, each seen to fail on a bad input.
+with no marker that passes sign-off's `routing`, `drc` and `lvs` (route-7,
+signoff-2), hold at every corner, the rtl check on the routed netlist, the
+production ECO's configuration, constraints, macro check and stage, and
+the own checks, each seen to fail on a bad input.
 
 Open:
-- antennas: detailed routing of the present outline left 238 nets over the
-  rule, and each round of diodes and routing again takes about as long as
-  the first route (route-6, whose second round was still running when this
-  was written), so fill, the hand-off views and a whole sign-off run of that
-  base are not yet made; the electrical repair of diode-loaded nets and the
-  buffering of cfg_regs' long nets at their source are not yet done;
-- setup on global-route parasitics is -0.180 ns (a lane's delta_lo_r4 to
-  z_lo_r5, and the ingest's wr_base to the banks' valid bits), left to the
-  repair stage on the routed database;
-- the designed trig_clk tree keeps its budgets on placement parasitics but
-  not yet on routed ones (1.065 ns of skew after global routing in cts-10);
-- no whole sign-off run on the present outline and RTL; the figures of
-  signoff-1 (hold at tt, clock skew, insertion and slew, the SRAM dout1
-  loads, the slew of diode-loaded nets, antennas, DRC, LVS) stand in
-  `signoff/pending` until one is made;
-- the repair stage on the routed database (`flow/repair.tcl`) and the
-  production ECO (`flow/eco.tcl`, run through its incremental global route
-  on route-4 only) wait for a clean routed base, and neither configuration
-  has a sign-off run; no release is made.
+- the repair stage on the routed database (`flow/repair.tcl`): diodes on
+  the detailed wires, clock drivers upsized for tt slew, electrical, setup
+  and hold repair, then one detailed route. Its routes have not converged:
+  with only the changed nets rerouted, the markers stayed at about 18,000
+  for ten passes, since the router keeps the wires of untouched nets that
+  run over the new cells; with those nets rerouted too (repair-2, 2,547
+  nets), the run was still going when this was written (`runs/route-7.rst`);
+- setup at ss: -1.613 ns on sign-off's extraction against -0.984 ns on the
+  flow's own, so a repair on the flow's extraction needs about 0.65 ns of
+  margin, or sign-off's parasitics; the worst path is the ingest's write
+  base to the banks' valid bits;
+- antennas (238 nets), slew and capacitance on diode-loaded nets (48 and 5
+  pins), clock pin slew at tt (4 pins at up to 152.9 ps), trig_clk skew
+  (0.556 ns) and insertion (3.194 ns) against the specification's budgets:
+  all wait for the repair stage;
+- utilization on the routed database is 44.2%, below the 45% to 47%
+  window; the repair stage adds cells, and the outline is not yet changed;
+- the four-state reset check cannot run, since Icarus Verilog rejects the
+  solver's initialized automatic variable and its variable indexes into
+  packed two-dimensional arrays (2e75caf); it is a listed miss;
+- the production ECO waits for a signed-off base; neither configuration
+  has SIGNOFF PASS, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
