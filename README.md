@@ -95,13 +95,14 @@ production ECO's configuration, constraints, macro check and stage, and
 the own checks, each seen to fail on a bad input.
 
 Open:
-- the repair stage on the routed database (`flow/repair.tcl`): diodes on
-  the detailed wires, clock drivers upsized for tt slew, electrical, setup
-  and hold repair, then one detailed route. Its routes have not converged:
-  with only the changed nets rerouted, the markers stayed at about 18,000
-  for ten passes, since the router keeps the wires of untouched nets that
-  run over the new cells; with those nets rerouted too (repair-2, 2,547
-  nets), the run was still going when this was written (`runs/route-7.rst`);
+- the repair stage on the routed database (`flow/repair.tcl`): clock
+  drivers upsized for tt slew, then electrical, setup and hold repair on
+  sign-off's parasitics of the route stage's final database, then routing
+  again. Routing only the changed nets in detail did not converge: the
+  markers stayed near 18,000 (repair-1) and 32,000 (repair-2) because the
+  router keeps the wires of untouched nets (`runs/route-7.rst`). The stage
+  now routes the whole die again from global routing (repair-3, at commit
+  558884e), which was running when this was written;
 - setup at ss: -1.613 ns on sign-off's extraction against -0.984 ns on the
   flow's own, so a repair on the flow's extraction needs about 0.65 ns of
   margin, or sign-off's parasitics; the worst path is the ingest's write
