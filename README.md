@@ -50,7 +50,7 @@ held rows for them, which are now removed. The other 22 checks pass.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 44.2% (missed) and 50.1% on the routed database | floorplan check on signoff-2's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-2 |
 | modes | func and shift | both timed at every corner | signoff-2 |
-| CI | about 20 minutes | 19 min 19 s, passed | `.ci/run` on 1e86093 |
+| CI | about 20 minutes | 22 min 43 s, passed, beside a detailed route | `.ci/run` on ab3f739 |
 
 The worst setup path of signoff-2 (excerpt of
 `build/signoff/welland_tf/timing/func/ss_100C_1v60/setup.rpt`):
