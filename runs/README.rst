@@ -473,3 +473,13 @@ says otherwise; utilization is the floorplan check's.
      - repair-1 stalled near 18,000 markers; repair-2 see record
      - 288 cells changed, 883 diodes
      - route-7.rst
+   * - repair-3, signoff-3
+     - 3ed818a (checkout 558884e)
+     - repair on sign-off's parasitics of route-7, die routed again, whole sign-off run
+     - +0.050 after repair, -0.591 sign-off
+     - -40.2 sign-off
+     - +0.046 sign-off
+     - 0
+     - 0 markers after pass 21; sign-off's drc, lvs and routing pass
+     - 44.8% routed
+     - route-7.rst

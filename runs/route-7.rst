@@ -1,5 +1,5 @@
-route-7, signoff-2, repair-1 and repair-2: the routed base and its repair
-=========================================================================
+route-7, signoff-2, repair-1 to repair-3 and signoff-3: the routed base and its repair
+=====================================================================================
 
 route-7
 -------
@@ -189,3 +189,68 @@ and clock pin slew at tt (0.163 ns at bank 7's clk1, 5 pins), and the
 four-state check cannot run: Icarus Verilog rejects the solver's
 initialized automatic variable and, once that is split, its variable
 indexes into packed two-dimensional arrays, both from 2e75caf.
+
+
+repair-3 and signoff-3
+----------------------
+
+``make repair`` at commit 558884e, twelve threads, 6,405 s. On sign-off's
+parasitics of route-7's final database the stage read setup -1.613 ns at
+ss (as signoff-2 did), upsized 25 of 29 clock drivers listed at tt, and
+repaired setup to +0.050 ns (121 resized, 2 buffers, 8 clones; hold +0.284,
++0.122 and +0.055 ns). It then removed the wires of all 106,561 routed nets
+and routed again: global routing without overflow (met1 60.9%, met3 46.5%
+of adjusted capacity), 2,934 more diodes in three antenna iterations with
+31 violations left, setup -0.264 ns on global-route parasitics, and
+detailed routing with no marker after 22 passes:
+
+::
+
+    pass  markers  elapsed
+       0   103536      8.9 min
+       1    76386      8.4 min
+       2    72529      8.3 min
+       3    23655     10.9 min
+       4     7826      6.5 min
+       5     3843      4.0 min
+       6     2620      3.2 min
+       7     1755      2.4 min
+       8     1223      5.5 min
+       9      962      8.3 min
+      10      386      7.6 min
+      11      255      5.1 min
+      12      146      5.7 min
+      13      109      2.9 min
+      14       50      3.4 min
+      15       29      0.1 min
+      16       26      0.1 min
+      17       26      1.7 min
+      18        8      0.1 min
+      19        7      0.0 min
+      20        7      0.0 min
+      21        0      3.6 min
+
+``signoff run signoff/welland_tf.toml -j 8 --record`` on the final database
+filled from repair-3 (commit 558884e, 25 min): SIGNOFF FAIL, 25 checks
+pass, among them routing, drc, lvs, rtl and now clocks, which failed only
+because ``signoff/pending`` still held its row (removed since). Open:
+
+::
+
+    OPEN  antenna      181 nets break an antenna rule: ... cfg_ack_rdata[3] on met2 at u_cfg/g_eloss[16].eloss_q[3]$_DFF_PN0_/SCD (ratio 881.79, at most 400.00) ...
+    OPEN  electrical   slew/func/ss_100C_1v60: 31 pins over; worst ANTENNA_1444/DIODE 1.583 ns (at most 1.5)
+    OPEN  slack        setup/func/ss_100C_1v60: -0.59084 ns (at least 0), u_ingest/wr_base[2]$_DFF_P_/Q to u_bank_5/valid_q[125]$_DFF_PN0_/D; 209 of 17391 endpoints miss
+
+Hold +0.046 ns, power 111 mW, wire 4.55 m. Capacitance and clock pin slew
+at tt now pass. Own checks on the same build: scan shift and hold-buffer
+area (0.09%) pass; the clock report misses trig_clk skew (0.519 ns) and
+insertion (3.253 ns) at ss; utilization is 44.8% against 45% to 47%; the
+four-state check cannot run. The layout picture is
+``runs/repair-3-layout.png``.
+
+What limits setup now is that the repair is judged on the previous route's
+wires, and routing the die again moves them: the repaired +0.050 ns came
+back as -0.591 ns. A second round of the same stage on repair-3's own
+sign-off parasitics, or a repair on detailed wires that converges, is the
+next attempt; antennas need either a margin at global routing that covers
+detailed routing's detours, or a post-route round.

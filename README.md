@@ -8,52 +8,53 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/route-7-layout.png)
+![routed layout](runs/repair-3-layout.png)
 
-The picture is the routed final database of run route-7. The SRAMs sit in
+The picture is the routed final database of run repair-3. The SRAMs sit in
 two rows of four, the north row mirrored so that every read port faces the
-central band that holds the fit core. The placed picture of the same build
-is `runs/place-18-layout.png`.
+central band that holds the fit core. The route stage's picture is
+`runs/route-7-layout.png`, the placed one `runs/place-18-layout.png`.
 
 ## Targets
 
 The design is not signed off. The figures below come from the whole
-sign-off run signoff-2 (`signoff run signoff/welland_tf.toml --record`,
-`runs/signoff.csv`), made at commit 4b44870 on a build of that commit: RTL
-3ed818a, place-18, cts-11, groute-17, route-7, and a final database filled
-from the route stage, since the repair stage's detailed route has not yet
-converged (`runs/route-7.rst`). Its verdict is SIGNOFF FAIL: `antenna`,
-`slack`, `clocks` and `electrical` miss (open in `signoff/pending`), and
-`routing`, `drc` and `lvs` pass but failed because `signoff/pending` still
-held rows for them, which are now removed. The other 22 checks pass.
+sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
+`runs/signoff.csv`), made at commit 558884e on a build of that commit: RTL
+3ed818a, place-18, cts-11, groute-17, route-7, and the repair stage
+repair-3, which repaired on sign-off's parasitics of route-7 and routed the
+die again (`runs/route-7.rst`). Its verdict is SIGNOFF FAIL: `antenna`,
+`slack` and `electrical` miss (open in `signoff/pending`), and `clocks`
+passes but failed because `signoff/pending` still held its row, which is
+now removed. The other 25 checks pass. signoff-2, on route-7 without the
+repair, is in the same record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -1.613 ns, 1,617 of 17,391 endpoints (ingest write base to bank 2's valid bits) | signoff-2 |
-| setup on the flow's own extraction | | -0.984 ns at ss (route-7); +0.070 ns after repair on estimates for new wires, not yet routed | repair-1 |
-| hold, every corner, 40 ps | slack >= 0 | +0.055 ns | signoff-2 |
-| detailed routing, DRC, LVS | clean | no router marker (22 passes); `routing`, `drc` and `lvs` pass | route-7, signoff-2 |
-| antenna | none | 238 nets over the rule | signoff-2 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 48 pins over 1.5 ns (worst 1.637 ns), 5 over capacitance, on diode-loaded nets | signoff-2 |
-| clock pin slew at tt | 0.15 ns | 152.9 ps on 4 of 8,486 pins | signoff-2 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.556 ns and 2.638 to 3.194 ns | own clock report on signoff-2's build |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -0.591 ns, 209 of 17,391 endpoints (ingest write base to the banks' valid bits); -1.613 ns before repair | signoff-3; signoff-2 |
+| hold, every corner, 40 ps | slack >= 0 | +0.046 ns | signoff-3 |
+| detailed routing, DRC, LVS | clean | no router marker (22 passes); `routing`, `drc` and `lvs` pass | repair-3, signoff-3 |
+| antenna | none | 181 nets over the rule | signoff-3 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 31 pins over 1.5 ns (worst 1.583 ns), capacitance passes | signoff-3 |
+| clock pin slew at tt | 0.15 ns | passes (`clocks`) | signoff-3 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.519 ns and 2.734 to 3.253 ns (missed) | own clock report on signoff-3's build |
 | bank output register to its dout1 pin | at most 100 um | 26.7 um | floorplan check on place-18 |
-| hold buffers | under 8% of cell area | 0.09% | own check on signoff-2's build |
-| static IR drop | 2.5% | passes (`ir`) | signoff-2 |
-| power | | 110.7 mW | signoff-2 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `make test` on 3ed818a; `bench` in signoff-2 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,091 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 3ed818a; signoff-2 |
-| RTL against the routed netlist | rtl check passes | passes, 25 of 26,042 points on random cycles | signoff-2 |
-| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-2's build |
-| four-state reset | no control output unknown after reset | cannot run: Icarus Verilog does not elaborate the solver since 2e75caf | own check, signoff-2's build |
-| cell count | at most 200,000 synthesized | 103,880 | signoff-2 |
-| utilization, band density | 46% +-1 on the routed database, at most 65% | 44.2% (missed) and 50.1% on the routed database | floorplan check on signoff-2's build |
-| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-2 |
-| modes | func and shift | both timed at every corner | signoff-2 |
+| hold buffers | under 8% of cell area | 0.09% | own check on signoff-3's build |
+| static IR drop | 2.5% | passes (`ir`) | signoff-3 |
+| power | | 111 mW | signoff-3 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `make test` on 3ed818a; `bench` in signoff-3 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,091 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 3ed818a; signoff-3 |
+| RTL against the routed netlist | rtl check passes | passes, 25 of 26,042 points on random cycles | signoff-3 |
+| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-3's build |
+| four-state reset | no control output unknown after reset | cannot run: Icarus Verilog does not elaborate the solver since 2e75caf | own check on signoff-3's build |
+| cell count | at most 200,000 synthesized | 103,880 | signoff-3 |
+| utilization, band density | 46% +-1 on the routed database, at most 65% | 44.8% (missed) on the routed database | floorplan check on signoff-3's build |
+| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-3 |
+| modes | func and shift | both timed at every corner | signoff-3 |
 | CI | about 20 minutes | 22 min 43 s, passed, beside a detailed route | `.ci/run` on ab3f739 |
 
-The worst setup path of signoff-2 (excerpt of
-`build/signoff/welland_tf/timing/func/ss_100C_1v60/setup.rpt`):
+The worst setup path of signoff-2, before the repair (excerpt of the
+run's `timing/func/ss_100C_1v60/setup.rpt`); signoff-3's worst path has
+the same start and end, wr_base[2] to bank 5's valid_q[125]:
 
 ```
 Startpoint: u_ingest/wr_base[3]$_SDFF_PP0_
@@ -87,37 +88,33 @@ Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
 constraints for both modes, scan stitching, the outline for 46% on the
 routed database within the die-area limit, the bank output registers at
-their dout1 pins, clock trees designed from the floorplan, global routing
+their dout1 pins, clock trees designed from the floorplan with clock pin
+slew at tt within sign-off's limit, global routing
 without overflow with capacity kept back on every layer, detailed routing
-with no marker that passes sign-off's `routing`, `drc` and `lvs` (route-7,
-signoff-2), hold at every corner, the rtl check on the routed netlist, the
+with no marker that passes sign-off's `routing`, `drc` and `lvs` (route-7
+and repair-3), capacitance limits, hold at every corner, the rtl check on the routed netlist, the
 production ECO's configuration, constraints, macro check and stage, and
 the own checks, each seen to fail on a bad input.
 
 Open:
-- the repair stage on the routed database (`flow/repair.tcl`): clock
-  drivers upsized for tt slew, then electrical, setup and hold repair on
-  sign-off's parasitics of the route stage's final database, then routing
-  again. Routing only the changed nets in detail did not converge: the
-  markers stayed near 18,000 (repair-1) and 32,000 (repair-2) because the
-  router keeps the wires of untouched nets (`runs/route-7.rst`). The stage
-  now routes the whole die again from global routing (repair-3, at commit
-  558884e), which was running when this was written;
-- setup at ss: -1.613 ns on sign-off's extraction against -0.984 ns on the
-  flow's own, so a repair on the flow's extraction needs about 0.65 ns of
-  margin, or sign-off's parasitics; the worst path is the ingest's write
-  base to the banks' valid bits;
-- antennas (238 nets), slew and capacitance on diode-loaded nets (48 and 5
-  pins), clock pin slew at tt (4 pins at up to 152.9 ps), trig_clk skew
-  (0.556 ns) and insertion (3.194 ns) against the specification's budgets:
-  all wait for the repair stage;
-- utilization on the routed database is 44.2%, below the 45% to 47%
-  window; the repair stage adds cells, and the outline is not yet changed;
+- setup at ss: -0.591 ns on 209 endpoints (signoff-3). The repair stage
+  repaired to +0.050 ns on sign-off's parasitics of route-7, but routing
+  the whole die again moved the wires; routing only the changed nets in
+  detail did not converge (repair-1 and repair-2 stalled near 18,000 and
+  32,000 markers, `runs/route-7.rst`). These three repairs are the attempts
+  so far; the next is a second round on repair-3's own parasitics;
+- antennas (181 nets) and slew on diode-loaded nets (31 pins at up to
+  1.583 ns): the repair stage repairs antennas at global routing only;
+- trig_clk skew (0.519 ns) and insertion (3.253 ns) against the
+  specification's 0.5 and 3.0 ns (own clock report);
+- utilization on the routed database is 44.8%, below the 45% to 47% window;
 - the four-state reset check cannot run, since Icarus Verilog rejects the
   solver's initialized automatic variable and its variable indexes into
   packed two-dimensional arrays (2e75caf); it is a listed miss;
-- the production ECO waits for a signed-off base; neither configuration
-  has SIGNOFF PASS, and no release is made.
+- the production ECO waits for a signed-off base: its stage has run to
+  global routing on an older base only (eco-1); neither configuration has
+  SIGNOFF PASS, the hand-off views of the production stepping are not
+  made, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
