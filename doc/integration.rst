@@ -197,16 +197,15 @@ Known limits and open items
 
 Every row of ``signoff/pending`` is an open item of the block:
 
-- setup at ss_100C_1v60 misses by 1.613 ns (signoff-2), worst from the
-  ingest's write base to the banks' valid bits; the block does not yet run
-  at 83.3 MHz at the slow corner;
-- 238 nets break the antenna rule;
-- 48 pins exceed the 1.5 ns slew limit and 5 their capacitance limit at ss,
-  on nets that antenna diodes load;
-- clock pin slew at tt reaches 152.9 ps against 150 ps on 4 pins;
-- the ``trig_clk`` tree measures 0.556 ns of skew and up to 3.194 ns of
+- setup at ss_100C_1v60 misses by 0.591 ns on 209 endpoints (signoff-3),
+  worst from the ingest's write base to the banks' valid bits; the block
+  does not yet run at 83.3 MHz at the slow corner;
+- 181 nets break the antenna rule;
+- 31 pins exceed the 1.5 ns slew limit at ss, on nets that antenna diodes
+  load;
+- the ``trig_clk`` tree measures 0.519 ns of skew and up to 3.253 ns of
   insertion at ss, against the specification's 0.5 and 3.0 ns;
-- utilization on the routed database is 44.2%, against 46% within one
+- utilization on the routed database is 44.8%, against 46% within one
   point;
 - the four-state reset check cannot run with Icarus Verilog on the present
   RTL;
