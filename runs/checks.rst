@@ -41,10 +41,24 @@ in a scratch copy, and failed as it should.
    * - scan shift (``scripts/scan_shift.py``)
      - a stitched netlist with one SCD input of chain 3 cut at position 500
      - chain 3 failed with 64 mismatches from cycle 1071, exit 1
-   * - four-state reset (``scripts/four_state.py``)
+   * - four-state reset (``scripts/four_state.py``), simulating the RTL
+       as Icarus Verilog read it
      - an RTL copy without the reset of ``oldest`` in ``hyp_gen``
        (``tests/cases/hyp_gen_oldest_no_reset.patch``)
      - ``track_valid`` X or Z in 396 of 400 cycles, exit 1
+   * - four-state reset, simulating Yosys's elaboration of the RTL (since
+       Icarus Verilog stopped reading the solver's RTL at 2e75caf)
+     - the same copy without the reset of ``oldest``
+     - ``track_valid`` X or Z in 373 of 400 cycles, exit 1
+   * - four-state reset, on Yosys's elaboration
+     - an RTL copy without the reset of ``alive`` in ``hyp_gen``
+       (``tests/cases/hyp_gen_alive_no_reset.patch``)
+     - ``track_valid`` X or Z in 394 of 400 cycles, exit 1
+   * - four-state reset, on Yosys's elaboration
+     - an RTL copy without the resets of ``ahb_slave``'s ``ahb_hresp`` and
+       ``ahb_hreadyout`` (``tests/cases/ahb_slave_response_no_reset.patch``)
+     - all three control outputs X or Z, ``ahb_hreadyout`` and ``ahb_hresp``
+       in all 239 cycles, exit 1
    * - hold-buffer area (``scripts/hold_area.tcl``)
      - a small database whose only cells are six hold buffers and six others
      - 50.00% of cell area against the 8% limit, exit 1
@@ -72,10 +86,14 @@ stage's database after global routing (eco-1) against route-4's.
 The mutant run of ``signoff`` (``make test``) passes its bars; its
 survivors are listed in ``runs/mutants.rst`` as weaknesses of the tests.
 
-Not caught by the four-state check: the resets of ``ahb_slave``'s response
-flops removed, because Icarus takes an unknown ``if`` condition as false, so
-the outputs stay known (the bench catches the wrong response instead), and
-the ``alive`` reset of ``hyp_gen`` removed, masked the same way. The scan
+Not caught by the four-state check while it simulated the RTL as Icarus
+Verilog read it: the resets of ``ahb_slave``'s response flops removed,
+because Icarus takes an unknown ``if`` condition as false, so the outputs
+stayed known (the bench catches the wrong response instead), and the
+``alive`` reset of ``hyp_gen`` removed, masked the same way. Simulating
+Yosys's elaboration, whose ``if`` statements are multiplexers, catches both
+(rows above); the price is that an unknown select never takes one branch,
+so the check can fail where the RTL would not. The scan
 shift check measures each chain's length and correctness, not the order of
 the flops inside a chain. The hold-buffer check counts the cells named
 ``holdN`` by hold repair and ``hold_mendN`` by the ECO stage, at any level of

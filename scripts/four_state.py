@@ -156,11 +156,25 @@ def main():
         with open(testbench, "w") as out:
             out.write(TESTBENCH.format(monitors=monitors, reset_ns=RESET_NS, cycles=CHECK_CYCLES))
 
+        # Icarus Verilog does not read every SystemVerilog form of the RTL (an initialized automatic variable
+        # and variable indexes into packed two-dimensional arrays in the solver), so Yosys elaborates the
+        # RTL first, with the kit cells and the SRAM as black boxes, and Icarus simulates Yosys's Verilog
+        # of the elaborated processes, whose if and case statements become multiplexers: an unknown select
+        # then gives an unknown result where the RTL would take one branch, so the check is the stricter
+        sram = kit_views.sram_model(work)
+        elaborated = os.path.join(work, "welland_tf_elaborated.v")
+        script = os.path.join(work, "elaborate.ys")
+        with open(script, "w") as out:
+            out.write(f"read_liberty -lib {kit_views.pdk_path('sky130_fd_sc_hd', 'lib', 'sky130_fd_sc_hd__tt_025C_1v80.lib')}\n")
+            out.write(f"read_verilog -lib {sram}\n")
+            out.write(f"read_slang --top welland_tf {' '.join(sources)}\n")
+            out.write("hierarchy -top welland_tf\nproc\nopt_clean\n")
+            out.write(f"write_verilog -noattr {elaborated}\n")
         binary = os.path.join(work, "four_state.vvp")
         compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "four_state_tb", "-o", binary]
-        compile_command += kit_views.cell_models() + [kit_views.sram_model(work)] + sources + [testbench]
+        compile_command += kit_views.cell_models() + [sram, elaborated, testbench]
         output = ""
-        for command in (compile_command, ["vvp", "-n", binary]):
+        for command in (["yosys", "-q", "-s", script], compile_command, ["vvp", "-n", binary]):
             run = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=600)
             if run.returncode != 0:
                 raise RuntimeError(f"{command[0]} failed: {(run.stderr or run.stdout).strip()[-2000:]}")
