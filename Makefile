@@ -51,6 +51,8 @@ GROUTE_VARS = CORNERS PLACE_PADDING GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_M
 ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION ROUTE_THREADS
 REPAIR_VARS = $(ROUTE_VARS) RCX_RULES ANTENNA_MARGIN_ROUTED REPAIR_SETUP_MARGIN CLOCK_SLEW_TARGET REPAIR_SPEF_DIR \
   REPAIR_REROUTE
+REPAIR2_VARS = $(ROUTE_VARS) RCX_RULES REPAIR2_ANTENNA_MARGIN REPAIR2_SETUP_MARGIN CLOCK_SLEW_TARGET REPAIR2_SPEF_DIR \
+  REPAIR2_REROUTE
 FINAL_VARS = FILL_CELLS DECAP_CELLS RCX_RULES CORNERS FINAL_FROM
 
 .PHONY: FORCE
@@ -72,6 +74,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc,$(
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
+$(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
 $(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -136,7 +139,7 @@ ci:
 # clock trees, routing, fill and the hand-off set
 export FINAL ?= $(PROJECT_DIR)/build/final
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: cts groute route repair final views gds congestion
+.PHONY: cts groute route repair repair2 final views gds congestion
 # congestion and timing estimate on the placed database, kept apart from the stages
 congestion: $(BUILD)/place.odb flow/congestion.tcl flow/grt_common.tcl
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
@@ -145,6 +148,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 repair: $(BUILD)/repair.odb
+repair2: $(BUILD)/repair2.odb
 final: $(FINAL)/$(DESIGN_NAME).odb
 gds: $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/reports/final_layout.png
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
@@ -158,20 +162,34 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# sign-off's extraction of the route stage's final database, one SPEF a corner, for the repair stage
-ROUTE_FINAL = $(PROJECT_DIR)/build/final_route
-$(ROUTE_FINAL)/$(DESIGN_NAME).odb: $(BUILD)/route.odb flow/final.tcl flow/rename_nets.tcl
-	mkdir -p $(@D)
-	FINAL=$(ROUTE_FINAL) FINAL_FROM=route $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final_route.log
+# a routed stage's database filled as a final database in a folder of its own, and sign-off's extraction of
+# it, one SPEF a corner, for the next repair round: $(1) the folder, $(2) the stage, $(3) the SPEF folder
+define extracted_stage
+$(1)/$$(DESIGN_NAME).odb: $$(BUILD)/$(2).odb flow/final.tcl flow/rename_nets.tcl
+	mkdir -p $$(@D)
+	FINAL=$(1) FINAL_FROM=$(2) $$(OPENROAD) flow/final.tcl 2>&1 | tee $$(BUILD)/logs/final_$(2).log
 
-$(REPAIR_SPEF_DIR)/ss_100C_1v60.spef: $(ROUTE_FINAL)/$(DESIGN_NAME).odb
-	signoff run $(SIGNOFF_CONFIG) -D final=$(ROUTE_FINAL) --only parasitics --out $(dir $(REPAIR_SPEF_DIR)) \
-	  -j $(SIGNOFF_JOBS)
-	test -f $@
+$(3)/ss_100C_1v60.spef: $(1)/$$(DESIGN_NAME).odb
+	signoff run $$(SIGNOFF_CONFIG) -D final=$(1) --only parasitics --out $$(dir $(3)) -j $$(SIGNOFF_JOBS)
+	test -f $$@
+endef
+ROUTE_FINAL = $(PROJECT_DIR)/build/final_route
+$(eval $(call extracted_stage,$(ROUTE_FINAL),route,$(REPAIR_SPEF_DIR)))
 
 # setup, hold, slew and capacitance repaired on the routed database's extracted parasitics
 $(BUILD)/repair.odb: $(BUILD)/route.odb $(BUILD)/stamps/repair $(if $(REPAIR_SPEF_DIR),$(REPAIR_SPEF_DIR)/ss_100C_1v60.spef)
-	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair.log
+	REPAIR_INPUT=route REPAIR_OUTPUT=repair NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 \
+	  | tee $(BUILD)/logs/repair.log
+
+# second round: sign-off's extraction of the repair stage's final database, and the same repair on those
+# parasitics with its own settings
+REPAIR_FINAL = $(PROJECT_DIR)/build/final_repair
+$(eval $(call extracted_stage,$(REPAIR_FINAL),repair,$(REPAIR2_SPEF_DIR)))
+
+$(BUILD)/repair2.odb: $(BUILD)/repair.odb $(BUILD)/stamps/repair2 $(REPAIR2_SPEF_DIR)/ss_100C_1v60.spef
+	REPAIR_INPUT=repair REPAIR_OUTPUT=repair2 REPAIR_SPEF_DIR=$(REPAIR2_SPEF_DIR) REPAIR_REROUTE=$(REPAIR2_REROUTE) \
+	  REPAIR_SETUP_MARGIN=$(REPAIR2_SETUP_MARGIN) ANTENNA_MARGIN_ROUTED=$(REPAIR2_ANTENNA_MARGIN) \
+	  NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair2.log
 
 $(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
@@ -231,7 +249,7 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_BUFFER_PERCENT ECO_DELAY_CELL \
-  ECO_MEND_SETUP_SLACK ECO_STOP
+  ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE
 $(eval $(call stamp,eco,flow/eco.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco

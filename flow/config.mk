@@ -151,9 +151,17 @@ export REPAIR_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_route/parasiti
 # what the repair stage routes again: changed (the changed nets and those over changed cells, in detail
 # only) or all (every net, from global routing)
 export REPAIR_REROUTE = all
-# the stage that the final database is filled from: repair, whose timing, electrical and clock slew repair
-# on sign-off's parasitics of the routed database ends in routing the die again
-export FINAL_FROM = repair
+# second repair round, on sign-off's parasitics of the first round's final database: antenna diodes on the
+# detailed wires (181 nets over the rule in signoff-3) with a margin for the wires' small moves when they are
+# routed again along their kept guides; setup margin in ns, since the first round's +0.150 asked reached
+# +0.050 and the new route then read -0.591 at sign-off
+export REPAIR2_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_repair/parasitics
+export REPAIR2_REROUTE = guides
+export REPAIR2_ANTENNA_MARGIN = 40
+export REPAIR2_SETUP_MARGIN = 0.3
+# the stage that the final database is filled from: repair2, the second round of timing, electrical, clock
+# slew and antenna repair on sign-off's parasitics, routed in detail again along kept global routes
+export FINAL_FROM = repair2
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
@@ -169,3 +177,7 @@ export ECO_BUFFER_PERCENT = 2.5
 export ECO_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd1_1
 export ECO_MEND_SETUP_SLACK = 1.0
 export ECO_STOP ?=
+# detailed routing after the change: changed (the touched nets among the kept wires of all others) or guides
+# (every net again, along kept global routes); on this die incremental routes among kept wires stalled near
+# 18,000 markers after 288 changed cells (repair-1), and eco-1 changed 3,166
+export ECO_REROUTE = guides

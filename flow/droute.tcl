@@ -121,3 +121,38 @@ proc nets_over_cells {insts} {
   }
   return $found
 }
+
+# every signal wire is removed and the die is routed in detail again along the global routes that the
+# database keeps: those of the nets that global_route -end_incremental routed again, and for every other
+# net the one that its removed wires followed. A full detailed route converges on this die where an
+# incremental one among kept wires did not (repair-1, repair-2), and the kept guides hold the new wires,
+# and so the parasitics that a repair was judged on, close to the old ones, where a new global route of
+# the whole die moved them (repair-3: +0.050 ns repaired, -0.591 ns at sign-off).
+proc droute_along_guides {label reports} {
+  set block [ord::get_db_block]
+  set guided 0
+  set unguided {}
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "$label: $guided nets with guides, the wires of $removed routed nets removed"
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets with two or more pins have no global route: [lrange $unguided 0 9]"
+  }
+  global_connect
+  detailed_route -output_drc $reports/${label}_drc.rpt -output_maze $reports/${label}_maze.log \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+}

@@ -136,7 +136,8 @@ foreach name [array names before] {
 puts [format "eco: %d cells added, %d resized, %d moved, %d removed, of %d in the base" \
   $added $resized $moved $removed [array size before]]
 
-# only the wires of nets on a new or resized cell are routed again
+# the nets on a new or resized cell are routed again globally; in detail, with ECO_REROUTE = changed, only
+# they are, among the kept wires of all others, and with guides the whole die is, along kept global routes
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -168,7 +169,13 @@ puts "eco: $unrouted nets without wires after global routing"
 if {$::env(ECO_STOP) eq "groute"} {
   set stage eco_groute
 } else {
-  droute_incremental $reports/eco_drc.rpt
+  if {$::env(ECO_REROUTE) eq "guides"} {
+    droute_along_guides eco $reports
+  } elseif {$::env(ECO_REROUTE) eq "changed"} {
+    droute_incremental $reports/eco_drc.rpt
+  } else {
+    error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or guides"
+  }
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas -ratio_margin 30

@@ -1,9 +1,12 @@
 source $::env(PROJECT_DIR)/flow/setup.tcl
-read_stage route
+# the stage reads REPAIR_INPUT and writes REPAIR_OUTPUT: route into repair, then repair into repair2 for a
+# second round on sign-off's parasitics of the first round's final database
+set stage_out $::env(REPAIR_OUTPUT)
+read_stage $::env(REPAIR_INPUT)
 source $::env(PROJECT_DIR)/flow/rename_nets.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 rename_nets_apart
-write_db $::env(BUILD)/repair_input.odb
+write_db $::env(BUILD)/${stage_out}_input.odb
 file mkdir $::env(BUILD)/reports
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 set ::clock_tree_built 1
@@ -17,10 +20,10 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 # setup 0.63 ns better at ss than sign-off did on route-7); without it, one extraction with the flow's rules,
 # in a process of its own (flow/extract.tcl says why). The clock drivers over the clock pin slew target at
 # tt are surveyed in a process with that corner alone.
-set ::env(EXTRACT_DB) $::env(BUILD)/repair_input.odb
+set ::env(EXTRACT_DB) $::env(BUILD)/${stage_out}_input.odb
 set spefs [dict create]
 if {$::env(REPAIR_SPEF_DIR) eq ""} {
-  set spef $::env(BUILD)/repair_before.spef
+  set spef $::env(BUILD)/${stage_out}_before.spef
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
@@ -39,7 +42,7 @@ if {$::env(REPAIR_SPEF_DIR) eq ""} {
     }
   }
 }
-set ::env(CLOCK_SLEW_LIST) $::env(BUILD)/reports/repair_clock_slew.txt
+set ::env(CLOCK_SLEW_LIST) $::env(BUILD)/reports/${stage_out}_clock_slew.txt
 exec openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/clock_slew.tcl >@ stdout 2>@ stderr
 dict for {corner spef} $spefs {
   puts "repair: $corner parasitics from $spef"
@@ -63,16 +66,17 @@ foreach inst [$block getInsts] {
 }
 
 # antennas on the detailed wires: diodes beside the gates, before timing repair, so that repair sees their
-# load and the die is routed in detail once for both; the wires of these nets stay, and detailed routing
-# joins the diodes to them. With REPAIR_REROUTE = all the die is routed again from global routing, and
-# antennas are repaired on the new global routes instead.
+# load and the die is routed in detail once for both. With REPAIR_REROUTE = changed the wires of these nets
+# stay, and detailed routing joins the diodes to them; with guides every net is routed in detail again along
+# its kept global route, which follows the wires that the diodes were sized for. With all the die is routed
+# again from global routing, and antennas are repaired on the new global routes instead.
 set reports $::env(BUILD)/reports
 file mkdir $reports
-check_antennas -report_file $reports/repair_antennas_before.rpt
-if {$::env(REPAIR_REROUTE) eq "changed"} {
+check_antennas -report_file $reports/${stage_out}_antennas_before.rpt
+if {$::env(REPAIR_REROUTE) in {changed guides}} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
 } elseif {$::env(REPAIR_REROUTE) ne "all"} {
-  error "REPAIR_REROUTE is $::env(REPAIR_REROUTE), not changed or all"
+  error "REPAIR_REROUTE is $::env(REPAIR_REROUTE), not changed, guides or all"
 }
 set diodes {}
 foreach inst [$block getInsts] {
@@ -134,6 +138,16 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+foreach inst $changed {
+  if {[info exists before([$inst getName])]} {
+    lassign [lindex $before([$inst getName]) 1] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    if {$moved > 20} {
+      puts "repair: [$inst getName] moved $moved um in legalization"
+    }
+  }
+}
 
 if {$::env(REPAIR_REROUTE) eq "all"} {
   # every signal wire is removed and the die is routed again, from global routing with its antenna repair
@@ -147,7 +161,7 @@ if {$::env(REPAIR_REROUTE) eq "all"} {
     }
   }
   puts "repair: [llength $changed] cells added or resized, the wires of all $removed routed nets removed"
-  global_route -congestion_report_file $reports/repair_congestion.rpt -allow_congestion -verbose
+  global_route -congestion_report_file $reports/${stage_out}_congestion.rpt -allow_congestion -verbose
   repair_antennas -iterations 3 -ratio_margin 30
   global_connect
   global_route -start_incremental
@@ -157,17 +171,24 @@ if {$::env(REPAIR_REROUTE) eq "all"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_congestion_antennas.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion_antennas.rpt
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing
   repair_report "after global routing again, on global-route parasitics"
-  detailed_route -output_drc $reports/repair_drc.rpt -output_maze $reports/repair_maze.log \
+  detailed_route -output_drc $reports/${stage_out}_drc.rpt -output_maze $reports/${stage_out}_maze.log \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
-  check_antennas -report_file $reports/repair_antennas.rpt
+  check_antennas -report_file $reports/${stage_out}_antennas.rpt
   if {![design_is_routed]} {
     error "nets are left unrouted"
   }
+} elseif {$::env(REPAIR_REROUTE) eq "guides"} {
+  # the changed nets get new global routes, every other net keeps the one that its present wires follow,
+  # and the die is routed in detail again along them (flow/droute.tcl says why)
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion.rpt
+  puts "repair: [llength $changed] cells added or resized, [llength $diodes] diodes"
+  droute_along_guides $stage_out $reports
+  check_antennas -report_file $reports/${stage_out}_antennas.rpt
 } else {
   # the wires of every net on a new, resized or moved cell are routed again, with those of every net whose
   # wires pass over such a cell or a diode; a diode alone keeps its own net's wire
@@ -211,21 +232,21 @@ if {$::env(REPAIR_REROUTE) eq "all"} {
     }
   }
   puts "repair: [llength $changed] cells added, resized or moved, [llength $diodes] diodes, [dict size $nets] nets to route again ($over of them only for wires over those cells)"
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/repair_congestion.rpt
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${stage_out}_congestion.rpt
   global_connect
 
-  droute_incremental $reports/repair_drc.rpt
+  droute_incremental $reports/${stage_out}_drc.rpt
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas -ratio_margin $::env(ANTENNA_MARGIN_ROUTED)
     global_connect
-    droute_incremental $reports/repair_drc.rpt
+    droute_incremental $reports/${stage_out}_drc.rpt
     incr round
   }
-  check_antennas -report_file $reports/repair_antennas.rpt
+  check_antennas -report_file $reports/${stage_out}_antennas.rpt
   if {![design_is_routed]} {
     error "nets are left unrouted"
   }
 }
 
-write_stage repair
+write_stage $stage_out
