@@ -32,12 +32,18 @@ module hit_bank (
   assign alloc = wr_req & ~(used_first & used_second);
   assign alloc_addr = {wr_base, used_first};
 
+  // each pair of valid bits is updated from its own bits and a decode of the base alone: the first slot of
+  // the addressed pair is set whenever it is free, since the pair is then not full, and the second when the
+  // first is used and the second free. This equals setting bit alloc_addr when alloc, without the two
+  // 128-way selects of used_first and used_second on the path into all 256 bits (the worst setup paths of
+  // signoff-3, write base to the valid bits).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      for (int i = 0; i < 256; i++) begin
-        valid_q[i] <= (valid_q[i] & ~clr_half[i / 128]) | (alloc & (alloc_addr == 8'(i)));
+      for (int p = 0; p < 128; p++) begin
+        valid_q[2 * p] <= (valid_q[2 * p] & ~clr_half[p / 64]) | (wr_req & (wr_base == 7'(p)));
+        valid_q[2 * p + 1] <= ~clr_half[p / 64] & (valid_q[2 * p + 1] | (wr_req & (wr_base == 7'(p)) & valid_q[2 * p]));
       end
     end
   end
