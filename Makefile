@@ -75,6 +75,7 @@ $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
+$(eval $(call stamp,antenna,flow/antenna.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
 $(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -139,7 +140,7 @@ ci:
 # clock trees, routing, fill and the hand-off set
 export FINAL ?= $(PROJECT_DIR)/build/final
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: cts groute route repair repair2 final views gds congestion
+.PHONY: cts groute route repair repair2 antenna final views gds congestion
 # congestion and timing estimate on the placed database, kept apart from the stages
 congestion: $(BUILD)/place.odb flow/congestion.tcl flow/grt_common.tcl
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
@@ -149,6 +150,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 repair: $(BUILD)/repair.odb
 repair2: $(BUILD)/repair2.odb
+antenna: $(BUILD)/antenna.odb
 final: $(FINAL)/$(DESIGN_NAME).odb
 gds: $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/reports/final_layout.png
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
@@ -190,6 +192,10 @@ $(BUILD)/repair2.odb: $(BUILD)/repair.odb $(BUILD)/stamps/repair2 $(REPAIR2_SPEF
 	REPAIR_INPUT=repair REPAIR_OUTPUT=repair2 REPAIR_SPEF_DIR=$(REPAIR2_SPEF_DIR) REPAIR_REROUTE=$(REPAIR2_REROUTE) \
 	  REPAIR_SETUP_MARGIN=$(REPAIR2_SETUP_MARGIN) ANTENNA_MARGIN_ROUTED=$(REPAIR2_ANTENNA_MARGIN) \
 	  NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair2.log
+
+# antennas that the last repair round's route leaves, repaired with diodes on its detailed wires
+$(BUILD)/antenna.odb: $(BUILD)/$(ANTENNA_INPUT).odb $(BUILD)/stamps/antenna
+	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
 
 $(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log

@@ -24,11 +24,14 @@ ports, pins, outline, SRAM placement, clock tree and logic are those of the
 base, so the two steppings have the same LEF pins, the same netlist function
 and the same clock structure.
 
-Neither stepping is signed off yet. The engineering stepping's latest whole
-sign-off run is signoff-2 (``runs/route-7.rst``): routing, DRC, LVS, hold,
-IR drop and 18 other checks pass, and setup at ss (-1.613 ns), antennas
-(238 nets), slew and capacitance on diode-loaded nets, and clock pin slew at
-tt (152.9 ps on 4 pins) are open. The production stepping has not yet been
+Neither stepping is signed off yet. The engineering stepping's latest
+recorded sign-off run is signoff-3 (``runs/route-7.rst``): routing, DRC,
+LVS, hold, clock pin slew, IR drop and 19 other checks pass, and setup at ss
+(-0.591 ns), antennas (181 nets) and slew on diode-loaded nets are open.
+That layout is of RTL 3ed818a; the RTL has since changed in the banks'
+allocation logic (86bd32f, the same function in fewer levels), and its
+layout is not yet routed in detail, so every figure on this page that names
+a run is of the older layout. The production stepping has not yet been
 built on a routed base without markers: its stage ran to global routing on
 an earlier base only (``runs/eco-1.rst``), so the figures that tell the two
 steppings apart are not yet measured. The README's targets table and
@@ -199,7 +202,8 @@ Every row of ``signoff/pending`` is an open item of the block:
 
 - setup at ss_100C_1v60 misses by 0.591 ns on 209 endpoints (signoff-3),
   worst from the ingest's write base to the banks' valid bits; the block
-  does not yet run at 83.3 MHz at the slow corner;
+  does not yet run at 83.3 MHz at the slow corner. The RTL of 86bd32f
+  removes the logic of those paths, and its layout is still being made;
 - 181 nets break the antenna rule;
 - 31 pins exceed the 1.5 ns slew limit at ss, on nets that antenna diodes
   load;
@@ -207,7 +211,5 @@ Every row of ``signoff/pending`` is an open item of the block:
   insertion at ss, against the specification's 0.5 and 3.0 ns;
 - utilization on the routed database is 44.8%, against 46% within one
   point;
-- the four-state reset check cannot run with Icarus Verilog on the present
-  RTL;
 - the production stepping is not built on a routed base, and neither
   stepping is released.

@@ -159,9 +159,16 @@ export REPAIR2_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_repair/parasi
 export REPAIR2_REROUTE = guides
 export REPAIR2_ANTENNA_MARGIN = 40
 export REPAIR2_SETUP_MARGIN = 0.3
-# the stage that the final database is filled from: repair2, the second round of timing, electrical, clock
-# slew and antenna repair on sign-off's parasitics, routed in detail again along kept global routes
-export FINAL_FROM = repair2
+# post-route antenna stage: the stage it reads, and the rounds of diodes on the detailed wires, each followed
+# by an incremental detailed route, with every placed cell locked; on repair-4's route two rounds took the
+# count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
+export ANTENNA_INPUT = repair
+export ANTENNA_ROUNDS = 3
+# the stage that the final database is filled from: antenna, after the repair stage's timing, electrical
+# and clock slew repair on sign-off's parasitics of the routed database and its route of the whole die;
+# the second repair round (repair2) is kept as a stage but left out, since on repair-3's layout it read
+# -0.810 ns at sign-off against repair-3's -0.591 (repair-4)
+export FINAL_FROM = antenna
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 

@@ -483,3 +483,33 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 21; sign-off's drc, lvs and routing pass
      - 44.8% routed
      - route-7.rst
+   * - repair-4, its sign-off probe
+     - 3ed818a (checkout 4afb144)
+     - second repair round on signoff-3's parasitics, die routed in detail again along kept global routes; sign-off run not recorded
+     - +0.303 after repair, -0.810 sign-off
+     - -121.6 sign-off
+     - +0.046 after repair
+     - 0
+     - 0 markers after pass 27; sign-off's drc, lvs and routing pass; 133 antenna nets
+     - 156 cells changed, 2,497 diodes
+     - repair-4.rst
+   * - antenna-1
+     - 3ed818a (checkout 4afb144)
+     - post-route antenna stage on repair-4, two rounds
+     - not timed
+     -
+     -
+     - 0
+     - 0 markers after each round; 133, 7, then 2 antenna nets
+     - 630 diodes
+     - repair-4.rst
+   * - place-19, cts-12, groute-18
+     - 86bd32f (checkout 86bd32f)
+     - new allocation logic in hit_bank, to global routing
+     - +0.088 placed, +0.061 after the tree, -0.286 global route
+     - -1.0 global route
+     - +0.065 global route
+     - 0
+     - not routed in detail yet
+     - 103,896 / 43.6% at global route
+     - groute-18.rst

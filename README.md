@@ -17,7 +17,14 @@ central band that holds the fit core. The route stage's picture is
 
 ## Targets
 
-The design is not signed off. The figures below come from the whole
+The design is not signed off. The RTL changed after the figures below were
+made: 86bd32f rewrote the banks' allocation logic, the cause of every
+failing setup path of signoff-3, and that RTL is laid out to global routing
+(groute-18, `runs/groute-18.rst`), with detailed routing under way. No
+sign-off run exists yet on it, so the table is still that of the older
+layout.
+
+The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
 `runs/signoff.csv`), made at commit 558884e on a build of that commit: RTL
 3ed818a, place-18, cts-11, groute-17, route-7, and the repair stage
@@ -45,7 +52,7 @@ repair, is in the same record.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of 1,091 lines and 357 branches, 30 of 30, 20 of 20 | `make test` on 3ed818a; signoff-3 |
 | RTL against the routed netlist | rtl check passes | passes, 25 of 26,042 points on random cycles | signoff-3 |
 | scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-3's build |
-| four-state reset | no control output unknown after reset | cannot run: Icarus Verilog does not elaborate the solver since 2e75caf | own check on signoff-3's build |
+| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on RTL 86bd32f |
 | cell count | at most 200,000 synthesized | 103,880 | signoff-3 |
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 44.8% (missed) on the routed database | floorplan check on signoff-3's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-3 |
@@ -71,7 +78,15 @@ Endpoint: u_bank_2/valid_q[72]$_DFF_PN0_
 
 The write base crosses from the ingest at the west edge to bank 2 through
 three buf_4 repeaters, each loaded with over 200 fF, which take 3.7 ns
-together; the capture clock arrives 0.3 ns before the launch clock.
+together; the capture clock arrives 0.3 ns before the launch clock. In the
+bank, the path then ran through two 128-way selects of the valid bits and a
+256-way decode. A second repair round on signoff-3's parasitics (repair-4,
+`runs/repair-4.rst`) read +0.303 ns on them but -0.810 ns at sign-off on its
+own route, since the nets that took diodes and new pins were timed on
+wire-load estimates. The new allocation logic (86bd32f) sets each pair of
+valid bits from its own bits and a decode of the base; at global routing
+none of the worst paths starts at the write base, and setup there reads
+-0.286 ns with -1.0 ns of total negative slack (groute-18).
 
 ## Status
 
@@ -82,7 +97,11 @@ that always equals another (signoff-1's rtl check), bd3fba7 keeps one of
 those registers after all, because without it synthesis took 1,081 s
 instead of 174 s (`runs/place-16.rst`), and 2e75caf keeps the solver's
 partial products of C as carry-save rows (groute-14's worst paths, -0.96
-ns, inside the same stages).
+ns, inside the same stages). 86bd32f sets each pair of the banks' valid
+bits from its own bits and a decode of the write base, without the selects
+that every failing setup path of signoff-3 and repair-4 ran through; the
+two forms of the module were proved equal by a Yosys equivalence check
+(462 of 462 points), and `make test` passes on it.
 
 Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
@@ -97,24 +116,32 @@ production ECO's configuration, constraints, macro check and stage, and
 the own checks, each seen to fail on a bad input.
 
 Open:
-- setup at ss: -0.591 ns on 209 endpoints (signoff-3). The repair stage
-  repaired to +0.050 ns on sign-off's parasitics of route-7, but routing
-  the whole die again moved the wires; routing only the changed nets in
-  detail did not converge (repair-1 and repair-2 stalled near 18,000 and
-  32,000 markers, `runs/route-7.rst`). These three repairs are the attempts
-  so far; the next is a second round on repair-3's own parasitics;
-- antennas (181 nets) and slew on diode-loaded nets (31 pins at up to
-  1.583 ns): the repair stage repairs antennas at global routing only;
+- the layout of RTL 86bd32f: global routing is done (groute-18, setup
+  -0.286 ns on global-route parasitics); detailed routing (route-8), the
+  repair stage on sign-off's parasitics, the post-route antenna stage and a
+  whole sign-off run are to come. The flow's chain to the final database is
+  now route, repair, antenna (`FINAL_FROM = antenna`);
+- setup at ss on the older layout: -0.591 ns on 209 endpoints (signoff-3).
+  The repairs of that layout were repair-1 and repair-2 (incremental routes
+  that stalled near 18,000 and 32,000 markers), repair-3 (the die routed
+  again: -0.591 ns) and repair-4 (routed again along kept global routes:
+  -0.810 ns, 575 endpoints); all four moved the same write-base paths, whose
+  logic 86bd32f removes;
+- antennas: 181 nets in signoff-3. The post-route antenna stage (`make
+  antenna`, diodes on the detailed wires with every cell locked, then an
+  incremental route) took repair-4's 133 nets to 7 and then 2, with no
+  router marker after either round (antenna-1); it now runs three rounds;
+- slew on diode-loaded nets: 31 pins at up to 1.583 ns (signoff-3), 45 at
+  up to 1.734 ns on repair-4;
 - trig_clk skew (0.519 ns) and insertion (3.253 ns) against the
-  specification's 0.5 and 3.0 ns (own clock report);
-- utilization on the routed database is 44.8%, below the 45% to 47% window;
-- the four-state reset check cannot run, since Icarus Verilog rejects the
-  solver's initialized automatic variable and its variable indexes into
-  packed two-dimensional arrays (2e75caf); it is a listed miss;
+  specification's 0.5 and 3.0 ns (own clock report on signoff-3's build);
+- utilization on the routed database is 44.8% (signoff-3), below the 45% to
+  47% window; groute-18 reads 43.6% before routing;
 - the production ECO waits for a signed-off base: its stage has run to
-  global routing on an older base only (eco-1); neither configuration has
-  SIGNOFF PASS, the hand-off views of the production stepping are not
-  made, and no release is made.
+  global routing on an older base only (eco-1), and now routes the whole
+  die in detail along kept global routes (`ECO_REROUTE = guides`); neither
+  configuration has SIGNOFF PASS, the hand-off views of the production
+  stepping are not made, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
@@ -134,7 +161,9 @@ is rebuilt when the content of its scripts or settings changes:
 |---|---|
 | `make place` | synthesis, floorplan, pins, scan replacement, taps, power grid, placement with scan stitching |
 | `make cts`, `make groute`, `make route` | clock trees, global routing with repair and antenna repair, detailed routing |
-| `make repair` | repair on the routed database's extracted parasitics, routed again |
+| `make repair` | repair on sign-off's parasitics of the routed database, routed again |
+| `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database) |
+| `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`) |
