@@ -30,7 +30,7 @@ LVS, hold, clock pin slew, IR drop and 19 other checks pass, and setup at ss
 (-0.591 ns), antennas (181 nets) and slew on diode-loaded nets are open.
 That layout is of RTL 3ed818a; the RTL has since changed in the banks'
 allocation logic (86bd32f, the same function in fewer levels), and its
-layout is not yet routed in detail, so every figure on this page that names
+layout is routed but not yet repaired or signed off, so every figure on this page that names
 a run is of the older layout. The production stepping has not yet been
 built on a routed base without markers: its stage ran to global routing on
 an earlier base only (``runs/eco-1.rst``), so the figures that tell the two

@@ -510,6 +510,16 @@ says otherwise; utilization is the floorplan check's.
      - -1.0 global route
      - +0.065 global route
      - 0
-     - not routed in detail yet
+     -
      - 103,896 / 43.6% at global route
+     - groute-18.rst
+   * - route-8, its sign-off probe
+     - 86bd32f (checkout c62f8e4)
+     - detailed routing of groute-18; sign-off of the route stage's final database, parasitics, slack, electrical, antenna and clocks only, not recorded
+     - -0.833 sign-off, 77 endpoints
+     - -19.7 sign-off
+     - +0.066 sign-off
+     - 0
+     - 0 markers after pass 16; 208 antenna nets
+     - 103,896 synthesized
      - groute-18.rst

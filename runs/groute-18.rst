@@ -68,5 +68,52 @@ route-8
 -------
 
 ``make route``, twelve threads, started on groute-18's database.
-The route had not ended when this record was written; its passes and
-result are added when it ends.
+No marker after pass 16; the stage took 4,491 s with the antenna check,
+which found 208 nets over the rule. Markers after each pass:
+
+::
+
+    pass  markers  elapsed
+       0   101950      9.2 min
+       1    74604      9.1 min
+       2    70225      9.7 min
+       3    23683     12.0 min
+       4     8015      5.0 min
+       5     3800      2.6 min
+       6     2000      2.3 min
+       7     1227      3.9 min
+       8      882      4.2 min
+       9      604      5.5 min
+      10      201      3.1 min
+      11      114      2.4 min
+      12       36      0.5 min
+      13       18      0.0 min
+      14       18      0.0 min
+      15       18      0.0 min
+      16        0      1.6 min
+
+Sign-off probe of route-8: ``signoff run signoff/welland_tf.toml -D
+final=build/final_route --only parasitics,slack,electrical,antenna,clocks
+--out build/signoff/probe_route8 -j 8`` on the route stage's final database
+(commit c62f8e4, not recorded):
+
+::
+
+    OPEN  slack        setup/func/ss_100C_1v60: -0.83339 ns (at least 0), u_bank_6/read_addr[2]$_DFF_P_/Q to u_bank_6/read_valid$_DFF_PN0_/D; 77 of 17391 endpoints miss, by 19.69 ns in all
+    OPEN  antenna      208 nets break an antenna rule: cfg_prior_w[0] on met3 at g_lane[0].u_lane/_09584_/A (ratio 540.58, at most 400.00), ...
+    OPEN  electrical   slew/func/ss_100C_1v60: 19 pins over; worst u_bank_6/_2427_/B 1.581 ns; capacitance: 3 pins over; worst u_bank_7/u_sram/u_macro/dout1[10] 79.36 fF (at most 27.56)
+    FAIL  clocks       slew/func/tt_025C_1v80: 153.77 ps (at most 150), u_cfg/g_eloss[15].eloss_q[3]$_DFF_PN0_/CLK; 4 of 8486 pins over
+
+Against route-7 at the same point (signoff-2: -1.613 ns, 1,617 endpoints,
+-811 ns of total negative slack before repair), 77 endpoints miss by 19.7 ns
+in all. 66 of them run from the ingest's inc_seed_accept to the hypothesis
+generator's context registers (ctx_kappa, ctx_path); the others are the
+write base to an SRAM's csb0 and to drop_full, through the selects that the
+write port still uses (-0.82 and -0.68 ns), a lane's own logic, and one
+bank's read_addr to read_valid (-0.83 ns). Hold, the other clock checks and
+parasitics pass, hold by +0.066 ns; clock pin slew at tt misses on 4 pins, as route-7's did
+before the repair stage upsized their drivers.
+
+Decided: the repair stage on sign-off's parasitics of route-8 (extracted
+into ``build/signoff/welland_tf_route``), then the post-route antenna stage,
+then a whole sign-off run.

@@ -19,10 +19,9 @@ central band that holds the fit core. The route stage's picture is
 
 The design is not signed off. The RTL changed after the figures below were
 made: 86bd32f rewrote the banks' allocation logic, the cause of every
-failing setup path of signoff-3, and that RTL is laid out to global routing
-(groute-18, `runs/groute-18.rst`), with detailed routing under way. No
-sign-off run exists yet on it, so the table is still that of the older
-layout.
+failing setup path of signoff-3, and that RTL is routed in detail without a
+marker (route-8, `runs/groute-18.rst`). Only a partial sign-off probe exists
+on it, so the table is still that of the older layout.
 
 The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
@@ -116,11 +115,16 @@ production ECO's configuration, constraints, macro check and stage, and
 the own checks, each seen to fail on a bad input.
 
 Open:
-- the layout of RTL 86bd32f: global routing is done (groute-18, setup
-  -0.286 ns on global-route parasitics); detailed routing (route-8), the
-  repair stage on sign-off's parasitics, the post-route antenna stage and a
-  whole sign-off run are to come. The flow's chain to the final database is
-  now route, repair, antenna (`FINAL_FROM = antenna`);
+- the layout of RTL 86bd32f: routed in detail with no marker (route-8). A
+  sign-off probe of the route stage's final database (not recorded, only
+  parasitics, slack, electrical, antenna and clocks) reads setup -0.833 ns
+  on 77 endpoints with -19.7 ns in all (route-7 before repair: -1.613 ns,
+  1,617 endpoints, -811 ns), 208 antenna nets, 19 slew and 3 capacitance
+  pins, and clock pin slew at tt 153.8 ps on 4 pins; hold +0.066 ns
+  (`runs/groute-18.rst`). The repair stage on sign-off's parasitics, the
+  post-route antenna stage and a whole sign-off run are to come. The flow's
+  chain to the final database is now route, repair, antenna (`FINAL_FROM =
+  antenna`);
 - setup at ss on the older layout: -0.591 ns on 209 endpoints (signoff-3).
   The repairs of that layout were repair-1 and repair-2 (incremental routes
   that stalled near 18,000 and 32,000 markers), repair-3 (the die routed
