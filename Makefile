@@ -75,7 +75,8 @@ $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
-$(eval $(call stamp,antenna,flow/antenna.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
+$(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
+$(eval $(call stamp,resize,flow/resize.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_STOP RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
 $(BUILD)/synth.odb: $(BUILD)/stamps/synth $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
@@ -140,7 +141,7 @@ ci:
 # clock trees, routing, fill and the hand-off set
 export FINAL ?= $(PROJECT_DIR)/build/final
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: cts groute route repair repair2 antenna final views gds congestion
+.PHONY: cts groute route repair repair2 antenna resize final views gds congestion
 # congestion and timing estimate on the placed database, kept apart from the stages
 congestion: $(BUILD)/place.odb flow/congestion.tcl flow/grt_common.tcl
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
@@ -151,6 +152,7 @@ route: $(BUILD)/route.odb
 repair: $(BUILD)/repair.odb
 repair2: $(BUILD)/repair2.odb
 antenna: $(BUILD)/antenna.odb
+resize: $(BUILD)/resize.odb
 final: $(FINAL)/$(DESIGN_NAME).odb
 gds: $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/reports/final_layout.png
 views: $(FINAL)/$(DESIGN_NAME).lef $(foreach c,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_NAME)_$(c).lib)
@@ -196,6 +198,11 @@ $(BUILD)/repair2.odb: $(BUILD)/repair.odb $(BUILD)/stamps/repair2 $(REPAIR2_SPEF
 # antennas that the last repair round's route leaves, repaired with diodes on its detailed wires
 $(BUILD)/antenna.odb: $(BUILD)/$(ANTENNA_INPUT).odb $(BUILD)/stamps/antenna
 	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/antenna.tcl 2>&1 | tee $(BUILD)/logs/antenna.log
+
+# sizing alone on sign-off's parasitics of the final database of the stage it reads (RESIZE_INPUT), then a
+# route; the parasitics' rule is the repair stage's above
+$(BUILD)/resize.odb: $(BUILD)/$(RESIZE_INPUT).odb $(BUILD)/stamps/resize $(RESIZE_SPEF_DIR)/ss_100C_1v60.spef
+	NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/resize.tcl 2>&1 | tee $(BUILD)/logs/resize.log
 
 $(FINAL)/$(DESIGN_NAME).odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
@@ -256,7 +263,7 @@ export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_BUFFER_PERCENT ECO_DELAY_CELL \
   ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE
-$(eval $(call stamp,eco,flow/eco.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco
 eco: $(ECO)/$(DESIGN_NAME).odb

@@ -1,6 +1,9 @@
-# detailed routing of a database whose other nets are already routed in detail (repair and ECO stages).
-# Such a route can stop early with DRT-1231, a pin without an access point, on a net that was not
-# touched; the wires of each net so named are then removed and the route runs again, up to four times.
+# detailed routing of a database whose other nets are already routed in detail (repair, antenna and ECO
+# stages). Such a route can stop with DRT-1231, a pin without an access point, on a net that was not
+# touched: the kept wires of other nets over the pin's cell block every access. The wires of each net so
+# named, and of every net whose wires pass over its cell, are then removed and the route runs again, up
+# to four times. Removing the named net's wires alone left the blockers, and antenna-2's route stalled
+# at 5,941 markers after four such rounds.
 proc droute_incremental {drc_report} {
   set block [ord::get_db_block]
   set cleared {}
@@ -31,11 +34,15 @@ proc droute_incremental {drc_report} {
       if {[lsearch -exact $cleared [$net getName]] >= 0} {
         error "DRT-1231 names $name again after its net's wires were removed"
       }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      set removed 0
+      foreach other [concat [list $net] [nets_over_cells [list $inst]]] {
+        if {[$other getWire] ne "NULL"} {
+          odb::dbWire_destroy [$other getWire]
+          incr removed
+        }
       }
       lappend cleared [$net getName]
-      puts "droute: $name has no access point, wires of [$net getName] removed, routing again"
+      puts "droute: $name has no access point, wires of [$net getName] and of the nets over its cell removed ($removed nets), routing again"
     }
   }
 }

@@ -2,6 +2,7 @@ source $::env(PROJECT_DIR)/flow/setup.tcl
 read_db $::env(ECO_BASE)
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
+source $::env(PROJECT_DIR)/flow/lock.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -178,7 +179,8 @@ if {$::env(ECO_STOP) eq "groute"} {
   }
   set round 0
   while {[check_antennas] && $round < 3} {
-    repair_antennas -ratio_margin 30
+    # diodes on the detailed wires with every placed cell locked, as in the antenna stage
+    place_diodes 30
     global_connect
     droute_incremental $reports/eco_drc.rpt
     incr round

@@ -1,0 +1,240 @@
+# last setup and slew misses on the routed database, mended by cell sizing alone. The stage reads
+# RESIZE_INPUT and sign-off's parasitics of that stage's final database (RESIZE_SPEF_DIR). No buffer, clone
+# or pin swap is made, so every net keeps its pins and its extracted parasitics while the repair judges
+# it; a repair that added cells timed their new nets on wire-load estimates and read 1.1 ns better than
+# sign-off then did (repair-4). The resized cells alone are legalized, with every other cell locked. Then,
+# with RESIZE_REROUTE = changed, the nets on them and over them are routed again in detail among the kept
+# wires; with guides, diodes go on the detailed wires of the nets over the antenna rule, and the whole die
+# is routed in detail again along its kept global routes, followed by rounds of diodes and detailed routes
+# in the same session. Incremental routes read from a database stalled on this die (antenna-2, antenna-3:
+# pins without access points among kept wires), while the router's rounds after its own full route keep
+# the access points that the full route found.
+source $::env(PROJECT_DIR)/flow/setup.tcl
+read_stage $::env(RESIZE_INPUT)
+source $::env(PROJECT_DIR)/flow/grt_common.tcl
+source $::env(PROJECT_DIR)/flow/droute.tcl
+source $::env(PROJECT_DIR)/flow/lock.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+# both are constant in every mode, so their own paths are not timed in the flow either
+set_false_path -from [get_ports {scan_en scan_mode}]
+# slew is judged below the constraints' 1.5 ns, since sign-off read 1.525 ns on a pin that the same
+# parasitics put within 1.5 ns here (repair-5); the tighter limit stays for the setup repair below
+set_max_transition $::env(RESIZE_SLEW_TARGET) [current_design]
+foreach corner $::env(CORNERS) {
+  regexp {sky130_fd_sc_hd__(\w+)\.lib} $::env([string toupper $corner]_LIB_FILES) -> library_corner
+  set spef $::env(RESIZE_SPEF_DIR)/$library_corner.spef
+  if {![file exists $spef]} {
+    error "no parasitics for $corner: $spef"
+  }
+  puts "resize: $corner parasitics from $spef"
+  read_spef -corner $corner $spef
+}
+
+# pins over the slew limit, from the violators' report of every corner
+proc slew_violators {} {
+  set report $::env(BUILD)/reports/resize_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc resize_report {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "resize %s, %s: setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  puts "resize $label: [llength [slew_violators]] pins over the slew limit"
+}
+resize_report before
+
+# the next larger cell of the same function and row height, or "" at the largest
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${base}_(\\d+)\$" $name -> other] || $other <= $size || [lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} {
+      continue
+    }
+    if {$best eq "" || $other < [lindex $best 0]} {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the global router follows every resized cell from here on, for the incremental route of its nets
+global_route -start_incremental
+
+# slew: the driver of each net over RESIZE_SLEW_TARGET takes the next larger size, up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized 0
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set next [next_size [get_property $cell ref_name]]
+    if {$next eq "" || [[[$block findInst $name] getMaster] isBlock]} {
+      puts "resize: slew below $name ([get_property $cell ref_name]) has no larger cell"
+      continue
+    }
+    replace_cell $name [lindex [get_lib_cells */$next] 0]
+    incr upsized
+  }
+  puts "resize: slew round $round, $upsized drivers upsized"
+  if {$upsized == 0} break
+}
+
+# setup: sizing moves only
+repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+resize_report after
+# RESIZE_STOP=repair ends the stage here and writes nothing, for a look at what sizing reaches
+if {$::env(RESIZE_STOP) eq "repair"} {
+  exit
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    error "resize: $name was added, though the stage only resizes"
+  }
+  if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "resize: [llength $changed] cells resized"
+if {[llength $changed] == 0} {
+  write_stage resize
+  return
+}
+
+# legalize the resized cells alone: every other placed cell is locked
+set locked [lock_placed]
+foreach inst $changed {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set moved 0
+foreach inst $changed {
+  if {[lindex $before([$inst getName]) 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "resize: $moved resized cells moved in legalization"
+
+if {$::env(RESIZE_REROUTE) eq "guides"} {
+  # the resized cells' nets get new global routes, every other net keeps its own
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/resize_congestion.rpt
+  # diodes sized on the detailed wires of the other nets, every placed cell locked; the sizing above was
+  # judged before them, on nets whose extracted parasitics were whole. As in repair-4, the diodes' nets
+  # keep their global routes, which hold the gates that the diodes sit beside.
+  check_antennas -report_file $reports/resize_antennas_before.rpt
+  place_diodes $::env(ANTENNA_MARGIN_ROUTED)
+  set diodes [expr {[llength [$block getInsts]] - [array size before]}]
+  puts "resize: [llength $changed] cells resized, $diodes diodes"
+  droute_along_guides resize $reports
+  set round 0
+  while {[set violations [check_antennas]] && $round < 3} {
+    incr round
+    place_diodes $::env(ANTENNA_MARGIN_ROUTED)
+    global_connect
+    puts "resize: antenna round $round, $violations nets over the rule"
+    detailed_route -output_drc $reports/resize_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
+      -drc_report_iter_step 1 -verbose 1
+  }
+  check_antennas -report_file $reports/resize_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+  write_stage resize
+  return
+} elseif {$::env(RESIZE_REROUTE) ne "changed"} {
+  error "RESIZE_REROUTE is $::env(RESIZE_REROUTE), not changed or guides"
+}
+
+# the wires of every net on a resized cell, and of every net whose wires pass over one, are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set over 0
+foreach net [nets_over_cells $changed] {
+  if {![dict exists $nets [$net getName]]} {
+    dict set nets [$net getName] $net
+    incr over
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "resize: [dict size $nets] nets to route again ($over of them only for wires over resized cells)"
+global_route -end_incremental -congestion_report_file $reports/resize_congestion.rpt
+global_connect
+droute_incremental $reports/resize_drc.rpt
+
+# antennas of the new wires: diodes with every placed cell locked, as in the antenna stage
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  place_diodes $::env(ANTENNA_MARGIN_ROUTED)
+  global_connect
+  droute_incremental $reports/resize_drc.rpt
+}
+check_antennas -report_file $reports/resize_antennas.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+write_stage resize
