@@ -92,7 +92,10 @@ run that covers it. Bench runs are named by their plusargs.
        marker after 22 passes (route-6, repeated by route-7), and on route-7's
        database sign-off's routing, drc and lvs checks pass (signoff-2).
        Closed for the route stage; a repair that routes the die again is
-       judged the same way.
+       judged the same way. On RTL 86bd32f route-8 ended with no marker
+       after pass 16, repair-5's route of the whole die after pass 14 and
+       resize-1's route along kept global routes after pass 21; no
+       sign-off drc or lvs run has been made of these layouts yet.
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate

@@ -29,9 +29,11 @@ recorded sign-off run is signoff-3 (``runs/route-7.rst``): routing, DRC,
 LVS, hold, clock pin slew, IR drop and 19 other checks pass, and setup at ss
 (-0.591 ns), antennas (181 nets) and slew on diode-loaded nets are open.
 That layout is of RTL 3ed818a; the RTL has since changed in the banks'
-allocation logic (86bd32f, the same function in fewer levels), and its
-layout is routed but not yet repaired or signed off, so every figure on this page that names
-a run is of the older layout. The production stepping has not yet been
+allocation logic (86bd32f, the same function in fewer levels). Its layout
+is routed and repaired (repair-5, ``runs/repair-5.rst``), and a partial
+sign-off probe of it reads setup -0.337 ns at ss on 24 endpoints, 166
+antenna nets and one pin at 1.525 ns of slew; it is not yet signed off, so
+every other figure on this page that names a run is of the older layout. The production stepping has not yet been
 built on a routed base without markers: its stage ran to global routing on
 an earlier base only (``runs/eco-1.rst``), so the figures that tell the two
 steppings apart are not yet measured. The README's targets table and
@@ -203,7 +205,9 @@ Every row of ``signoff/pending`` is an open item of the block:
 - setup at ss_100C_1v60 misses by 0.591 ns on 209 endpoints (signoff-3),
   worst from the ingest's write base to the banks' valid bits; the block
   does not yet run at 83.3 MHz at the slow corner. The RTL of 86bd32f
-  removes the logic of those paths, and its layout is still being made;
+  removes the logic of those paths; its repaired layout reads -0.337 ns on
+  24 endpoints in a partial probe (repair-5), and the sizing stage that
+  mends them is still to finish;
 - 181 nets break the antenna rule;
 - 31 pins exceed the 1.5 ns slew limit at ss, on nets that antenna diodes
   load;

@@ -523,3 +523,33 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 16; 208 antenna nets
      - 103,896 synthesized
      - groute-18.rst
+   * - repair-5, its sign-off probe
+     - 86bd32f (checkout 9256569)
+     - repair on sign-off's parasitics of route-8, die routed again from global routing; sign-off of its final database, parasitics, slack, electrical and clocks only, not recorded
+     - +0.113 after repair, -0.290 global route, -0.337 sign-off, 24 endpoints
+     - -2.6 sign-off
+     - +0.051 sign-off
+     - 0
+     - 0 markers after pass 14; 166 antenna nets
+     - 316 cells added or resized
+     - repair-5.rst
+   * - antenna-2, antenna-3
+     - 86bd32f (checkout 8fcedf0 and before)
+     - post-route antenna stage on repair-5; stopped
+     - not timed
+     -
+     -
+     -
+     - DRT-1231 on reset pins, then 5,941 markers in every pass from 16 to 63 (antenna-2)
+     - 631 diodes
+     - repair-5.rst
+   * - resize-1
+     - 86bd32f (checkout 8fcedf0)
+     - sizing on sign-off's parasitics of repair-5, diodes, die routed again along kept global routes, antenna rounds; stopped in the first antenna round
+     - -0.337 before, +0.013 after sizing, on sign-off's parasitics
+     - 0.0 after sizing
+     - +0.051 after sizing
+     -
+     - 0 markers after pass 21 of the full route; 109 antenna nets; 360 markers after pass 10 of the first antenna round
+     - 26 cells resized, 633 + 450 diodes
+     - repair-5.rst

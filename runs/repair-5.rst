@@ -147,3 +147,41 @@ limit the stage sizes for (``RESIZE_SLEW_TARGET``), since sign-off read
 1.525 ns on a pin that the flow's timer put under 1.5 ns on the same
 parasitics; the 17 left are below drivers that have no larger cell
 (buf_16, o21ai_4, sdfxtp_4).
+
+The stage itself (``make resize`` at commit 8fcedf0, ``RESIZE_REROUTE =
+guides``) read and sized as the look did (26 cells resized, 15 of them moved
+in legalization), placed 633 diodes on the detailed wires with every other
+cell locked, and routed the die again along its kept global routes (107,634
+nets with guides), to no marker after pass 21:
+
+::
+
+    pass  markers  elapsed
+       0    99120   10.8 min
+       1    72657    9.5 min
+       2    69876    9.3 min
+       3    22061   11.3 min
+       4     7213    4.9 min
+       5     3501    2.9 min
+       6     2134    3.4 min
+       7     1600    3.2 min
+       8     1285    4.5 min
+       9      922    5.8 min
+      10      382    5.9 min
+      11      115    5.0 min
+      12       53    2.6 min
+      13       12    0.1 min
+      14-20   4 to 1
+      21        0    0.5 min
+
+``check_antennas`` then found 109 nets over the rule: as in repair-4, the
+diodes had been sized for wires that the new route does not keep. The first
+antenna round in the same session placed 450 diodes and routed without a
+pin-access error, to no marker after its pass 18 (18,414 markers after its
+pass 0, 650 after pass 9, 27 after pass 13, 0 after pass 18, 70 min in
+all). The second round found 16 nets over the rule and placed 80 diodes.
+Its route stood at 124 markers after its pass 9 (1,469 after pass 3, 616
+after pass 4, 227 after pass 7) when the run was stopped, 3 h 9 min after
+it started, so resize-1 wrote no database and was not timed after its
+route. The stage is to run again from repair-5; no whole sign-off run of
+this layout exists.

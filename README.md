@@ -20,8 +20,14 @@ central band that holds the fit core. The route stage's picture is
 The design is not signed off. The RTL changed after the figures below were
 made: 86bd32f rewrote the banks' allocation logic, the cause of every
 failing setup path of signoff-3, and that RTL is routed in detail without a
-marker (route-8, `runs/groute-18.rst`). Only a partial sign-off probe exists
-on it, so the table is still that of the older layout.
+marker (route-8, `runs/groute-18.rst`) and repaired on sign-off's
+parasitics and routed again without a marker (repair-5,
+`runs/repair-5.rst`). Only partial sign-off probes exist on it (repair-5:
+setup -0.337 ns on 24 endpoints, one pin at 1.525 ns of slew, clocks and
+capacitance passing, 166 antenna nets), so the table is still that of the
+older layout. The sizing stage that mends the last setup and antenna misses
+(resize-1) was stopped in its first antenna round, before it wrote a
+database, and no whole sign-off run of the new layout exists.
 
 The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
@@ -115,16 +121,24 @@ production ECO's configuration, constraints, macro check and stage, and
 the own checks, each seen to fail on a bad input.
 
 Open:
-- the layout of RTL 86bd32f: routed in detail with no marker (route-8). A
-  sign-off probe of the route stage's final database (not recorded, only
-  parasitics, slack, electrical, antenna and clocks) reads setup -0.833 ns
-  on 77 endpoints with -19.7 ns in all (route-7 before repair: -1.613 ns,
-  1,617 endpoints, -811 ns), 208 antenna nets, 19 slew and 3 capacitance
-  pins, and clock pin slew at tt 153.8 ps on 4 pins; hold +0.066 ns
-  (`runs/groute-18.rst`). The repair stage on sign-off's parasitics, the
-  post-route antenna stage and a whole sign-off run are to come. The flow's
-  chain to the final database is now route, repair, antenna (`FINAL_FROM =
-  antenna`);
+- the layout of RTL 86bd32f: routed in detail with no marker (route-8),
+  repaired on sign-off's parasitics of route-8 and routed again from global
+  routing with no marker after pass 14 (repair-5, `runs/repair-5.rst`). A
+  sign-off probe of repair-5's final database (not recorded: parasitics,
+  slack, electrical and clocks) reads setup -0.337 ns on 24 endpoints with
+  -2.64 ns in all (inc_seed_accept to the kappa context, and the write base
+  to bank 3's csb0), one pin at 1.525 ns of slew, hold +0.051 ns, and
+  passes `clocks` and capacitance; 166 nets break the antenna rule. The
+  post-route antenna stage stalled on this layout (antenna-2, antenna-3:
+  pins without access points among kept wires, 5,941 markers), so it is
+  out of the chain. The new sizing stage (`make resize`) sizes cells alone
+  on sign-off's parasitics, which took the probe's -0.337 ns to +0.013 ns on
+  the same parasitics with 26 cells, places diodes, routes the die again
+  along kept global routes (no marker after pass 21 in resize-1), and
+  repairs antennas in the same session. resize-1 was stopped in its first
+  antenna round (109 nets over the rule after its full route), before it
+  wrote a database. The chain to the final database is route, repair, resize
+  (`FINAL_FROM = resize`); the whole sign-off run of it is to come;
 - setup at ss on the older layout: -0.591 ns on 209 endpoints (signoff-3).
   The repairs of that layout were repair-1 and repair-2 (incremental routes
   that stalled near 18,000 and 32,000 markers), repair-3 (the die routed
@@ -133,12 +147,21 @@ Open:
   logic 86bd32f removes;
 - antennas: 181 nets in signoff-3. The post-route antenna stage (`make
   antenna`, diodes on the detailed wires with every cell locked, then an
-  incremental route) took repair-4's 133 nets to 7 and then 2, with no
-  router marker after either round (antenna-1); it now runs three rounds;
+  incremental route read from the saved database) took repair-4's 133 nets
+  to 7 and then 2 (antenna-1), but stalled on repair-5 (antenna-2,
+  antenna-3); the sizing stage now repairs antennas after its own full
+  route, in the same session;
 - slew on diode-loaded nets: 31 pins at up to 1.583 ns (signoff-3), 45 at
   up to 1.734 ns on repair-4;
 - trig_clk skew (0.519 ns) and insertion (3.253 ns) against the
-  specification's 0.5 and 3.0 ns (own clock report on signoff-3's build);
+  specification's 0.5 and 3.0 ns (own clock report on signoff-3's build).
+  On route-8's final database with its own extraction the report reads
+  0.687 ns of skew and 2.610 to 3.297 ns of insertion at ss: the latest
+  sinks are mostly configuration registers below clock gates (up to
+  3.297 ns), and about 1,550 of 8,420 sinks arrive at 2.95 ns or later, so
+  the tree as a whole is slow by about 0.3 ns on routed parasitics, which a
+  trim of leaf sizes alone cannot recover; skew and insertion at tt and ff
+  pass
 - utilization on the routed database is 44.8% (signoff-3), below the 45% to
   47% window; groute-18 reads 43.6% before routing;
 - the production ECO waits for a signed-off base: its stage has run to
@@ -167,7 +190,8 @@ is rebuilt when the content of its scripts or settings changes:
 | `make cts`, `make groute`, `make route` | clock trees, global routing with repair and antenna repair, detailed routing |
 | `make repair` | repair on sign-off's parasitics of the routed database, routed again |
 | `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database) |
-| `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes |
+| `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database) |
+| `make resize` | setup and slew mended by sizing alone on sign-off's parasitics of the repair stage, diodes, the die routed again along kept global routes, antenna rounds |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`) |
