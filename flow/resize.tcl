@@ -135,9 +135,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "resize: [llength $changed] cells resized"
+# with nothing resized the input is written as it is; a top-level return is an error in openroad's script
+# run, and make then deletes the database that was just written
 if {[llength $changed] == 0} {
   write_stage resize
-  return
+  exit
 }
 
 # legalize the resized cells alone: every other placed cell is locked
@@ -193,7 +195,7 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
     error "nets are left unrouted"
   }
   write_stage resize
-  return
+  exit
 } elseif {$::env(RESIZE_REROUTE) ne "changed"} {
   error "RESIZE_REROUTE is $::env(RESIZE_REROUTE), not changed or guides"
 }

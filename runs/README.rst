@@ -553,3 +553,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 21 of the full route; 109 antenna nets; 360 markers after pass 10 of the first antenna round
      - 26 cells resized, 633 + 450 diodes
      - repair-5.rst
+   * - resize-2
+     - 86bd32f (checkout b0cb804)
+     - the same stage run to its end; failed at its last line, and make deleted the database written
+     - +0.013 after sizing, on sign-off's parasitics; not timed after the route
+     - 0.0 after sizing
+     - +0.051 after sizing
+     -
+     - 0 markers after pass 21 of the full route and after each of three antenna rounds; 0 antenna nets
+     - 26 cells resized, 633 + 450 + 80 + 25 diodes
+     - repair-5.rst

@@ -185,3 +185,55 @@ after pass 4, 227 after pass 7) when the run was stopped, 3 h 9 min after
 it started, so resize-1 wrote no database and was not timed after its
 route. The stage is to run again from repair-5; no whole sign-off run of
 this layout exists.
+
+resize-2
+--------
+
+The same stage from the same inputs (``make resize`` at commit b0cb804, 12
+threads) repeated resize-1 pass for pass: 26 cells resized, 633 diodes, the
+full route along kept global routes at 99,120 markers after pass 0 and none
+after pass 21 (83 min), then the antenna rounds in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets over the rule
+     - diodes placed
+     - markers after passes 0, 3, 6, 9 and the last
+     - elapsed
+   * - 1
+     - 109
+     - 450
+     - 18,414, 4,533, 1,552, 650, none after pass 18
+     - 58 min
+   * - 2
+     - 16
+     - 80
+     - 2,935, 616, 245, 124, none after pass 13
+     - 31 min
+   * - 3
+     - 1
+     - 25
+     - 222, 16, none after pass 5
+     - 3 min
+
+``check_antennas`` then found no net and no pin over the rule, every net
+was routed, and the stage wrote its database after 3 h 14 min. The script
+then reached a ``return`` outside a procedure, which openroad's script run
+rejects:
+
+::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    Error: resize.tcl, 199 invoked "return" outside of a proc.
+    make: *** Deleting file '/work/main/build/flow/resize.odb'
+
+so the run failed and make deleted the database it had just written. No
+timing or sign-off figure exists for it. The two ends of the stage now
+``exit`` after writing (checked with openroad on a four-line script: a
+top-level ``return`` in an ``if`` body fails with status 1, ``exit`` passes
+with 0), and the stage is to run again. The run shows that the stage reaches
+a layout with no router marker and no antenna net from repair-5 in one
+session; its setup after the new route is still unknown.
