@@ -401,6 +401,16 @@ says otherwise; utilization is the floorplan check's.
      - not run
      - 544 added, 1,483 moved, of 140,181 instances
      - eco-1.rst
+   * - eco-2
+     - 86bd32f (checkout ffc20d2)
+     - production ECO stage on repair-5's final database, to global routing
+     - -0.337 before, -0.100 after, sign-off's parasitics
+     - -0.1
+     - +0.051 at ff with 60 ps
+     - 0
+     - not routed in detail
+     - 478 cells added, 2,472 resized, 1,206 moved
+     - eco-2.rst
    * - cts-10
      - bd3fba7 (checkout 6723e88)
      - tree designed from the floorplan on place-16, global routing
