@@ -72,6 +72,52 @@ set setup_before [sta::worst_slack -corner slow -max]
 # slew and capacitance first, then hold at every corner; hold repair keeps setup slack
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# a net that the repair buffered keeps the extracted parasitics of the whole original net under its
+# driver's name, so the driver's slew is still read on wire that now ends at one buffer (272 pins in
+# eco-2). The nets of new and resized cells are estimated again from placement, and the repair runs once
+# more on what is left
+proc estimate_changed_nets {} {
+  global before
+  set nets [dict create]
+  set unnamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set net [get_nets -quiet -of_objects $pin]
+      # an unconnected pin gives a null net
+      if {$net eq "" || [catch {get_full_name $net} net_name]} {
+        incr unnamed
+        continue
+      }
+      dict set nets $net_name $net
+    }
+  }
+  foreach net [dict values $nets] {
+    est::estimate_parasitic_net $net
+  }
+  puts "eco: [dict size $nets] nets of new and resized cells estimated from placement, $unnamed pins without a net"
+}
+proc slew_violations {} {
+  set report $::env(BUILD)/reports/eco_slew_round.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set count [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+# rounds 4 and 5 changed nothing in eco-3
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_changed_nets
+  set violations [slew_violations]
+  puts "eco: slew round $round, $violations pins over the slew or capacitance limit"
+  if {$violations == 0} {
+    break
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 
 # endpoints that hold repair leaves get a delay cell ahead of the pin, where setup allows it

@@ -411,6 +411,16 @@ says otherwise; utilization is the floorplan check's.
      - not routed in detail
      - 478 cells added, 2,472 resized, 1,206 moved
      - eco-2.rst
+   * - eco-3
+     - 86bd32f (checkout 44841ed and the slew rounds)
+     - eco-2 with nets of changed cells estimated again and repaired in rounds, to global routing
+     - -0.096 after, sign-off's parasitics
+     - -0.1
+     - +0.051 at ff with 60 ps
+     - 0
+     - not routed in detail
+     - 498 cells added, 2,474 resized, 1,208 moved; 7 pins over 1.0 ns at ss
+     - eco-2.rst
    * - cts-10
      - bd3fba7 (checkout 6723e88)
      - tree designed from the floorplan on place-16, global routing

@@ -67,3 +67,34 @@ extraction of the routed result decides them, and the stage does not yet
 mend such pins in a second round. Setup at ss rose from -0.337 ns to
 -0.100 ns because the stage repairs setup when the change leaves it below
 zero. Both counts stay far within their bounds.
+
+eco-3: slew rounds on nets estimated again
+------------------------------------------
+
+The stage now estimates the nets of every new and resized cell again from
+placement after the repair, counts the pins over the slew or capacitance
+limit at every corner, and repairs again, in up to three rounds. The same
+look as eco-2 (same base, parasitics and threads), run with five rounds:
+
+::
+
+    eco: slew round 1, 331 pins over the slew or capacitance limit
+    eco: slew round 2, 53 pins over the slew or capacitance limit
+    eco: slew round 3, 10 pins over the slew or capacitance limit
+    eco: slew round 4, 7 pins over the slew or capacitance limit
+    eco: slew round 5, 7 pins over the slew or capacitance limit
+    eco after, slow: setup wns -0.096 ns, tns -0.096 ns; hold wns 0.120 ns, tns 0.000 ns; 7 pins over the slew limit
+    eco after, typical: setup wns 3.864 ns, tns 0.000 ns; hold wns 0.082 ns, tns 0.000 ns; 0 pins over the slew limit
+    eco after, fast: setup wns 4.316 ns, tns 0.000 ns; hold wns 0.051 ns, tns 0.000 ns; 0 pins over the slew limit
+    eco: 498 cells added, 2474 resized, 1208 moved, 0 removed, of 142090 in the base
+
+Rounds 4 and 5 changed nothing, so the stage keeps three. The 331 pins of
+the first count were read on the buffered nets, which eco-2's single repair
+never saw again. Of the seven pins left at ss, four are on a clock net
+(``u_cfg/u_limit_gate/u_cell/GCLK`` at 1.15 ns into three leaf buffers),
+which the production change must not touch, since the clock tree is frozen.
+That net is the base's to mend: the clock gate drives leaves more than 400
+um away. The other three are an SRAM address and data input (1.10 and 1.03
+ns) and one logic pin (1.01 ns), on nets that the change did not touch and
+that still carry their extracted parasitics. ``repair_design`` leaves them,
+so the ECO does not yet meet 1.0 ns everywhere on this base.
