@@ -192,7 +192,9 @@ run that covers it. Bench runs are named by their plusargs.
      - serious
      - The die may reach 3.53 mm2, the outline for 0.86 mm2 of cells, and
        the floorplan check holds utilization on the routed database to 45%
-       to 47%. The outline is 2507.64 x 1387.2 um (3.48 mm2).
+       to 47%. The outline is 2507.64 x 1360.0 um (3.41 mm2), sized on the
+       cell area of the previous outline's final database, which held
+       44.1%.
      - The floorplan check on the final routed database, and the
        die_area_um2 goal in the whole sign-off run; neither has run on a
        routed database of this outline yet.

@@ -541,23 +541,31 @@ The outline is sized for 46% utilization of the area outside the SRAMs on
 the final routed database, within one point. Utilization there counts the
 clock tree, repair buffers, hold buffers and antenna diodes, which add
 several points to the placed figure. The eight SRAMs take
-8 x 479.78 x 397.5 = 1,525,700 um2. Global routing of the earlier outline
-held 826,867 um2 of standard cells (groute-14), and the antenna repair after
-detailed routing is still to come, so the outline is sized for about
-0.84 mm2 of cells: 0.84 / 0.46 + 1.526 = 3.35 mm2 of core. The die must
-not exceed 3.53 mm2, the outline for 0.86 mm2 of cells, and its aspect stays
+8 x 479.78 x 397.5 = 1,525,700 um2. The final database of the previous
+outline (core 2475 x 1354.56 um) held 805,805 um2 of standard cells, 44.1%
+of its 1,825,942 um2 of free area. The next final is expected to add about
+1,000 diodes and resized cells, and the clock tree below adds about 20
+buffers, so the outline is sized for about 0.81 mm2 of cells, which needs
+0.81 / 0.46 = 1.76 mm2 of free area, about 65,000 um2 less. The width
+cannot shrink without taking the aspect below 1.8, so the height gives up
+65,000 / 2475 = 26 um, rounded to ten rows of 2.72 um. The die must not
+exceed 3.53 mm2, the outline for 0.86 mm2 of cells, and its aspect stays
 between 1.8 and 2.2.
 
 The SRAMs block met1 to met4, so every signal wire of the fit core runs in
 the band between the two rows, and the band's height rather than the die's
 width limits routing. The first outline, 2580 x 1224 um, left a band of
 340.8 um (route-2), and the second, 2420 x 1305.6 um, one of 423.6 um
-(route-3). Neither routed. The added area therefore goes into height as far
-as the aspect allows. The core is 2475 x 1354.56 um (498 rows, 3.35 mm2)
-inside a 16.32 um margin, so the die is 2507.64 x 1387.2 um (3.48 mm2,
-aspect 1.81) and the band is 471.9 um tall. Placement holds 41.9% and the
-band 48.0% (place-17). The floorplan check holds the routed database to 45%
-to 47% and the placed one to at most 47%.
+(route-3). Neither routed. The third, 2475 x 1354.56 um with a band of
+471.9 um, routed without a marker (route-6 to route-8) but ended below the
+utilization target. The core is now 2475 x 1327.36 um (488 rows, 3.28 mm2)
+inside a 16.32 um margin, so the die is 2507.64 x 1360.0 um (3.41 mm2,
+aspect 1.84). The SRAM rows keep their distance from the core edges within
+the 6.9 um step of their top edges, so the band gives up the ten rows and
+is 444.3 um tall. The free area is
+1,758,640 um2, and 805,805 to 810,000 um2 of cells give 45.8% to 46.1%.
+Placement holds 42.8% and the band 49.5% (place-20). The floorplan check
+holds the routed database to 45% to 47% and the placed one to at most 47%.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +580,7 @@ to 47% and the placed one to at most 47%.
      - 397.5 um
      - read ports facing north
    * - central band
-     - 471.9 um
+     - 444.3 um
      - bank output registers at the dout1 pins, crossbar, hypothesis
        generator, solver, turn decision and register file at the centre,
        lanes on both sides
@@ -580,7 +588,7 @@ to 47% and the placed one to at most 47%.
      - 397.5 um
      - read ports facing south
    * - north channel
-     - 45.3 um
+     - 45.7 um
      - the north SRAMs' port 0 wires and the AHB-Lite slave's pins, under a
        soft placement blockage that still lets port buffers in
    * - west strip

@@ -41,11 +41,11 @@ export ADDER_MAP_FILE =
 export WORK_HOME = $(BUILD)/orfs
 
 # floorplan, um
-# sized for 46% utilization on the routed database: about 0.84 mm2 of cells at the end (826,867 um2 at
-# global route in groute-14, before the routed antenna repair) needs 0.84 / 0.46 + 1.526 = 3.35 mm2 of core,
-# taken in height where the band gains it, with the die's aspect kept above 1.8
+# sized for 46% utilization on the routed database: about 0.81 mm2 of cells at the end (805,805 um2 on the
+# previous outline's final database, 44.1%) needs 0.81 / 0.46 + 1.527 = 3.29 mm2 of core; the width stays
+# for the aspect, so the height gives up ten rows
 export CORE_WIDTH = 2475
-export CORE_HEIGHT = 1354.56
+export CORE_HEIGHT = 1327.36
 # six rows, so that the core edges lie on the 2.72 um row grid and no row is lost
 export CORE_MARGIN = 16.32
 # the outer channels carry the write ports' wires alone; 30 um overflowed at global route (groute-1)
