@@ -123,25 +123,81 @@ proc resize {inst cell} {
 }
 
 # size a tree buffer, of the given cells, so that the mean arrival of the registers below it comes nearest
-# the target while the slew at its own loads stays within the limit
-proc trim {inst cells target slew_limit} {
+# the target while the slew at its own loads stays within the limit and no register below it arrives after
+# the ceiling; offset is added to the mean, the slew and the latest arrival
+proc trim {inst cells target ceiling slew_limit {offset {0 0 0}}} {
   set chosen [get_property $inst ref_name]
   set best Inf
   foreach cell $cells {
     resize $inst $cell
-    set figures [sink_figures $inst]
-    set mean [expr {[tcl::mathop::+ {*}[lmap item $figures {lindex $item 0}]] / [llength $figures]}]
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-    }]]
-    if {$slew <= $slew_limit && abs($mean - $target) < $best} {
+    lassign [lmap figure [trim_figures $inst] shift $offset {expr {$figure + $shift}}] mean slew latest
+    if {$slew <= $slew_limit && $latest <= $ceiling && abs($mean - $target) < $best} {
       set best [expr {abs($mean - $target)}]
       set chosen $cell
     }
   }
   resize $inst $chosen
   return $chosen
+}
+
+# mean and latest arrival of the registers below a tree buffer, and the worst slew at its own loads
+proc trim_figures {inst} {
+  set arrivals [lmap item [sink_figures $inst] {lindex $item 0}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+  }]]
+  return [list $mean $slew [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# the trig_clk arrival at the given percentile of every register and sram clock pin, and the latest
+proc arrival_target {percentile} {
+  set arrivals [lsort -real [lmap pin [concat [all_registers -clock_pins] [get_pins */u_macro/clk*]] {
+    expr {"trig_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? [get_property $pin arrival_max_rise] : [continue]}
+  }]]
+  set target [lindex $arrivals [expr {int($percentile / 100.0 * ([llength $arrivals] - 1))}]]
+  puts [format "trig_clk arrivals %.3f to %.3f ns, target %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
+  return [list $target [lindex $arrivals end]]
+}
+
+proc trimmed_cells {} {
+  return [concat [tree_cells clkbuf_spine*] [tree_cells clkbuf_tap*] [tree_cells clkbuf_drive*] \
+    [tree_cells clkbuf_leaf\[0-9\]*] [tree_cells clkbuf_gate*] [tree_cells clkbuf_element*]]
+}
+
+# skew trim from the spines down: spines, taps and gate drivers, leaf buffers, then the gates' delay
+# elements take the cell whose registers arrive nearest the target, so that early branches are slowed and
+# none passes the latest arrival. offsets holds the figures' offsets for every cell, by name
+proc trim_tree {target ceiling {offsets {}}} {
+  set sizes [dict create]
+  foreach inst [tree_cells clkbuf_spine*] {
+    dict incr sizes [trim $inst $::env(CTS_TRIM_SPINE_CELLS) $target $ceiling $::env(CTS_TRIM_TAP_SLEW) \
+      [trim_offset $offsets $inst]]
+  }
+  foreach inst [concat [tree_cells clkbuf_tap*] [tree_cells clkbuf_drive*]] {
+    dict incr sizes [trim $inst $::env(CTS_TRIM_TAP_CELLS) $target $ceiling $::env(CTS_TRIM_TAP_SLEW) \
+      [trim_offset $offsets $inst]]
+  }
+  foreach inst [concat [tree_cells clkbuf_leaf\[0-9\]*] [tree_cells clkbuf_gate*]] {
+    dict incr sizes [trim $inst $::env(CTS_TRIM_LEAF_CELLS) $target $ceiling $::env(CTS_TRIM_SLEW) \
+      [trim_offset $offsets $inst]]
+  }
+  # twice, since each element's input loads the branch that the others share
+  foreach pass {1 2} {
+    foreach inst [tree_cells clkbuf_element*] {
+      trim $inst $::env(CTS_TRIM_ELEMENT_CELLS) $target $ceiling $::env(CTS_TRIM_SLEW) [trim_offset $offsets $inst]
+    }
+  }
+  foreach inst [tree_cells clkbuf_element*] {
+    dict incr sizes [get_property $inst ref_name]
+  }
+  return $sizes
+}
+
+proc trim_offset {offsets inst} {
+  set name [get_full_name $inst]
+  return [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : {0 0 0}}]
 }
 
 # tree buffers by name at every level of the hierarchy

@@ -119,20 +119,27 @@ export CTS_LEAF_SPAN = 200
 export CTS_TAP_LEAVES = 16
 export CTS_TAP_SPAN = 1000
 export CTS_TAP_REACH = 300
-# the delay element ahead of each clock gate, the elements' input capacitance (pF) on one branch buffer,
-# and the distance (um) from a gate to its farthest leaf above which the element has a branch apart
+# distance segments on each half of the band, each with two interleaved spines
+export CTS_SPINE_SEGMENTS = 2
+# the delay element ahead of each clock gate, the input capacitance (pF) of elements or gates on one branch
+# buffer, and the distance (um) from a gate to its farthest leaf above which the gate drives its leaves
+# through a buffer and takes its clock from a branch of its own without an element
 export CTS_GATE_ELEMENT = sky130_fd_sc_hd__clkbuf_4
 export CTS_GATE_REACH = 400
 export CTS_BRANCH_CAP = 0.07
 # skew trim: the percentile of register arrivals aimed at, the sizes tried, and the clock pin slew at the
 # slow corner that a leaf may reach (0.20 ns at ss is about 0.13 ns at tt for these buffers)
 export CTS_TRIM_PERCENTILE = 90
+export CTS_TRIM_SPINE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_TRIM_TAP_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_TRIM_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_TRIM_ELEMENT_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
   sky130_fd_sc_hd__clkdlybuf4s50_2
 export CTS_TRIM_SLEW = 0.20
+# slew that a spine or tap may leave at its own loads, ns at ss; in a trial of the trim on global routes,
+# clkbuf_4 taps at 1.0 ns read about 0.2 ns later than their offsets from the placement estimate foretold
+export CTS_TRIM_TAP_SLEW = 0.6
 export HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

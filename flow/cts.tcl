@@ -68,46 +68,69 @@ foreach group [bisect $leaves $::env(CTS_TAP_LEAVES) $::env(CTS_TAP_SPAN)] {
 }
 puts "taps: [llength $taps]"
 
-# two interleaved spines on each half of the band, driven from the centre, so that both carry the same
-# length of wire and nearly the same taps
-set spines [dict create]
-set index 0
-foreach tap [lsort -real -index 0 $taps] {
+# spines from the centre along each half of the band: the taps of a half are cut by distance into segments,
+# and two interleaved spines share each segment, so that both carry the same wire and a spine to the near
+# taps carries none to the far ones
+set halves [dict create]
+foreach tap $taps {
   set side [expr {[lindex $tap 0] < [lindex $centre 0] ? "west" : "east"}]
-  dict lappend spines ${side}_[expr {[incr index] % 2}] [lindex $tap 3]
+  dict lappend halves $side [linsert $tap 0 [expr {abs([lindex $tap 0] - [lindex $centre 0])}]]
 }
+set segments $::env(CTS_SPINE_SEGMENTS)
 set trunk {}
-dict for {name loads} $spines {
-  lappend trunk [tree_buffer $loads $buffer clkbuf_spine_$name $centre]
+dict for {side group} $halves {
+  set group [lsort -real -index 0 $group]
+  set reach [expr {[lindex $group end 0] + 1}]
+  set spines [dict create]
+  set index 0
+  foreach tap $group {
+    set segment [expr {int([lindex $tap 0] / $reach * $segments)}]
+    dict lappend spines ${segment}_[expr {[incr index] % 2}] [lindex $tap 4]
+  }
+  dict for {name loads} $spines {
+    lappend trunk [tree_buffer $loads $buffer clkbuf_spine_${side}_$name $centre]
+  }
 }
+puts "spines: [llength $trunk]"
 
 # a clock gate stands in for a tap over leaf clusters of its own registers, and the trim below sizes a delay
-# element ahead of it, since a gate is faster than a loaded tap. a gate whose leaves lie far from it is slow
-# below its output, so its element hangs on a lightly loaded branch of its own
-set elements [dict create]
+# element ahead of it, since a gate is faster than a loaded tap. a gate whose leaves lie far from it drives
+# them through a clkbuf_16 beside it, since the gate's own output took up to 0.8 ns and 0.7 ns of slew at
+# ss on those wires, and takes its clock from a branch buffer without an element, so that its path is no
+# deeper than a tap's
+set branch_loads [dict create]
 foreach gate $gates {
   set output [get_pins -of_objects [get_cells -of_objects $gate] -filter "lib_pin_name == GCLK"]
   set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   lassign [pin_location $gate] x y
   set reach 0
+  set gate_leaves {}
   foreach cluster [bisect [sink_points $loads] $::env(CTS_LEAF_CAP) $::env(CTS_LEAF_SPAN)] {
     set location [centroid $cluster]
     set reach [expr {max($reach, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
-    tree_buffer [lmap point $cluster {lindex $point 3}] $buffer clkbuf_gate $location
+    lappend gate_leaves [tree_buffer [lmap point $cluster {lindex $point 3}] $buffer clkbuf_gate $location]
   }
-  dict lappend elements [expr {$reach > $::env(CTS_GATE_REACH)}] [list $x $y [input_cap $gate] \
-    [tree_buffer [list $gate] $::env(CTS_GATE_ELEMENT) clkbuf_element [list $x $y]]]
+  if {$reach > $::env(CTS_GATE_REACH)} {
+    tree_buffer $gate_leaves $buffer clkbuf_drive [list $x $y]
+    dict lappend branch_loads far [list $x $y [input_cap $gate] $gate]
+  } else {
+    set element [tree_buffer [list $gate] $::env(CTS_GATE_ELEMENT) clkbuf_element [list $x $y]]
+    dict lappend branch_loads near [list $x $y [input_cap $element] $element]
+  }
 }
-foreach class [dict values $elements] {
-  foreach group [bisect [lmap element $class {lreplace $element 2 2 [input_cap [lindex $element 3]]}] \
-                   $::env(CTS_BRANCH_CAP) Inf] {
-    lappend trunk [tree_buffer [lmap point $group {lindex $point 3}] $buffer clkbuf_branch [centroid $group]]
+set branches {}
+foreach class [dict values $branch_loads] {
+  foreach group [bisect $class $::env(CTS_BRANCH_CAP) Inf] {
+    lappend branches [tree_buffer [lmap point $group {lindex $point 3}] $buffer clkbuf_branch [centroid $group]]
   }
 }
 
-# root buffer at the pin drives the wire to the band's centre
+# two root buffers at the pin, one for the spines and one for the branch buffers, each driving its own wire
+# to the band's centre; on global routes a single root carried 0.49 pF at 0.74 ns of slew
 set box [[$block findBTerm trig_clk] getBBox]
-tree_buffer $trunk $buffer clkbuf_root_trig [list [microns [$box xCenter]] [microns [$box yCenter]]]
+set pin [list [microns [$box xCenter]] [microns [$box yCenter]]]
+tree_buffer $trunk $buffer clkbuf_root_trig $pin
+tree_buffer $branches $buffer clkbuf_root_branch $pin
 
 # fab_clk on its own scale: a root buffer at the pin and leaf clusters
 set fab_sinks [get_pins -of_objects [get_nets fab_clk] -filter "direction == input"]
@@ -132,30 +155,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
-# skew trim at the slow corner: taps, leaf buffers and the gates' delay elements, in that order, take the
-# cell whose registers arrive nearest a high percentile of all arrivals, so that early branches are slowed
-# and the latest are left alone
-set arrivals [lsort -real [lmap pin [concat [all_registers -clock_pins] [get_pins */u_macro/clk*]] {
-  expr {"trig_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? [get_property $pin arrival_max_rise] : [continue]}
-}]]
-set target [lindex $arrivals [expr {int($::env(CTS_TRIM_PERCENTILE) / 100.0 * ([llength $arrivals] - 1))}]]
-puts [format "trig_clk arrivals before the trim %.3f to %.3f ns, target %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
-set sizes [dict create]
-foreach inst [tree_cells clkbuf_tap*] {
-  dict incr sizes [trim $inst $::env(CTS_TRIM_TAP_CELLS) $target Inf]
-}
-foreach inst [concat [tree_cells clkbuf_leaf\[0-9\]*] [tree_cells clkbuf_gate*]] {
-  dict incr sizes [trim $inst $::env(CTS_TRIM_LEAF_CELLS) $target $::env(CTS_TRIM_SLEW)]
-}
-# twice, since each element's input loads the branch that the others share
-foreach pass {1 2} {
-  foreach inst [tree_cells clkbuf_element*] {
-    trim $inst $::env(CTS_TRIM_ELEMENT_CELLS) $target $::env(CTS_TRIM_SLEW)
-  }
-}
-foreach inst [tree_cells clkbuf_element*] {
-  dict incr sizes [get_property $inst ref_name]
-}
+# skew trim at the slow corner toward a high percentile of all arrivals; the global routing stage trims
+# again on its own parasitics
+set sizes [trim_tree {*}[arrival_target $::env(CTS_TRIM_PERCENTILE)]]
 puts "trimmed sizes: $sizes"
 detailed_placement
 estimate_parasitics -placement
