@@ -46,7 +46,8 @@ CTS_VARS = CORNERS PLACE_PADDING CTS_BUFFER CTS_LEAF_CAP CTS_LEAF_SPAN CTS_TAP_L
   CTS_TRIM_PERCENTILE CTS_TRIM_SPINE_CELLS CTS_TRIM_TAP_CELLS CTS_TRIM_LEAF_CELLS CTS_TRIM_ELEMENT_CELLS CTS_TRIM_SLEW CTS_TRIM_TAP_SLEW \
   MACRO_HALO MACRO_PIN_KEEPOUT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-GROUTE_VARS = CORNERS PLACE_PADDING GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+GROUTE_VARS = CORNERS PLACE_PADDING CTS_TRIM_PERCENTILE CTS_TRIM_SPINE_CELLS CTS_TRIM_TAP_CELLS CTS_TRIM_LEAF_CELLS CTS_TRIM_ELEMENT_CELLS CTS_TRIM_SLEW CTS_TRIM_TAP_SLEW \
+  GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   SETUP_REPAIR_PASSES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 ROUTE_VARS = $(GROUTE_VARS) DROUTE_END_ITERATION ROUTE_THREADS
 REPAIR_VARS = $(ROUTE_VARS) RCX_RULES ANTENNA_MARGIN_ROUTED REPAIR_SETUP_MARGIN CLOCK_SLEW_TARGET REPAIR_SPEF_DIR \
@@ -71,7 +72,7 @@ $(eval $(call stamp,taps,flow/taps.tcl,$(TAPS_VARS)))
 $(eval $(call stamp,pdn,flow/pdn.tcl,$(PDN_VARS)))
 $(eval $(call stamp,place,flow/place.tcl flow/bank_registers.tcl flow/stitch.tcl flow/pin_sides.tcl constraints/func.sdc,$(PLACE_VARS)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc,$(CTS_VARS)))
-$(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl,$(GROUTE_VARS)))
+$(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl flow/clock_tree.tcl,$(GROUTE_VARS)))
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))

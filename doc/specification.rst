@@ -663,13 +663,15 @@ A register on ``trig_clk`` sits below four buffers:
      - placed
      - drives
    * - root
-     - one clkbuf_16
+     - two clkbuf_16
      - at the ``trig_clk`` pin
-     - the wire to the band's centre (about 1.5 mm) and the branch buffers
+     - one the wire to the spine drivers at the band's centre (about
+       1.25 mm), the other the wire to the branch buffers
    * - spine
-     - four clkbuf_16
+     - eight clkbuf_8 or 16
      - at the band's centre
-     - two interleaved spines along each half of the band's centre line
+     - two interleaved spines on each of the two distance segments of each
+       half of the band's centre line
    * - tap
      - clkbuf_4, 8 or 16
      - on the spine, below the middle of its leaves
@@ -680,36 +682,60 @@ A register on ``trig_clk`` sits below four buffers:
      - at the middle of its cluster
      - at most 45 fF of clock pins within 200 um (half perimeter)
 
-The spines alternate along each half, so that both spines of a half carry
-the same length of wire and nearly the same number of taps. Leaf clusters
+The taps of each half are cut by their distance from the centre into an
+inner and an outer segment, and two spines alternate along each segment.
+A spine to the inner taps therefore carries no wire to the outer ones, and
+the heaviest spine carries about 0.33 pF on global routes, against 0.38 to
+0.40 pF for the four spines that each ran along a whole half. Leaf clusters
 and tap groups are formed by cutting the placed pins across their longer
 side until each part is within its limit. The SRAM clock pins are leaf
 loads like any register clock pin, so the SRAMs sit on the balanced tree.
 
 A leaf net of 45 fF of pins and about 55 fF of wire is about 0.10 pF, which
 a clkbuf_16 drives with about 0.12 ns of slew at tt and 0.18 ns at ss, within
-the clock pin slew budget below. At ss a clkbuf_16 stage takes 0.42 to
-0.73 ns for 0.1 to 0.4 pF, so four stages fit the 3.0 ns insertion budget
-and a fifth does not. For that reason the root wire has no repeater.
+the clock pin slew budget below. At ss a clkbuf_16 takes about 0.26 ns with
+a sharp input and about 1 ns more for every pF of load, and 0.15 ns more
+with an input slew of 0.6 ns, so each stage costs about 0.3 ns before its
+load. Four stages fit the 3.0 ns insertion budget and a fifth does not. For
+that reason the root wire has no repeater. Its load is split over two root
+buffers instead, since a single root carried 0.49 pF on global routes and
+left 0.74 ns of slew at the spine drivers' inputs.
 
-Each clock gate takes the place of a tap. Its registers form leaf clusters
-of their own, and its input is driven by a delay element beside it
-(clkbuf_2 to clkbuf_16, clkdlybuf4s15 to clkdlybuf4s50), because a gate
-drives less load than a tap and is faster. The elements hang on three
-clkbuf_16 branch buffers in the register file, which the root wire feeds.
-Gates whose farthest leaf lies more than 400 um away are slower below their
-output, so their elements have a branch buffer of their own, which is
-lightly loaded and early.
+Each clock gate takes the place of a tap, and its registers form leaf
+clusters of their own. A gate whose farthest leaf lies within 400 um has a
+delay element beside it (clkbuf_2 to clkbuf_16, clkdlybuf4s15 to
+clkdlybuf4s50), because a gate drives less load than a tap and is faster.
+A gate whose leaves lie farther drives them through a clkbuf_16 beside it,
+since its own output took up to 0.8 ns and left 0.7 ns of slew on those
+wires. It has no element, so that its path is no deeper than a tap's. The
+elements and the far gates hang on three clkbuf_16 branch buffers in the
+register file, one of them for the far gates alone.
 
-Once the buffers are placed, a trim at ss sizes every tap, leaf buffer and
-delay element so that the mean arrival of the registers below it comes
-nearest the 90th percentile of all ``trig_clk`` arrivals. A leaf or element
-may take a smaller cell only while the clock pin slew below it stays within
-0.20 ns at ss (about 0.13 ns at tt). The trim slows early branches and
-leaves the latest alone.
+Once the buffers are placed, a trim at ss sizes every spine, tap, gate
+driver, leaf buffer and delay element, in that order, so that the mean
+arrival of the registers below it comes nearest the 90th percentile of all
+``trig_clk`` arrivals. No cell may take a size that makes a register below
+it arrive after the latest arrival before the trim, so the trim slows early
+branches and never lengthens the insertion delay. A spine or tap may leave
+at most 0.6 ns of slew at its loads, and a leaf or element may take a
+smaller cell only while the clock pin slew below it stays within 0.20 ns at
+ss (about 0.13 ns at tt).
+
+The placement estimate draws every clock wire straight on met3, while
+global routing takes wires around the SRAMs to the leaves in the column
+channels and outer channels. On the earlier tree, leaf nets carried 23%
+more wire on global routes and tap nets 18% less. The global routing stage
+therefore trims again on its own parasitics. A resized cell loses the
+global-route estimate of its input net, so the stage takes, for each
+trimmed cell, the difference between the figures on global-route and
+placement parasitics, runs the same trim on placement parasitics with that
+difference added, and routes the changed nets again. A new route of the
+whole die after the trim took clock nets on detours that the differences
+did not hold (one tap net carried 0.76 pF), so only the changed nets are
+routed again.
 
 ``fab_clk`` is built the same way on its own scale: a clkbuf_16 at the pin
-drives seven leaf buffers over the 82 registers.
+drives eight leaf buffers over the 82 registers.
 
 .. list-table::
    :header-rows: 1
@@ -730,41 +756,68 @@ drives seven leaf buffers over the 82 registers.
 A tree within these budgets leaves about 0.5 ns of the 12 ns period to skew,
 and keeps the port budgets below close to their nominal values.
 
-The trees of run cts-10, measured by ``scripts/clock_report.tcl`` on
-placement parasitics without derates:
+The trees of runs cts-14 and groute-23, measured by
+``scripts/clock_report.tcl`` without derates, on placement parasitics after
+the clock tree stage and on global-route parasitics after the global routing
+stage:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - corner and parasitics
      - ``trig_clk`` insertion
      - ``trig_clk`` skew
      - SRAM clock pins
      - clock pin slew
      - ``fab_clk`` insertion and skew
-   * - ss_100C_1v60
-     - 2.443 to 2.898 ns
-     - 0.456 ns
-     - 2.513 to 2.761 ns
+   * - ss_100C_1v60, placement
+     - 2.300 to 2.759 ns
+     - 0.459 ns
+     - 2.347 to 2.702 ns
      -
-     - 0.799 to 0.878 ns, 0.079 ns
-   * - tt_025C_1v80
-     - 1.388 to 1.633 ns
-     - 0.245 ns
-     - 1.470 to 1.606 ns
-     - 0.133 ns
-     - 0.461 to 0.513 ns, 0.052 ns
-   * - ff_n40C_1v95
-     - 0.942 to 1.125 ns
-     - 0.183 ns
-     - 1.012 to 1.113 ns
+     - 0.826 to 0.924 ns, 0.098 ns
+   * - ss_100C_1v60, global routes
+     - 2.338 to 2.879 ns
+     - 0.541 ns
+     - 2.542 to 2.807 ns
      -
-     - 0.317 to 0.357 ns, 0.039 ns
+     - 0.823 to 0.929 ns, 0.106 ns
+   * - tt_025C_1v80, placement
+     - 1.324 to 1.593 ns
+     - 0.268 ns
+     - 1.372 to 1.576 ns
+     - 0.164 ns, 2 pins over 0.15 ns
+     - 0.476 to 0.542 ns, 0.065 ns
+   * - tt_025C_1v80, global routes
+     - 1.327 to 1.697 ns
+     - 0.370 ns
+     - 1.477 to 1.649 ns
+     - 0.170 ns, 2 pins over 0.15 ns
+     - 0.475 to 0.546 ns, 0.071 ns
+   * - ff_n40C_1v95, placement
+     - 0.898 to 1.110 ns
+     - 0.212 ns
+     - 0.951 to 1.090 ns
+     -
+     - 0.326 to 0.376 ns, 0.050 ns
+   * - ff_n40C_1v95, global routes
+     - 0.906 to 1.189 ns
+     - 0.283 ns
+     - 1.021 to 1.160 ns
+     -
+     - 0.325 to 0.380 ns, 0.055 ns
 
-After the global routing stage of run cts-10, on global-route parasitics,
-the ``trig_clk`` tree measures 1.065 ns of skew and up to 3.354 ns of
-insertion at ss. The budgets therefore hold on placement parasitics only,
-until the trim is repeated after global routing.
+The tree of the previous design read 2.601 to 3.484 ns and 0.883 ns of skew
+at ss on global routes of the same placement (groute-19), and the routed
+database of the previous outline 2.666 to 3.506 ns on sign-off's extracted
+parasitics. On global routes the tree still misses the skew budget at ss
+by 0.041 ns, and the margin of 0.1 ns kept for detailed routing is not
+there. The eleven earliest leaf groups (2.338 to 2.427 ns) all lie below
+the far gates' drivers, which the trim cannot slow further within the slew
+limits, and the latest (2.85 to 2.88 ns) are main-path registers below
+clkbuf_4 and clkbuf_8 taps. The worst clock pin slew at tt is on the clk1
+pin of bank 5's SRAM. After routing, the repair stage upsizes the driver of
+every clock pin over 0.13 ns at tt.
 
 Timing budgets
 --------------

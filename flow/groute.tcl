@@ -17,7 +17,33 @@ foreach net [[ord::get_db_block] getNets] {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
+global_route -allow_congestion -verbose
+
+# skew trim again, on global-route parasitics. A resized cell loses the estimate of its input net, which
+# only a new global route restores, so each trimmed cell's offset between global-route and placement
+# parasitics is taken once and the trim runs on placement parasitics with that offset added. Only the
+# changed nets are routed again, since a new route of the whole die took other clock nets on detours that
+# the offsets did not hold. The placement estimate is made again as a whole first, since repair_design
+# refused the estimator's state after the trim otherwise (EST-0104)
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+estimate_parasitics -global_routing
+lassign [arrival_target $::env(CTS_TRIM_PERCENTILE)] target ceiling
+set offsets [dict create]
+foreach inst [trimmed_cells] {
+  dict set offsets [get_full_name $inst] [trim_figures $inst]
+}
+estimate_parasitics -placement
+foreach inst [trimmed_cells] {
+  set name [get_full_name $inst]
+  dict set offsets $name [lmap routed [dict get $offsets $name] placed [trim_figures $inst] {
+    expr {$routed - $placed}
+  }]
+}
+global_route -start_incremental
+puts "trimmed sizes: [trim_tree $target $ceiling $offsets]"
+detailed_placement
+estimate_parasitics -placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
