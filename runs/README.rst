@@ -553,3 +553,33 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 21 of the full route; 109 antenna nets; 360 markers after pass 10 of the first antenna round
      - 26 cells resized, 633 + 450 diodes
      - repair-5.rst
+   * - place-20
+     - 86bd32f (checkout 28d89b2)
+     - placement, 2475 x 1327.36 core
+     - +0.023
+     - 0.0
+     - not run
+     - not run
+     -
+     - 103,896 / 42.8%, band 49.5%
+     - groute-23.rst
+   * - cts-13, groute-19
+     - 86bd32f (checkout 28d89b2)
+     - previous clock tree on place-20, to global routing
+     - +0.050 after the tree, -0.576 global route
+     - -4.7 global route
+     - +0.028 global route
+     - 0
+     -
+     - 103,896 synthesized
+     - groute-23.rst
+   * - cts-14, groute-20 to groute-23
+     - 86bd32f (checkout c291b08 and 4e81700)
+     - new clock tree on place-20, to global routing; groute-20 stopped (EST-0104), groute-21 routed the whole die again after the trim, groute-22 without the trim on global routes
+     - +0.059 after the tree; -0.511 (groute-21), -0.399 (groute-22), -0.413 (groute-23) global route
+     - -2.4, -4.0, -2.7 global route
+     - -0.018, +0.042, +0.021 global route
+     - 0
+     -
+     - 103,896 / 45.4% and band 52.2% at global route (groute-23)
+     - groute-23.rst
