@@ -544,7 +544,7 @@ several points to the placed figure. The eight SRAMs take
 8 x 479.78 x 397.5 = 1,525,700 um2. The final database of the previous
 outline (core 2475 x 1354.56 um) held 805,805 um2 of standard cells, 44.1%
 of its 1,825,942 um2 of free area. The next final is expected to add about
-1,000 diodes and resized cells, and the clock tree below adds about 20
+1,000 diodes and resized cells, and the clock tree below adds a few
 buffers, so the outline is sized for about 0.81 mm2 of cells, which needs
 0.81 / 0.46 = 1.76 mm2 of free area, about 65,000 um2 less. The width
 cannot shrink without taking the aspect below 1.8, so the height gives up
