@@ -87,7 +87,8 @@ held inactive. Chain 0 is clocked by ``fab_clk`` and chains 1 to 7 by
 Pins
 ----
 
-The die is 2507.64 x 1387.2 um. Signal pins sit on met3 on the west and east
+The die is 2507.64 x 1360.0 um (the outline was 1387.2 um tall in signoff-3
+and in every layout before groute-23). Signal pins sit on met3 on the west and east
 edges and on met2 on the north edge; the south edge has no pins. The pin
 order along each edge is fixed by ``flow/pin_sides.tcl``, and the LEF of
 either stepping gives every pin's place.
@@ -205,15 +206,19 @@ Every row of ``signoff/pending`` is an open item of the block:
 - setup at ss_100C_1v60 misses by 0.591 ns on 209 endpoints (signoff-3),
   worst from the ingest's write base to the banks' valid bits; the block
   does not yet run at 83.3 MHz at the slow corner. The RTL of 86bd32f
-  removes the logic of those paths; its repaired layout reads -0.337 ns on
-  24 endpoints in a partial probe (repair-5), and the sizing stage that
-  mends them is still to finish;
-- 181 nets break the antenna rule;
+  removes the logic of those paths; on the previous outline its repaired
+  layout read -0.337 ns on 24 endpoints in a partial probe (repair-5), and
+  sizing took that to +0.013 ns on the same parasitics before the last
+  route, which was never timed (resize-2);
+- 181 nets break the antenna rule (signoff-3);
 - 31 pins exceed the 1.5 ns slew limit at ss, on nets that antenna diodes
-  load;
-- the ``trig_clk`` tree measures 0.519 ns of skew and up to 3.253 ns of
-  insertion at ss, against the specification's 0.5 and 3.0 ns;
-- utilization on the routed database is 44.8%, against 46% within one
-  point;
+  load (signoff-3);
+- the ``trig_clk`` tree measured 0.519 ns of skew and up to 3.253 ns of
+  insertion at ss in signoff-3's build and 0.687 ns and 3.297 ns on
+  route-8, against the specification's 0.5 and 3.0 ns; the rebuilt tree
+  reads 0.541 ns and 2.879 ns on global routes (groute-23);
+- utilization on the routed database was 44.8% (signoff-3) and 44.1%
+  (repair-5), against 46% within one point; the present outline is sized for
+  46% and not yet routed to its end;
 - the production stepping is not built on a routed base, and neither
   stepping is released.

@@ -17,17 +17,21 @@ central band that holds the fit core. The route stage's picture is
 
 ## Targets
 
-The design is not signed off. The RTL changed after the figures below were
-made: 86bd32f rewrote the banks' allocation logic, the cause of every
-failing setup path of signoff-3, and that RTL is routed in detail without a
-marker (route-8, `runs/groute-18.rst`) and repaired on sign-off's
-parasitics and routed again without a marker (repair-5,
-`runs/repair-5.rst`). Only partial sign-off probes exist on it (repair-5:
-setup -0.337 ns on 24 endpoints, one pin at 1.525 ns of slew, clocks and
-capacitance passing, 166 antenna nets), so the table is still that of the
-older layout. The sizing stage that mends the last setup and antenna misses
-(resize-1) was stopped in its first antenna round, before it wrote a
-database, and no whole sign-off run of the new layout exists.
+The design is not signed off, and no whole sign-off run exists of the
+present RTL (86bd32f) or outline. The figures below are those of an older
+layout. RTL 86bd32f rewrote the banks' allocation logic, the cause of every
+failing setup path of signoff-3. On the previous outline (core 2475 x
+1354.56 um) that RTL was routed in detail without a marker (route-8,
+`runs/groute-18.rst`), repaired on sign-off's parasitics and routed again
+(repair-5), and then sized and routed again with three antenna rounds to no
+marker and no antenna net (resize-2, `runs/repair-5.rst`). resize-2's script
+failed on its last line after writing its database, and make deleted the
+file, so that layout was never timed after its last route. Its final database
+also read 44.1% utilization and 0.687 ns of trig_clk skew at ss, both
+outside their targets. The outline has since been made ten rows shorter for
+46% at the end, and the trig_clk tree rebuilt (groute-23,
+`runs/groute-23.rst`); that layout is being routed in detail, and the chain
+from repair on is to run on it.
 
 The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
@@ -62,7 +66,7 @@ repair, is in the same record.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 44.8% (missed) on the routed database | floorplan check on signoff-3's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-3 |
 | modes | func and shift | both timed at every corner | signoff-3 |
-| CI | about 20 minutes | 22 min 43 s, passed, beside a detailed route | `.ci/run` on ab3f739 |
+| CI | about 20 minutes | 28 min 11 s, passed, beside a detailed route | `.ci/run` on b0cb804 |
 
 The worst setup path of signoff-2, before the repair (excerpt of the
 run's `timing/func/ss_100C_1v60/setup.rpt`); signoff-3's worst path has
@@ -110,65 +114,48 @@ two forms of the module were proved equal by a Yosys equivalence check
 
 Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
-constraints for both modes, scan stitching, the outline for 46% on the
-routed database within the die-area limit, the bank output registers at
-their dout1 pins, clock trees designed from the floorplan with clock pin
-slew at tt within sign-off's limit, global routing
-without overflow with capacity kept back on every layer, detailed routing
-with no marker that passes sign-off's `routing`, `drc` and `lvs` (route-7
-and repair-3), capacitance limits, hold at every corner, the rtl check on the routed netlist, the
-production ECO's configuration, constraints, macro check and stage, and
-the own checks, each seen to fail on a bad input.
+constraints for both modes, scan stitching, the bank output registers at
+their dout1 pins, global routing without overflow with capacity kept back
+on every layer, detailed routing with no marker that passes sign-off's
+`routing`, `drc` and `lvs` (route-7 and repair-3, on older RTL),
+capacitance limits, hold at every corner, the rtl check on the routed
+netlist, the production ECO's configuration, constraints, macro check and
+stage, and the own checks, each seen to fail on a bad input.
 
 Open:
-- the layout of RTL 86bd32f: routed in detail with no marker (route-8),
-  repaired on sign-off's parasitics of route-8 and routed again from global
-  routing with no marker after pass 14 (repair-5, `runs/repair-5.rst`). A
-  sign-off probe of repair-5's final database (not recorded: parasitics,
-  slack, electrical and clocks) reads setup -0.337 ns on 24 endpoints with
-  -2.64 ns in all (inc_seed_accept to the kappa context, and the write base
-  to bank 3's csb0), one pin at 1.525 ns of slew, hold +0.051 ns, and
-  passes `clocks` and capacitance; 166 nets break the antenna rule. The
-  post-route antenna stage stalled on this layout (antenna-2, antenna-3:
-  pins without access points among kept wires, 5,941 markers), so it is
-  out of the chain. The new sizing stage (`make resize`) sizes cells alone
-  on sign-off's parasitics, which took the probe's -0.337 ns to +0.013 ns on
-  the same parasitics with 26 cells, places diodes, routes the die again
-  along kept global routes (no marker after pass 21 in resize-1), and
-  repairs antennas in the same session. resize-1 was stopped in its first
-  antenna round (109 nets over the rule after its full route), before it
-  wrote a database. The chain to the final database is route, repair, resize
-  (`FINAL_FROM = resize`); the whole sign-off run of it is to come;
-- setup at ss on the older layout: -0.591 ns on 209 endpoints (signoff-3).
-  The repairs of that layout were repair-1 and repair-2 (incremental routes
-  that stalled near 18,000 and 32,000 markers), repair-3 (the die routed
-  again: -0.591 ns) and repair-4 (routed again along kept global routes:
-  -0.810 ns, 575 endpoints); all four moved the same write-base paths, whose
-  logic 86bd32f removes;
-- antennas: 181 nets in signoff-3. The post-route antenna stage (`make
-  antenna`, diodes on the detailed wires with every cell locked, then an
-  incremental route read from the saved database) took repair-4's 133 nets
-  to 7 and then 2 (antenna-1), but stalled on repair-5 (antenna-2,
-  antenna-3); the sizing stage now repairs antennas after its own full
-  route, in the same session;
-- slew on diode-loaded nets: 31 pins at up to 1.583 ns (signoff-3), 45 at
-  up to 1.734 ns on repair-4;
-- trig_clk skew (0.519 ns) and insertion (3.253 ns) against the
-  specification's 0.5 and 3.0 ns (own clock report on signoff-3's build).
-  On route-8's final database with its own extraction the report reads
-  0.687 ns of skew and 2.610 to 3.297 ns of insertion at ss: the latest
-  sinks are mostly configuration registers below clock gates (up to
-  3.297 ns), and about 1,550 of 8,420 sinks arrive at 2.95 ns or later, so
-  the tree as a whole is slow by about 0.3 ns on routed parasitics, which a
-  trim of leaf sizes alone cannot recover; skew and insertion at tt and ff
-  pass
-- utilization on the routed database is 44.8% (signoff-3), below the 45% to
-  47% window; groute-18 reads 43.6% before routing;
-- the production ECO waits for a signed-off base: its stage has run to
-  global routing on an older base only (eco-1), and now routes the whole
-  die in detail along kept global routes (`ECO_REROUTE = guides`); neither
-  configuration has SIGNOFF PASS, the hand-off views of the production
-  stepping are not made, and no release is made.
+- the layout of the present outline and tree: global routing without
+  overflow, 45.4% utilization with the band at 52.2%, met1 at 63% of its
+  capacity, and trig_clk arrivals of 2.338 to 2.879 ns at ss on global
+  routes, 0.541 ns of skew against the 0.5 ns budget (groute-23). Detailed
+  routing of it (route-9) was still running at the end of the session that
+  made this commit, with markers falling more slowly than route-8's
+  (117,207 after pass 0 and 2,246 after pass 7, against 101,950 and 1,227).
+  The chain route, repair, resize, final and the whole sign-off run are to
+  follow;
+- setup at ss. On the previous outline, the sizing stage took repair-5's
+  -0.337 ns to +0.013 ns on the same parasitics, but the route that followed
+  was never timed (resize-2). The repairs so far are repair-1 to repair-5
+  (buffering and sizing, then a route) and resize-1 and resize-2 (sizing
+  alone on sign-off's parasitics, then a route along kept global routes).
+  signoff-3's -0.591 ns on the older RTL is the last signed figure;
+- antennas: resize-2 reached no antenna net and no marker on the previous
+  outline with three antenna rounds in the same session as its full
+  route, but no sign-off run has read such a layout; signoff-3 read 181
+  nets;
+- slew on diode-loaded nets: 31 pins at up to 1.583 ns (signoff-3);
+- trig_clk skew and insertion: 0.687 ns and up to 3.297 ns at ss on route-8's
+  final database against 0.5 and 3.0 ns, and 0.541 ns and up to 2.879 ns on
+  global routes of the new tree, which is not yet routed in detail;
+- utilization on the routed database: 44.1% on repair-5's final database,
+  below the 45% to 47% window; the new outline is sized for 45.8% to 46.1%;
+- the production ECO waits for a signed-off base. Looks up to global
+  routing on repair-5's final database (eco-2, eco-3, `runs/eco-2.rst`)
+  show that hold already holds 60 ps there and that the 1.0 ns slew limit
+  costs about 500 new cells (0.35%) and 1,200 moved cells (0.85%), far
+  within their bounds; seven pins stay over 1.0 ns, four of them on a clock
+  gate's output that only the base can mend. Neither configuration has
+  SIGNOFF PASS, the hand-off views of the production stepping are not made,
+  and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
