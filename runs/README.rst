@@ -613,3 +613,13 @@ says otherwise; utilization is the floorplan check's.
      -
      - 103,896 / 45.4% and band 52.2% at global route (groute-23)
      - groute-23.rst
+   * - route-9
+     - 86bd32f (checkout 3c8d23a, merged as aff510d)
+     - detailed routing of groute-23, 12 threads
+     - not timed
+     -
+     -
+     - 0
+     - 0 markers after pass 21 (117,207 after pass 0); 266 antenna nets
+     - 103,896 synthesized
+     - route-9.rst
