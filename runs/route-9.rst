@@ -36,3 +36,25 @@ Decided: the outline and tree route, so the chain goes on from here (repair
 on sign-off's parasitics of this route, then resize and final). No timing
 figure exists of this route yet; the sign-off extraction of its final
 database was started after the route.
+
+The final stage on route-9 (fill and the flow's extraction, ``build/final_route``)
+gave the database for the picture (``runs/route-9-layout.png``), the floorplan
+check and the own clock report, before any repair:
+
+::
+
+    ok   utilization            45.4% on the routed database (target 46%, 45% to 47% when routed), cells 798894 um2, free area 1758640 um2
+    ok   band density           52.2% (at most 65%), band 444.3 um tall, 1060647 um2 free
+    FAIL ss_100C_1v60 trig_clk insertion: 2.465 to 3.077 ns over 8420 sinks, limit 3.0 ns, spef
+    FAIL ss_100C_1v60 trig_clk skew: 0.612 ns, limit 0.5 ns
+    PASS tt_025C_1v80 trig_clk skew: 0.375 ns, limit 0.5 ns
+    FAIL tt_025C_1v80 trig_clk clock pin slew: 0.172 ns at u_bank_5/u_sram/u_macro/clk1, 2 of 8474 pins over 0.15 ns
+    PASS ff_n40C_1v95 trig_clk skew: 0.290 ns, limit 0.5 ns
+
+On route-8's final database the same report read 0.687 ns of skew and up to
+3.297 ns at ss, so the rebuilt tree gains 0.075 ns of skew and 0.22 ns of
+insertion on routed parasitics, and still misses both budgets at ss by
+about 0.1 ns; fab_clk passes at every corner. Sign-off's extraction of the
+same database (``--only parasitics``, passed in 188 s) is in place for the
+repair stage. Utilization is inside its window before the repair and
+antenna diodes are added.

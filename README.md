@@ -30,8 +30,8 @@ file, so that layout was never timed after its last route. Its final database
 also read 44.1% utilization and 0.687 ns of trig_clk skew at ss, both
 outside their targets. The outline has since been made ten rows shorter for
 46% at the end, and the trig_clk tree rebuilt (groute-23,
-`runs/groute-23.rst`); that layout is being routed in detail, and the chain
-from repair on is to run on it.
+`runs/groute-23.rst`); that layout routes in detail without a marker
+(route-9), and the chain from repair on is to run on it.
 
 The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
@@ -124,14 +124,12 @@ stage, and the own checks, each seen to fail on a bad input.
 
 Open:
 - the layout of the present outline and tree: global routing without
-  overflow, 45.4% utilization with the band at 52.2%, met1 at 63% of its
-  capacity, and trig_clk arrivals of 2.338 to 2.879 ns at ss on global
-  routes, 0.541 ns of skew against the 0.5 ns budget (groute-23). Detailed
-  routing of it (route-9) was still running at the end of the session that
-  made this commit, with markers falling more slowly than route-8's
-  (117,207 after pass 0 and 2,246 after pass 7, against 101,950 and 1,227).
-  The chain route, repair, resize, final and the whole sign-off run are to
-  follow;
+  overflow with met1 at 63% of its capacity (groute-23), then detailed
+  routing to no marker after pass 21 with 266 antenna nets (route-9,
+  `runs/route-9.rst`, picture `runs/route-9-layout.png`). Before any
+  repair its final database reads 45.4% utilization with the band at
+  52.2%. Sign-off's extraction of it is made; the chain from repair on
+  (repair, resize, final) and the whole sign-off run are to follow;
 - setup at ss. On the previous outline, the sizing stage took repair-5's
   -0.337 ns to +0.013 ns on the same parasitics, but the route that followed
   was never timed (resize-2). The repairs so far are repair-1 to repair-5
@@ -143,11 +141,15 @@ Open:
   route, but no sign-off run has read such a layout; signoff-3 read 181
   nets;
 - slew on diode-loaded nets: 31 pins at up to 1.583 ns (signoff-3);
-- trig_clk skew and insertion: 0.687 ns and up to 3.297 ns at ss on route-8's
-  final database against 0.5 and 3.0 ns, and 0.541 ns and up to 2.879 ns on
-  global routes of the new tree, which is not yet routed in detail;
+- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.687 ns and up
+  to 3.297 ns on route-8's final database with the previous tree, and
+  0.612 ns and up to 3.077 ns on route-9's with the rebuilt one (own clock
+  report on the flow's extraction); two SRAM clock pins read 0.172 ns of
+  slew at tt against 0.15 ns;
 - utilization on the routed database: 44.1% on repair-5's final database,
-  below the 45% to 47% window; the new outline is sized for 45.8% to 46.1%;
+  below the 45% to 47% window; the present outline reads 45.4% on route-9's
+  final database before repair and diodes, and is not yet measured on a
+  final database of the whole chain;
 - the production ECO waits for a signed-off base. Looks up to global
   routing on repair-5's final database (eco-2, eco-3, `runs/eco-2.rst`)
   show that hold already holds 60 ps there and that the 1.0 ns slew limit
