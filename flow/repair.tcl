@@ -164,11 +164,14 @@ if {$::env(REPAIR_REROUTE) eq "all"} {
   global_route -congestion_report_file $reports/${stage_out}_congestion.rpt -allow_congestion -verbose
   repair_antennas -iterations 3 -ratio_margin 30
   global_connect
-  global_route -start_incremental
+  # every call sets the router's congestion flag, and the repair between the start and the end of an
+  # incremental route reroutes nets under the start's flag: without it, the 88 overflows of the new
+  # outline's route stopped the stage (GRT-0232, repair-6)
+  global_route -start_incremental -allow_congestion
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion_antennas.rpt

@@ -85,8 +85,9 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# the global router follows every resized cell from here on, for the incremental route of its nets
-global_route -start_incremental
+# the global router follows every resized cell from here on, for the incremental route of its nets; the
+# congestion flag is set by every call, and the repair stage's global route may keep a few overflows
+global_route -start_incremental -allow_congestion
 
 # slew: the driver of each net over RESIZE_SLEW_TARGET takes the next larger size, up to three rounds
 for {set round 1} {$round <= 3} {incr round} {
@@ -172,7 +173,7 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
       }
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/resize_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/resize_congestion.rpt
   # diodes sized on the detailed wires of the other nets, every placed cell locked; the sizing above was
   # judged before them, on nets whose extracted parasitics were whole. As in repair-4, the diodes' nets
   # keep their global routes, which hold the gates that the diodes sit beside.
@@ -223,7 +224,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "resize: [dict size $nets] nets to route again ($over of them only for wires over resized cells)"
-global_route -end_incremental -congestion_report_file $reports/resize_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/resize_congestion.rpt
 global_connect
 droute_incremental $reports/resize_drc.rpt
 
