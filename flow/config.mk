@@ -153,6 +153,12 @@ export ANTENNA_MARGIN_ROUTED = 20
 # and the flow with its nominal rules; clock pin slew target at tt in ns, against sign-off's 0.15
 export REPAIR_SETUP_MARGIN = 0.15
 export CLOCK_SLEW_TARGET = 0.13
+# SRAM clock pins over that target get a buffer of their own (flow/clock_pins.tcl): the cells tried, and
+# the latest that the pin may arrive after its arrival before, in ns
+export CLOCK_SRAM_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+export CLOCK_SRAM_LATER = 0.02
 # parasitics that the repair stage reads: sign-off's extraction of the route stage's final database
 export REPAIR_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_route/parasitics
 # what the repair stage routes again: changed (the changed nets and those over changed cells, in detail

@@ -69,8 +69,9 @@ foreach inst [$block getInsts] {
 }
 set setup_before [sta::worst_slack -corner slow -max]
 
-# slew and capacitance first, then hold at every corner; hold repair keeps setup slack
-global_route -start_incremental
+# slew and capacitance first, then hold at every corner; hold repair keeps setup slack. The router's
+# congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6)
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # a net that the repair buffered keeps the extracted parasitics of the whole original net under its
@@ -200,7 +201,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
 global_connect
 
 # nets that detailed routing will route

@@ -2,7 +2,8 @@
 # RESIZE_INPUT and sign-off's parasitics of that stage's final database (RESIZE_SPEF_DIR). No buffer, clone
 # or pin swap is made, so every net keeps its pins and its extracted parasitics while the repair judges
 # it; a repair that added cells timed their new nets on wire-load estimates and read 1.1 ns better than
-# sign-off then did (repair-4). The resized cells alone are legalized, with every other cell locked. Then,
+# sign-off then did (repair-4). The one exception is the clock tree: SRAM clock pins over the clock pin
+# slew target get a buffer of their own first (flow/clock_pins.tcl), whose short net alone is estimated. The resized cells alone are legalized, with every other cell locked. Then,
 # with RESIZE_REROUTE = changed, the nets on them and over them are routed again in detail among the kept
 # wires; with guides, diodes go on the detailed wires of the nets over the antenna rule, and the whole die
 # is routed in detail again along its kept global routes, followed by rounds of diodes and detailed routes
@@ -89,6 +90,11 @@ foreach inst [$block getInsts] {
 # congestion flag is set by every call, and the repair stage's global route may keep a few overflows
 global_route -start_incremental -allow_congestion
 
+# SRAM clock pins over the clock pin slew target at tt get a buffer of their own (flow/clock_pins.tcl),
+# before the sizing, so that setup is judged with their new arrivals
+source $::env(PROJECT_DIR)/flow/clock_pins.tcl
+lassign [split_sram_clocks] clock_buffers clock_nets
+
 # slew: the driver of each net over RESIZE_SLEW_TARGET takes the next larger size, up to three rounds
 for {set round 1} {$round <= 3} {incr round} {
   set upsized 0
@@ -129,13 +135,17 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
+    if {[lsearch -exact $clock_buffers $inst] >= 0} {
+      lappend changed $inst
+      continue
+    }
     error "resize: $name was added, though the stage only resizes"
   }
   if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-puts "resize: [llength $changed] cells resized"
+puts "resize: [expr {[llength $changed] - [llength $clock_buffers]}] cells resized, [llength $clock_buffers] SRAM clock buffers added"
 # with nothing resized the input is written as it is; a top-level return is an error in openroad's script
 # run, and make then deletes the database that was just written
 if {[llength $changed] == 0} {
@@ -157,14 +167,15 @@ foreach inst $locked {
 check_placement -verbose
 set moved 0
 foreach inst $changed {
-  if {[lindex $before([$inst getName]) 1] ne [$inst getLocation]} {
+  if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 1] ne [$inst getLocation]} {
     incr moved
   }
 }
 puts "resize: $moved resized cells moved in legalization"
 
 if {$::env(RESIZE_REROUTE) eq "guides"} {
-  # the resized cells' nets get new global routes, every other net keeps its own
+  # the resized cells' nets get new global routes, every other net keeps its own; so do the clock nets
+  # whose pins the SRAM clock buffers changed
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -173,13 +184,18 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
       }
     }
   }
+  foreach net $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/resize_congestion.rpt
   # diodes sized on the detailed wires of the other nets, every placed cell locked; the sizing above was
   # judged before them, on nets whose extracted parasitics were whole. As in repair-4, the diodes' nets
   # keep their global routes, which hold the gates that the diodes sit beside.
   check_antennas -report_file $reports/resize_antennas_before.rpt
   place_diodes $::env(ANTENNA_MARGIN_ROUTED)
-  set diodes [expr {[llength [$block getInsts]] - [array size before]}]
+  set diodes [expr {[llength [$block getInsts]] - [array size before] - [llength $clock_buffers]}]
   puts "resize: [llength $changed] cells resized, $diodes diodes"
   droute_along_guides resize $reports
   set round 0
@@ -210,6 +226,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $clock_nets {
+  dict set nets [$net getName] $net
 }
 set over 0
 foreach net [nets_over_cells $changed] {
