@@ -162,8 +162,11 @@ export CLOCK_SRAM_LATER = 0.02
 # parasitics that the repair stage reads: sign-off's extraction of the route stage's final database
 export REPAIR_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_route/parasitics
 # what the repair stage routes again: changed (the changed nets and those over changed cells, in detail
-# only) or all (every net, from global routing)
-export REPAIR_REROUTE = all
+# only), guides (the changed nets from global routing, then the whole die in detail along kept global
+# routes) or all (every net, from global routing). all served repair-3 to repair-5; on the new outline its
+# new global route kept 88 overflows and an incremental route after it stopped on GRT-0232 twice (repair-6),
+# while route-9's global routes have none
+export REPAIR_REROUTE = guides
 # second repair round, on sign-off's parasitics of the first round's final database: antenna diodes on the
 # detailed wires (181 nets over the rule in signoff-3) with a margin for the wires' small moves when they are
 # routed again along their kept guides; setup margin in ns, since the first round's +0.150 asked reached

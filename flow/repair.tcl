@@ -164,9 +164,10 @@ if {$::env(REPAIR_REROUTE) eq "all"} {
   global_route -congestion_report_file $reports/${stage_out}_congestion.rpt -allow_congestion -verbose
   repair_antennas -iterations 3 -ratio_margin 30
   global_connect
-  # every call sets the router's congestion flag, and the repair between the start and the end of an
-  # incremental route reroutes nets under the start's flag: without it, the 88 overflows of the new
-  # outline's route stopped the stage (GRT-0232, repair-6)
+  # every call sets the router's congestion flag, so the start of an incremental route sets it as well.
+  # On the new outline this branch's global route kept 88 overflows, and the end of the incremental route
+  # after repair_design stopped the stage on GRT-0232 with the flag at the end alone and with it at both
+  # (repair-6); the flow reroutes along kept guides since (flow/config.mk)
   global_route -start_incremental -allow_congestion
   detailed_placement
   global_route -end_incremental -allow_congestion
