@@ -159,6 +159,15 @@ export CLOCK_SRAM_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sk
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 export CLOCK_SRAM_LATER = 0.02
+# trig_clk's balance in the sizing stage (flow/clock_pins.tcl), on sign-off's parasitics at ss with the
+# derates taken out: the latest sink's target and the skew target in ns, within the specification's 3.0
+# and 0.5 ns, since route-10's sinks arrived at 2.492 to 3.169 ns on sign-off's parasitics and at 2.466
+# to 3.077 ns on the flow's extraction, which the own clock report reads; the constraints' late derate,
+# by which the timer's arrivals are scaled; and the setup loss at ss that a change may cost, in ns
+export CLOCK_INSERTION_TARGET = 3.05
+export CLOCK_SKEW_TARGET = 0.47
+export CLOCK_LATE_DERATE = 1.05
+export CLOCK_BALANCE_SETUP_LOSS = 0.01
 # parasitics that the repair stage reads: sign-off's extraction of the route stage's final database
 export REPAIR_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_route/parasitics
 # what the repair stage routes again: changed (the changed nets and those over changed cells, in detail

@@ -94,6 +94,8 @@ global_route -start_incremental -allow_congestion
 # before the sizing, so that setup is judged with their new arrivals
 source $::env(PROJECT_DIR)/flow/clock_pins.tcl
 lassign [split_sram_clocks] clock_buffers clock_nets
+# trig_clk's latest and earliest sinks drawn toward the insertion and skew budgets by sizing tree buffers
+set balanced [balance_clock_tree trig_clk]
 
 # slew: the driver of each net over RESIZE_SLEW_TARGET takes the next larger size, up to three rounds
 for {set round 1} {$round <= 3} {incr round} {

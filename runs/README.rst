@@ -623,3 +623,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 21 (117,207 after pass 0); 266 antenna nets
      - 103,896 synthesized
      - route-9.rst
+   * - route-10
+     - 86bd32f (checkout 4a63d12)
+     - synthesis to detailed routing from an empty build, 4 threads and 12 for the detailed route; 2 h 35 min
+     - +0.023 placement, +0.059 after the tree, -0.413 global route
+     - -2.7 global route
+     - +0.021 global route
+     - 0
+     - 0 markers after pass 21, every pass as route-9's
+     - 103,896 synthesized
+     - route-10.rst
