@@ -12,6 +12,10 @@
 # the access points that the full route found.
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_stage $::env(RESIZE_INPUT)
+# the final database renames nets that share a tree buffer's name (flow/rename_nets.tcl), and sign-off's
+# parasitics carry those names; the repair stage's database is renamed already, the route stage's is not
+source $::env(PROJECT_DIR)/flow/rename_nets.tcl
+rename_nets_apart
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
@@ -113,7 +117,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set next [next_size [get_property $cell ref_name]]
-    if {$next eq "" || [[[$block findInst $name] getMaster] isBlock]} {
+    # the instance from the timer's cell: on route-10 findInst did not find one driver by the name
+    # that the timer gave, and the stage stopped on the NULL it returned
+    if {$next eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       puts "resize: slew below $name ([get_property $cell ref_name]) has no larger cell"
       continue
     }

@@ -633,3 +633,23 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 21, every pass as route-9's
      - 103,896 synthesized
      - route-10.rst
+   * - repair-7
+     - 86bd32f (checkout 4a63d12)
+     - repair stage on route-10 with sign-off's parasitics, die routed again along kept global routes; stopped after pass 17 of the route
+     - -0.903 before, +0.001 after repair, on sign-off's parasitics and estimates for new wires
+     - -31.5 before, 0.0 after repair
+     - -0.009 before, +0.054 after repair
+     -
+     - 174 markers after passes 15 and 16, 738 after pass 17
+     - 341 cells added or resized, 935 diodes
+     - repair-7.rst
+   * - resize look on route-10
+     - 86bd32f (checkout 38ce10d with the slew round's fix)
+     - sizing stage with RESIZE_STOP=repair on route-10 and sign-off's parasitics of its final database; nothing written
+     - -0.903 before, +0.090 after, on sign-off's parasitics
+     - 0.0 after
+     - +0.051 after
+     -
+     - not routed; 44 pins over 1.4 ns of slew left
+     - 3 SRAM clock buffers, 10 tree buffers, 42 + 59 cells resized
+     - repair-7.rst

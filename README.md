@@ -31,7 +31,13 @@ also read 44.1% utilization and 0.687 ns of trig_clk skew at ss, both
 outside their targets. The outline has since been made ten rows shorter for
 46% at the end, and the trig_clk tree rebuilt (groute-23,
 `runs/groute-23.rst`); that layout routes in detail without a marker
-(route-9), and the chain from repair on is to run on it.
+(route-9). route-10 rebuilt that layout from an empty build at 4a63d12,
+every stage's figures equal to the earlier runs' (`runs/route-10.rst`). The
+repair stage's route on it (repair-7) still had 738 markers after pass 17
+when it was stopped to end the session, so no repaired database of this
+outline exists yet. A look at the sizing stage alone on route-10 read setup
++0.090 ns at ss and hold +0.051 ns or more at every corner on sign-off's
+parasitics, with 44 pins left over 1.4 ns of slew (`runs/repair-7.rst`).
 
 The figures below come from the whole
 sign-off run signoff-3 (`signoff run signoff/welland_tf.toml --record`,
@@ -66,7 +72,7 @@ repair, is in the same record.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 44.8% (missed) on the routed database | floorplan check on signoff-3's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1387.2 um (3.48 mm2, 1.81) | signoff-3 |
 | modes | func and shift | both timed at every corner | signoff-3 |
-| CI | about 20 minutes | 28 min 11 s, passed, beside a detailed route | `.ci/run` on b0cb804 |
+| CI | about 20 minutes | 25 min 25 s, passed, with an empty HOME, beside the flow's placement to global routing | `.ci/run` on 4a63d12 |
 
 The worst setup path of signoff-2, before the repair (excerpt of the
 run's `timing/func/ss_100C_1v60/setup.rpt`); signoff-3's worst path has
@@ -128,14 +134,22 @@ Open:
   routing to no marker after pass 21 with 266 antenna nets (route-9,
   `runs/route-9.rst`, picture `runs/route-9-layout.png`). Before any
   repair its final database reads 45.4% utilization with the band at
-  52.2%. Sign-off's extraction of it is made; the chain from repair on
-  (repair, resize, final) and the whole sign-off run are to follow;
+  52.2%. route-10 rebuilt it from an empty build, figure for figure. The
+  repair stage's full route along kept global routes on it (repair-7) fell
+  to 174 markers by pass 15, rose to 738 in pass 17 and was stopped there,
+  so the chain from repair on (repair, resize, final) and the whole
+  sign-off run are still to run. From an empty build the chain takes about
+  2 h 35 min to the route, about 2 h 25 min or more for the repair stage
+  and about 3 h 15 min for the sizing stage (resize-2), more than one
+  working session;
 - setup at ss. On the previous outline, the sizing stage took repair-5's
   -0.337 ns to +0.013 ns on the same parasitics, but the route that followed
   was never timed (resize-2). The repairs so far are repair-1 to repair-5
   (buffering and sizing, then a route) and resize-1 and resize-2 (sizing
   alone on sign-off's parasitics, then a route along kept global routes).
-  signoff-3's -0.591 ns on the older RTL is the last signed figure;
+  signoff-3's -0.591 ns on the older RTL is the last signed figure. On
+  route-10, sizing alone with the clock tree's balance read +0.090 ns on
+  sign-off's parasitics (from -0.903 ns), not yet routed or signed off;
 - antennas: resize-2 reached no antenna net and no marker on the previous
   outline with three antenna rounds in the same session as its full
   route, but no sign-off run has read such a layout; signoff-3 read 181
@@ -145,7 +159,12 @@ Open:
   to 3.297 ns on route-8's final database with the previous tree, and
   0.612 ns and up to 3.077 ns on route-9's with the rebuilt one (own clock
   report on the flow's extraction); two SRAM clock pins read 0.172 ns of
-  slew at tt against 0.15 ns;
+  slew at tt against 0.15 ns. The sizing stage now gives those pins a clock
+  buffer of their own and sizes tree buffers toward the budgets: on
+  route-10 with sign-off's parasitics the sinks went from 2.492-3.169 ns
+  to 2.512-3.049 ns at ss (skew 0.677 to 0.537 ns), and the SRAM pins to
+  0.065 ns at tt (`runs/route-10.rst`); the own clock report has not read
+  a database of that stage yet;
 - utilization on the routed database: 44.1% on repair-5's final database,
   below the 45% to 47% window; the present outline reads 45.4% on route-9's
   final database before repair and diodes, and is not yet measured on a
