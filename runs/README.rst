@@ -635,12 +635,12 @@ says otherwise; utilization is the floorplan check's.
      - route-10.rst
    * - repair-7
      - 86bd32f (checkout 4a63d12)
-     - repair stage on route-10 with sign-off's parasitics, die routed again along kept global routes; stopped after pass 17 of the route
-     - -0.903 before, +0.001 after repair, on sign-off's parasitics and estimates for new wires
-     - -31.5 before, 0.0 after repair
-     - -0.009 before, +0.054 after repair
+     - repair stage on route-10 with sign-off's parasitics, die routed again along kept global routes; 9,806 s
+     - -0.903 before, +0.001 after repair, on sign-off's parasitics and estimates for new wires; -1.871 at sign-off on the routed final database (slack check only)
+     - -31.5 before, 0.0 after repair; 8 endpoints miss at sign-off
+     - -0.009 before, +0.054 after repair; +0.068 at sign-off
      -
-     - 174 markers after passes 15 and 16, 738 after pass 17
+     - 0 markers after pass 36 (738 after pass 17); 181 antenna nets after the route
      - 341 cells added or resized, 935 diodes
      - repair-7.rst
    * - resize look on route-10

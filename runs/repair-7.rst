@@ -44,12 +44,56 @@ the kept global routes then ran:
       15      174
       16      174
       17      738      (route-10: 2 to 14 in passes 13 to 20, none after 21)
+      18      177
+      19       43
+      20-25   28 to 27
+      26-30   18 to 10
+      31-35    9 to 5
+      36        0
 
 The first passes track route-10's, but from pass 9 the count falls far more
-slowly, and pass 17 raised it again. The run was stopped after pass 17,
-2 h 25 min after the stage started, to end the session between runs, so
-it wrote no database. Whether the tail converges is not known; repair-5's
-route on the previous outline reached none after pass 14.
+slowly, pass 17 raised it to 738, and the route reached no marker only after
+pass 36, fifteen passes later than route-10. The stage took 9,806 s
+(2 h 43 min) from its start and wrote ``build/flow/repair.odb``.
+``check_antennas`` after the route found 181 nets and 286 pins over the
+rule: the 935 diodes had been sized for route-10's wires, and the new route
+does not keep them, as in repair-4 and resize-1. The sizing stage's diodes
+before its own route and its antenna rounds after it are what mend these.
+
+Sign-off's timing of repair-7
+-----------------------------
+
+The final database of repair-7 (fill, ``build/final`` with
+``FINAL_FROM=repair``, picture ``runs/repair-7-layout.png``) was judged by
+``signoff run --only slack,electrical`` (10 threads, 195 s):
+
+::
+
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/ss_100C_1v60: -1.871 ns, u_bank_6/read_addr[2]$_DFF_P_/Q to
+               u_bank_6/read_valid$_DFF_PN0_/D; 8 of 17391 endpoints miss, by 4.074 ns in all
+          hold: +0.068 ns
+    OPEN  electrical   7 of 19 items passed
+          fail slew/func/ss_100C_1v60: 65 pins over; worst u_xbar/place14037/A 4.182 ns,
+               u_xbar/wire16379/X 4.18 ns (at most 1.5)
+          fail capacitance/func/ss_100C_1v60: 16 pins over; worst u_xbar/wire16379/X 229.7 fF
+               (at most 81.49)
+          fail slew/func/tt_025C_1v80: 23 pins over; worst u_xbar/place14037/A 2.521 ns
+
+The repair had read +0.001 ns with estimates for its new wires; on the
+routed wires 8 endpoints miss by up to 1.871 ns, and the worst slew and
+capacitance sit on repeaters that repair_design added in the crossbar
+(wire16379 drives 230 fF). Their nets got new global routes and were
+routed far longer than estimated, as in repair-4 (+0.303 ns repaired,
+-0.810 ns at sign-off). The own clock report at ss on this database
+(flow's extraction) read trig_clk insertion 2.524 to 3.105 ns and 0.581 ns
+of skew, the SRAM clock pins at 2.653 to 3.024 ns.
+
+Decided: the repair stage's new cells cost more than they mend on this
+outline, while sizing alone on route-10 read +0.090 ns on sign-off's
+parasitics (below). The next chain is route, then the sizing stage on the
+route (``RESIZE_INPUT=route``, ``RESIZE_SPEF_DIR`` of the route) with the
+few nets whose drivers have no larger cell buffered, then final.
 
 Sizing alone on route-10
 ------------------------

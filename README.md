@@ -33,9 +33,11 @@ outside their targets. The outline has since been made ten rows shorter for
 `runs/groute-23.rst`); that layout routes in detail without a marker
 (route-9). route-10 rebuilt that layout from an empty build at 4a63d12,
 every stage's figures equal to the earlier runs' (`runs/route-10.rst`). The
-repair stage's route on it (repair-7) still had 738 markers after pass 17
-when it was stopped to end the session, so no repaired database of this
-outline exists yet. A look at the sizing stage alone on route-10 read setup
+repair stage's route on it (repair-7) reached no marker after pass 36, with
+181 antenna nets, and sign-off's slack and electrical checks on its final
+database read setup -1.871 ns at ss (8 endpoints) and 65 pins over the slew
+limit, worst 4.18 ns on repeaters that the repair added in the crossbar;
+hold passed at +0.068 ns. A look at the sizing stage alone on route-10 read setup
 +0.090 ns at ss and hold +0.051 ns or more at every corner on sign-off's
 parasitics, with 44 pins left over 1.4 ns of slew (`runs/repair-7.rst`).
 
@@ -135,13 +137,14 @@ Open:
   `runs/route-9.rst`, picture `runs/route-9-layout.png`). Before any
   repair its final database reads 45.4% utilization with the band at
   52.2%. route-10 rebuilt it from an empty build, figure for figure. The
-  repair stage's full route along kept global routes on it (repair-7) fell
-  to 174 markers by pass 15, rose to 738 in pass 17 and was stopped there,
-  so the chain from repair on (repair, resize, final) and the whole
-  sign-off run are still to run. From an empty build the chain takes about
-  2 h 35 min to the route, about 2 h 25 min or more for the repair stage
-  and about 3 h 15 min for the sizing stage (resize-2), more than one
-  working session;
+  repair stage's full route along kept global routes on it (repair-7)
+  reached no marker after pass 36 (route-10: 21), with 181 antenna nets,
+  and read -1.871 ns of setup and 65 slew misses at sign-off (slack and
+  electrical only), so the next chain drops the repair stage for the sizing
+  stage on the route (`runs/repair-7.rst`); the final database and the
+  whole sign-off run are still to come. From an empty build the chain takes about 2 h 35 min to
+  the route, 2 h 43 min for the repair stage and about 3 h 15 min for the
+  sizing stage (resize-2), more than one working session;
 - setup at ss. On the previous outline, the sizing stage took repair-5's
   -0.337 ns to +0.013 ns on the same parasitics, but the route that followed
   was never timed (resize-2). The repairs so far are repair-1 to repair-5
