@@ -189,23 +189,28 @@ export REPAIR2_SETUP_MARGIN = 0.3
 # count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
-# the stage that the final database is filled from: resize, the sizing stage below, after the repair
-# stage's timing, electrical and clock slew repair on sign-off's parasitics of the routed database and its
-# route of the whole die; the second repair round (repair2) is kept as a stage but left out, since on
-# repair-3's layout it read -0.810 ns at sign-off against repair-3's -0.591 (repair-4), and so is the
-# antenna stage, whose incremental routes stalled on repair-5 (antenna-2, antenna-3)
+# the stage that the final database is filled from: resize, the sizing stage below, on the route stage.
+# The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
+# database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
+# second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
+# repair-3's -0.591 (repair-4), and so is the antenna stage, whose incremental routes stalled on repair-5
+# (antenna-2, antenna-3)
 export FINAL_FROM = resize
 # sizing stage on the routed database: the stage it reads, sign-off's parasitics of that stage's final
-# database, the setup margin in ns, the slew that drivers are sized for in ns, and the route after it
-# (changed: the resized cells' nets among kept wires; guides: diodes, then the whole die along kept global
-# routes, then rounds of diodes and routes in the same session). It reads the repair stage, since the
-# antenna stage's incremental routes stalled on this die (antenna-2, antenna-3) and the stage repairs
-# antennas itself.
-export RESIZE_INPUT = repair
-export RESIZE_SPEF_DIR ?= $(REPAIR2_SPEF_DIR)
+# database, the setup margin in ns, the slew that drivers are sized for in ns, the buffer put beside a
+# driver that has no larger cell and still misses that slew, and the route after it (changed: the resized
+# cells' nets among kept wires; guides: diodes, then the whole die along kept global routes, then rounds of
+# diodes and routes in the same session). It reads the route stage: on route-10, the repair stage's
+# repeaters read setup -1.871 ns and slews up to 4.18 ns at sign-off against +0.001 ns on its estimates
+# (repair-7), while sizing alone on the route with sign-off's parasitics read setup +0.090 ns and hold
+# +0.051 ns or more at every corner, with five pins over 1.5 ns whose drivers had no larger cell. The
+# stage repairs antennas itself.
+export RESIZE_INPUT = route
+export RESIZE_SPEF_DIR ?= $(REPAIR_SPEF_DIR)
 export RESIZE_REROUTE = guides
 export RESIZE_SETUP_MARGIN = 0.1
 export RESIZE_SLEW_TARGET = 1.4
+export RESIZE_SLEW_BUFFER = sky130_fd_sc_hd__buf_16
 export RESIZE_STOP ?=
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

@@ -1,9 +1,11 @@
 # last setup and slew misses on the routed database, mended by cell sizing alone. The stage reads
 # RESIZE_INPUT and sign-off's parasitics of that stage's final database (RESIZE_SPEF_DIR). No buffer, clone
-# or pin swap is made, so every net keeps its pins and its extracted parasitics while the repair judges
+# or pin swap is made by the sizing, so every net keeps its pins and its extracted parasitics while the repair judges
 # it; a repair that added cells timed their new nets on wire-load estimates and read 1.1 ns better than
-# sign-off then did (repair-4). The one exception is the clock tree: SRAM clock pins over the clock pin
-# slew target get a buffer of their own first (flow/clock_pins.tcl), whose short net alone is estimated. The resized cells alone are legalized, with every other cell locked. Then,
+# sign-off then did (repair-4). Two exceptions: SRAM clock pins over the clock pin slew target get a buffer
+# of their own first (flow/clock_pins.tcl), whose short net alone is estimated; and after the sizing is
+# judged, nets still over the slew target whose drivers have no larger cell get a buffer beside the driver.
+# The resized cells alone are legalized, with every other cell locked. Then,
 # with RESIZE_REROUTE = changed, the nets on them and over them are routed again in detail among the kept
 # wires; with guides, diodes go on the detailed wires of the nets over the antenna rule, and the whole die
 # is routed in detail again along its kept global routes, followed by rounds of diodes and detailed routes
@@ -134,6 +136,76 @@ for {set round 1} {$round <= 3} {incr round} {
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 resize_report after
+
+# slew that sizing leaves: a net still over RESIZE_SLEW_TARGET, whose driver has no larger cell (sdfxtp_4,
+# nor2_8 and nand3_4 on route-10), gets a buffer of RESIZE_SLEW_BUFFER beside its driver that drives all of
+# its loads, as a larger size of the driver would. Where the driver is that buffer already, its wire is the
+# cause: a second one halfway between the driver and the pins over the limit drives those pins alone. This
+# follows the setup repair, which is judged on whole extracted nets only; the new nets have no parasitics
+# until sign-off extracts them, so no figure is read for them here.
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+# a point off every macro, by the shortest move to a point 5 um outside its edge
+proc off_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - 5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+set slew_buffers {}
+set slew_nets [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver_cell [get_cells -of_objects $drivers]
+  if {[[[sta::sta_to_db_inst $driver_cell] getMaster] isBlock]} continue
+  dict lappend slew_nets $net $pin
+}
+set index 0
+foreach net [dict keys $slew_nets] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set cell [lindex [get_lib_cells */$::env(RESIZE_SLEW_BUFFER)] 0]
+  set name slew_buffer_$index
+  if {[get_property [get_cells -of_objects $driver] ref_name] ne $::env(RESIZE_SLEW_BUFFER)} {
+    set inst [insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+      -location [pin_xy $driver]]
+  } else {
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach pin [dict get $slew_nets $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      lappend loads $pin
+      lassign [pin_xy $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    if {[llength $loads] == 0} continue
+    lassign [pin_xy $driver] dx dy
+    set location [off_macros [expr {($dx + $x / [llength $loads]) / 2}] [expr {($dy + $y / [llength $loads]) / 2}]]
+    set inst [insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+      -location $location]
+  }
+  incr index
+  lappend slew_buffers [sta::sta_to_db_inst $inst]
+  puts "resize: slew buffer [get_full_name $inst] at [[sta::sta_to_db_inst $inst] getLocation] on the net of [get_full_name $driver]"
+}
+puts "resize: [llength $slew_buffers] slew buffers added"
 # RESIZE_STOP=repair ends the stage here and writes nothing, for a look at what sizing reaches
 if {$::env(RESIZE_STOP) eq "repair"} {
   exit
@@ -143,7 +215,7 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
-    if {[lsearch -exact $clock_buffers $inst] >= 0} {
+    if {[lsearch -exact $clock_buffers $inst] >= 0 || [lsearch -exact $slew_buffers $inst] >= 0} {
       lappend changed $inst
       continue
     }
@@ -153,7 +225,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "resize: [expr {[llength $changed] - [llength $clock_buffers]}] cells resized, [llength $clock_buffers] SRAM clock buffers added"
+puts "resize: [expr {[llength $changed] - [llength $clock_buffers] - [llength $slew_buffers]}] cells resized, [llength $clock_buffers] SRAM clock buffers and [llength $slew_buffers] slew buffers added"
 # with nothing resized the input is written as it is; a top-level return is an error in openroad's script
 # run, and make then deletes the database that was just written
 if {[llength $changed] == 0} {
@@ -203,7 +275,7 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
   # keep their global routes, which hold the gates that the diodes sit beside.
   check_antennas -report_file $reports/resize_antennas_before.rpt
   place_diodes $::env(ANTENNA_MARGIN_ROUTED)
-  set diodes [expr {[llength [$block getInsts]] - [array size before] - [llength $clock_buffers]}]
+  set diodes [expr {[llength [$block getInsts]] - [array size before] - [llength $clock_buffers] - [llength $slew_buffers]}]
   puts "resize: [llength $changed] cells resized, $diodes diodes"
   droute_along_guides resize $reports
   set round 0
