@@ -76,8 +76,8 @@ $(eval $(call stamp,groute,flow/groute.tcl flow/grt_common.tcl flow/clock_tree.t
 $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
-$(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
-$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_STOP RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
+$(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) DIODE_CELL ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
+$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
   CLOCK_INSERTION_TARGET CLOCK_SKEW_TARGET CLOCK_LATE_DERATE CLOCK_BALANCE_SETUP_LOSS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
@@ -264,7 +264,7 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_BUFFER_PERCENT ECO_DELAY_CELL \
-  ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE
+  ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE DIODE_CELL
 $(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco

@@ -149,6 +149,8 @@ export DROUTE_END_ITERATION = 64
 # antenna ratio margin, in percent, for diodes placed on detailed wires in the repair stage; the routes are
 # known there, so the margin covers only the small detours that joining the diodes adds
 export ANTENNA_MARGIN_ROUTED = 20
+# the antenna diode, padded by a site on each side while diodes are placed on detailed wires (flow/lock.tcl)
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
 # repair on the routed database: setup margin in ns, since sign-off extracts with the kit's rules at maximum RC
 # and the flow with its nominal rules; clock pin slew target at tt in ns, against sign-off's 0.15
 export REPAIR_SETUP_MARGIN = 0.15

@@ -13,10 +13,16 @@ proc lock_placed {} {
 }
 
 # diodes on the detailed wires of the nets over the antenna rule, with every placed cell locked, so that
-# the diodes alone are placed and no cell under a kept wire moves
+# the diodes alone are placed and no cell under a kept wire moves. The new diodes are legalized with a site
+# of padding on each side, taken off again before the check: the legalizer keeps a new cell out of a locked
+# cell's padding only by its own, and a diode of the sizing stage's second round abutted a locked conb_1
+# (its one site of padding, flow/grt_common.tcl) on route-10, which stopped that stage after its detailed
+# route
 proc place_diodes {margin} {
   set locked [lock_placed]
+  set_placement_padding -masters $::env(DIODE_CELL) -left 1 -right 1
   repair_antennas -ratio_margin $margin
+  set_placement_padding -masters $::env(DIODE_CELL) -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -305,6 +305,8 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
   set cleared [clear_congested_guides $block]
   puts "resize: $cleared congested guides left unmarked for detailed routing"
   droute_along_guides resize $reports
+  # the routed database before the antenna rounds, kept for a look if a round stops the stage
+  write_db $::env(BUILD)/resize_routed.odb
   set round 0
   while {[set violations [check_antennas]] && $round < 3} {
     incr round
