@@ -94,8 +94,11 @@ run that covers it. Bench runs are named by their plusargs.
        Closed for the route stage; a repair that routes the die again is
        judged the same way. On RTL 86bd32f route-8 ended with no marker
        after pass 16, repair-5's route of the whole die after pass 14 and
-       resize-1's route along kept global routes after pass 21; no
-       sign-off drc or lvs run has been made of these layouts yet.
+       resize-1's route along kept global routes after pass 21. On the
+       present outline (2507.64 x 1360.0 um) route-10 ended with no marker
+       after pass 21 and resize-3's route along kept global routes after
+       pass 18; on resize-3's routed database sign-off's routing, drc and
+       lvs pass (signoff-4).
    * - R-8
      - met1 rails and met4 straps over the SRAMs short to their obstructions.
      - moderate
@@ -196,8 +199,9 @@ run that covers it. Bench runs are named by their plusargs.
        cell area of the previous outline's final database, which held
        44.1%.
      - The floorplan check on the final routed database, and the
-       die_area_um2 goal in the whole sign-off run; neither has run on a
-       routed database of this outline yet.
+       die_area_um2 goal in the whole sign-off run: on resize-3's routed
+       database the floorplan check reads 45.6% and the goals pass
+       (signoff-4, 3.41 mm2); that layout is not signed off.
    * - CR-2
      - A solver stage added to every pass costs three cycles of latency; at
        six lanes the pad is one cycle, so the result comes at A + 128 and the

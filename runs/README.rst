@@ -653,3 +653,13 @@ says otherwise; utilization is the floorplan check's.
      - not routed; 44 pins over 1.4 ns of slew left
      - 3 SRAM clock buffers, 10 tree buffers, 42 + 59 cells resized
      - repair-7.rst
+   * - resize-3, signoff-4
+     - 86bd32f (checkout 9cc7879)
+     - sizing stage on route-10 with sign-off's parasitics of its final database, 12 slew buffers, die routed in detail again along kept global routes, then antenna rounds; signoff-4 (whole run, recorded) on the routed database before the rounds
+     - -0.903 before, +0.090 after sizing, on sign-off's parasitics; -4.403 at sign-off
+     - 0.0 after sizing; -310.1 at sign-off, 130 endpoints
+     - +0.051 after sizing; -0.150 at sign-off (tt), on detoured clock nets
+     - 57 in the incremental global route
+     - 0 markers after pass 18, and after pass 19 in the first antenna round; routing and lvs pass; 158 antenna nets before the rounds, 11 after the first
+     - 107 cells resized, 3 SRAM clock and 12 slew buffers, 1,004 + 584 + 73 diodes; 45.6% utilization
+     - resize-3.rst

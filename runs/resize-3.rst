@@ -89,3 +89,118 @@ taken off before the check (``flow/lock.tcl``), and the stage writes the
 routed database before its antenna rounds (``resize_routed.odb``). A look
 of the first diode round with the padding on the database before the route
 placed the same 1,004 diodes and passed the placement check.
+
+Third attempt: routed, with two antenna rounds
+----------------------------------------------
+
+With the padding, the same sizing and buffers, 1,004 diodes before the
+route and 13,660 guides unmarked, the detailed route along kept guides ran
+to no marker after pass 18 (1 h 32 min to ``resize_routed.odb``, written
+at 20:45 UTC):
+
+::
+
+    pass  markers        round 1 (584 diodes)
+       0   115907         6879
+       1    84962         1828
+       2    81659         1513
+       3    28445          619
+       4    10832          391
+       5     5340          311
+       6     3360          198
+       7     2182          170
+       8     1561          170
+       9     1183          158
+      10      523           58
+      11      246           48
+      12      141           48
+      13       47            1
+      14       20        1 to pass 18
+      15-16    15            0 after pass 19
+      17       19
+      18        0
+
+``check_antennas`` found 158 nets over the rule after the route, the first
+round's 584 diodes (8,401 guides unmarked) left 11 after its route, and
+the second round placed 73 diodes. The second round was still routing when
+the session's results below were read.
+
+Sign-off of the routed database before the antenna rounds (signoff-4)
+---------------------------------------------------------------------
+
+``make final gds`` with ``FINAL_FROM=resize_routed`` into
+``build/final_routed``, then ``signoff run signoff/welland_tf.toml -D
+final=build/final_routed -j 8 --record`` at commit 6a5a935. The own checks ran on the same
+database (``make own-checks``).
+
+::
+
+    PASS  routing, lvs, rtl, gatesim, equiv, bench, coverage, mutants, power, ir, grid, macros,
+          parasitics, corners, constrained, sdc, exceptions, placement, structure, crossings, size
+    OPEN  antenna      158 nets (the rounds above had not run on this database)
+    OPEN  slack        setup/func/ss_100C_1v60: -4.403 ns, u_ingest/seed_word_q[60] to
+                       u_hyp/ctx_kappa[0][7]; 130 of 17,391 endpoints miss, by 310.1 ns in all
+                       hold: -0.123 ns at ss, -0.150 ns at tt, -0.100 ns at ff, all on
+                       u_cfg/cap_wdata[9] to u_cfg/cap_wdata[0]/SCD (1, 10 and 11 endpoints)
+    OPEN  electrical   slew at ss: 29 pins over, worst u_hyp/_13040_/A 5.279 ns;
+                       capacitance at ss: 4 pins, u_hyp/_13038_/Y 462 fF, u_bank_1/place12575/X 481.6 fF
+    FAIL  clocks       port skew of trig_clk at ss 0.8375 ns (at most 0.5), u_bank_6/valid_q[226] at 3.723 ns
+    own clock report at ss: trig_clk insertion 2.599 to 3.771 ns, skew 1.172 ns; at tt skew 0.699 ns and
+          clock pin slew 0.208 ns at u_bank_6's SRAM clk0 (3 pins over 0.15 ns)
+    floorplan check: utilization 45.6% on the routed database, band density 52.4%
+    hold buffer area: 0.10% of cell area
+
+The worst path (excerpt of ``timing/func/ss_100C_1v60/setup.rpt``):
+
+::
+
+     1   16.1652    0.0785    0.7714    3.9790 v u_ingest/seed_word_q[60]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_4)
+     3  758.2362    0.1813    0.3541    4.3331 v u_ingest/slew_buffer_1116348/X (sky130_fd_sc_hd__buf_16)
+     3   15.2881    0.6207    2.5984    6.9315 ^ u_hyp/_12712_/Y (sky130_fd_sc_hd__inv_2)
+     ...
+     4  460.8554    4.0113    2.9833   12.1431 v u_hyp/_13038_/Y (sky130_fd_sc_hd__nand4_4)
+     ...
+                                      -4.4027   slack (VIOLATED)
+
+Cause. Sign-off's parasitics of this database and of route-10 were compared
+net by net (total capacitance of each net at ss, 107,642 nets in both): 76
+nets grew by more than 20 fF and 54 shrank by more than 20 fF, and 12 grew
+by more than 100 fF. Those twelve include the output nets of three slew
+buffers, which kept the nets' names: ``seed_word[51]`` from 0.282 to 0.903
+pF, ``seed_word[60]`` from 0.332 to 0.750 pF and ``u_cfg/cap_wdata[19]``
+from 0.286 to 0.578 pF; the clock nets of two tree taps, ``clkbuf_tap15680``
+from 0.312 to 0.780 pF and ``clkbuf_tap15700_net`` from 0.226 to 0.399 pF;
+and ``u_bank_1/net12575``, ``u_hyp/_05077_`` and ``u_hyp/_04795_`` from
+0.06 to 0.15 pF to about 0.45 pF, on which the capacitance and slew misses
+above sit. The slew buffers' nets and the taps' nets are nets that the
+stage's incremental global route routed again; for the other seven of the
+twelve that was not checked. The incremental route of the changed nets,
+among every other net's kept usage near the adjusted capacity, gave them
+detours of two to four times their length (57 overflows were reported), and
+the detailed route followed those guides. repair-7's repeaters in the
+crossbar (wire16379 at 230 fF) read the same way. The hold misses and the
+port skew follow the detoured clock nets.
+
+Two looks on the stage's database after its incremental global route
+(written by a copy of the stage that stopped there) confirm that the
+detours are in the global routes. The guides of five of those nets, as the
+sum of each guide box's longer side, against route-10's:
+
+::
+
+    net                    route-10    after the incremental route
+    clkbuf_tap15680        1,897.5 um   5,568.3 um
+    u_bank_1/net12575        489.9 um   3,657.0 um
+    u_hyp/_05077_            476.1 um   4,091.7 um
+    u_hyp/_04795_          1,338.6 um   4,022.7 um
+    net14731                 952.2 um   2,835.9 um
+
+With no capacity kept back on any layer in that route (adjustments 0 in
+place of the flow's), it still reported 65 overflows, 54 on met3, and
+81,206 um for the same 96 nets against 96,841 um: kept-back capacity is not
+the main cause.
+
+Decided: the sizing stage keeps the global routes of the nets of resized
+cells, which have the same pins at the same place, and only new nets get
+new global routes; resized cells that legalization must move are the open
+point, since their pins leave their old guides. The stage is next run so.
