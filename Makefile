@@ -77,7 +77,7 @@ $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
 $(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) DIODE_CELL ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
-$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
+$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_GUIDE_REACH RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
   CLOCK_INSERTION_TARGET CLOCK_SKEW_TARGET CLOCK_LATE_DERATE CLOCK_BALANCE_SETUP_LOSS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 

@@ -213,6 +213,11 @@ export RESIZE_REROUTE = guides
 export RESIZE_SETUP_MARGIN = 0.1
 export RESIZE_SLEW_TARGET = 1.4
 export RESIZE_SLEW_BUFFER = sky130_fd_sc_hd__buf_16
+# how far, in um, a pin may lie from the old guides of its net for them to be put back after an incremental
+# global route or a diode (flow/guides.tcl): one gcell. On resize-3's database it put back the guides of
+# 263 of 268 rerouted nets and 314 of 376 nets with diodes, where the incremental routes had made them
+# three to eight times as long
+export RESIZE_GUIDE_REACH = 6.9
 export RESIZE_STOP ?=
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

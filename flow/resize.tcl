@@ -21,6 +21,7 @@ rename_nets_apart
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
+source $::env(PROJECT_DIR)/flow/guides.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -289,14 +290,27 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # the old guides of the changed cells' nets are kept where they reach every pin (flow/guides.tcl)
+  set reach [ord::microns_to_dbu $::env(RESIZE_GUIDE_REACH)]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  set snapshot [snapshot_guides [lsort -unique [concat $touched $clock_nets]]]
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/resize_congestion.rpt
+  lassign [restore_guides $snapshot $reach] restored kept
+  puts "resize: old guides put back on $restored of the [expr {$restored + $kept}] nets routed again"
   # diodes sized on the detailed wires of the other nets, every placed cell locked; the sizing above was
   # judged before them, on nets whose extracted parasitics were whole. As in repair-4, the diodes' nets
   # keep their global routes, which hold the gates that the diodes sit beside.
   check_antennas -report_file $reports/resize_antennas_before.rpt
-  place_diodes $::env(ANTENNA_MARGIN_ROUTED)
-  set diodes [expr {[llength [$block getInsts]] - [array size before] - [llength $clock_buffers] - [llength $slew_buffers]}]
-  puts "resize: [llength $changed] cells resized, $diodes diodes"
+  lassign [place_diodes_keeping_guides $::env(ANTENNA_MARGIN_ROUTED) $reach] diodes restored kept
+  puts "resize: [llength $changed] cells resized, $diodes diodes, old guides put back on $restored of [expr {$restored + $kept}] nets"
   # the router's antenna repair routes the diodes' nets again without leave to overflow, and marks the
   # guides of an overflowing route congested, which detailed routing refuses (DRT-0352). On route-10 the
   # incremental route of this stage kept 57 overflows (51 on met3) among 96 rerouted nets and the first
@@ -310,9 +324,9 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
   set round 0
   while {[set violations [check_antennas]] && $round < 3} {
     incr round
-    place_diodes $::env(ANTENNA_MARGIN_ROUTED)
+    lassign [place_diodes_keeping_guides $::env(ANTENNA_MARGIN_ROUTED) $reach] diodes restored kept
     global_connect
-    puts "resize: antenna round $round, $violations nets over the rule, [clear_congested_guides $block] congested guides left unmarked"
+    puts "resize: antenna round $round, $violations nets over the rule, $diodes diodes, old guides put back on $restored of [expr {$restored + $kept}] nets, [clear_congested_guides $block] congested guides left unmarked"
     detailed_route -output_drc $reports/resize_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
       -drc_report_iter_step 1 -verbose 1
   }
