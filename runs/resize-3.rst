@@ -121,9 +121,14 @@ at 20:45 UTC):
       18        0
 
 ``check_antennas`` found 158 nets over the rule after the route, the first
-round's 584 diodes (8,401 guides unmarked) left 11 after its route, and
-the second round placed 73 diodes. The second round was still routing when
-the session's results below were read.
+round's 584 diodes (8,401 guides unmarked) left 11 after its route, the
+second round's 73 diodes left 1, and after the third round's route
+``check_antennas`` found no net and no pin over the rule. Each round's
+route ended with no marker. The stage took 9,203 s and wrote
+``resize.odb``. Its log was overwritten afterwards by a make call that
+started the stage again on the changed scripts and was stopped within a
+minute; the figures here were read from the log while the stage ran, and
+the second round's marker counts per pass are lost.
 
 Sign-off of the routed database before the antenna rounds (signoff-4)
 ---------------------------------------------------------------------
@@ -200,7 +205,37 @@ place of the flow's), it still reported 65 overflows, 54 on met3, and
 81,206 um for the same 96 nets against 96,841 um: kept-back capacity is not
 the main cause.
 
-Decided: the sizing stage keeps the global routes of the nets of resized
-cells, which have the same pins at the same place, and only new nets get
-new global routes; resized cells that legalization must move are the open
-point, since their pins leave their old guides. The stage is next run so.
+The final database after the antenna rounds
+-------------------------------------------
+
+``make final gds`` on ``resize.odb`` (``build/final``), then ``signoff run
+--only antenna,routing,slack,electrical,clocks -j 12 --out
+build/signoff/probe_resize3`` at commit 977fbe8 (319 s; not a sign-off run,
+not recorded):
+
+::
+
+    PASS  routing
+    antenna      no net over the rule (the run fails the check only on signoff/pending's row)
+    clocks       every item passes (the run fails the check only on signoff/pending's row)
+    OPEN  slack        setup/func/ss_100C_1v60: -4.4085 ns, the same path; 129 endpoints, 311.9 ns in all;
+                       hold passes at every corner (+0.038 ns)
+    OPEN  electrical   slew at ss: 31 pins over, worst u_hyp/_13040_/A 5.238 ns;
+                       capacitance at ss: 4 pins, u_bank_1/place12575/X 487.3 fF
+    own clock report at ss: trig_clk insertion 2.606 to 3.238 ns, skew 0.632 ns; SRAM clock pins
+          2.648 to 3.238 ns; at tt skew 0.336 ns, clock pin slew 0.208 ns at u_bank_6's SRAM clk0
+
+So the antenna rounds in the same session as the full route close the
+antennas on this outline, and the detoured nets still set setup and slew.
+
+Decided: the sizing stage keeps the global routes of the nets it routes
+again, and of the nets that take diodes, wherever the old guides reach
+every pin within a gcell (``flow/guides.tcl``, ``RESIZE_GUIDE_REACH =
+6.9``); detailed routing patches a guide to a pin that lies just outside
+it. A copy of the stage at commit 977fbe8 that stopped before the detailed
+route, on the same route-10 database, put back the guides of 263 of the
+268 nets routed again and of 314 of the 376 nets with diodes (992 diodes),
+and the six nets above read route-10's guide lengths again
+(``clkbuf_tap15680`` 1,897.5 um, ``u_hyp/_05077_`` 476.1 um). With exact
+reach in place of one gcell, 231 of 268 and 184 of 376. The stage is to be
+run so, then final and a whole sign-off run.

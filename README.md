@@ -29,6 +29,13 @@ Its verdict is SIGNOFF FAIL: `antenna`, `slack`, `electrical` and `clocks`
 miss (open in `signoff/pending`), and the other 25 checks pass, `drc`,
 `lvs` and `routing` among them. The run took 1,333 s on 8 threads.
 
+The make chain's final database is resize-3's after its three antenna
+rounds (`build/final`). On it, `signoff run --only
+antenna,routing,slack,electrical,clocks` (not a sign-off run, not
+recorded) read: `antenna`, `routing` and `clocks` pass, hold +0.038 ns,
+setup -4.409 ns (129 endpoints), 31 slew and 4 capacitance pins. The
+table gives both where they differ.
+
 The sizing had read setup +0.090 ns at ss and hold +0.051 ns or more at
 every corner on sign-off's parasitics of route-10. At sign-off the layout
 read -4.403 ns: the stage's incremental global route gave the few nets it
@@ -40,14 +47,14 @@ signoff-3 on an older layout and RTL, read -0.591 ns, 181 antenna nets and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -4.403 ns, 130 of 17,391 endpoints, by 310.1 ns in all (seed_word_q[60] to u_hyp's ctx_kappa, through a detoured net) | signoff-4 |
-| hold, every corner, 40 ps | slack >= 0 | -0.123 ns at ss, -0.150 ns at tt, -0.100 ns at ff, on u_cfg/cap_wdata[9] to cap_wdata[0]/SCD (1 to 11 endpoints) | signoff-4 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -4.403 ns, 130 of 17,391 endpoints, by 310.1 ns in all (seed_word_q[60] to u_hyp's ctx_kappa, through a detoured net); -4.409 ns after the antenna rounds | signoff-4; resize-3 final, `--only` run |
+| hold, every corner, 40 ps | slack >= 0 | -0.150 ns at tt on u_cfg/cap_wdata[9] to cap_wdata[0]/SCD before the antenna rounds; +0.038 ns after them | signoff-4; resize-3 final, `--only` run |
 | detailed routing, DRC, LVS | clean | no router marker (pass 18); `routing`, `drc` and `lvs` pass | resize-3, signoff-4 |
-| antenna | none | 158 nets over the rule before the stage's antenna rounds | signoff-4 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 29 pins over 1.5 ns (worst 5.279 ns), 4 pins over their capacitance limit (worst 481.6 fF) | signoff-4 |
+| antenna | none | 158 nets over the rule before the stage's antenna rounds; none after them (`antenna` passes) | signoff-4; resize-3 final, `--only` run |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 29 pins over 1.5 ns (worst 5.279 ns), 4 pins over their capacitance limit (worst 481.6 fF); after the rounds 31 and 4 (worst 5.238 ns, 487.3 fF) | signoff-4; resize-3 final, `--only` run |
 | clock pin slew at tt | 0.15 ns | `clocks` passes it; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction | signoff-4 |
-| port skew | 0.5 ns | 0.8375 ns on trig_clk at ss (`clocks` fails) | signoff-4 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.172 ns and 2.599 to 3.771 ns (missed); fab_clk 0.102 ns and up to 0.956 ns | own clock report on signoff-4's build |
+| port skew | 0.5 ns | 0.8375 ns on trig_clk at ss before the antenna rounds (`clocks` fails); `clocks` passes after them | signoff-4; resize-3 final, `--only` run |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.172 ns and 2.599 to 3.771 ns before the antenna rounds, 0.632 ns and 2.606 to 3.238 ns after them (missed); fab_clk 0.102 ns and up to 0.958 ns | own clock report on signoff-4's build and on resize-3's final database |
 | bank output register to its dout1 pin | at most 100 um | 28.7 um | floorplan check on signoff-4's build |
 | hold buffers | under 8% of cell area | 0.10% | own check on signoff-4's build |
 | static IR drop | 2.5% | passes (`ir`) | signoff-4 |
@@ -127,16 +134,17 @@ Open:
   about 2 h for the sizing stage with its antenna rounds;
 - setup at ss: -4.403 ns at sign-off on resize-3 (signoff-4), against
   +0.090 ns that sizing alone read on sign-off's parasitics of route-10;
-- hold: -0.150 ns at tt on a scan path in u_cfg, below a detoured tree tap
-  (signoff-4);
+- hold: -0.150 ns at tt on a scan path in u_cfg, below a detoured tree tap,
+  before the antenna rounds (signoff-4); +0.038 ns after them;
 - antennas: 158 nets on resize-3's database before its antenna rounds
-  (signoff-4); the stage's first round of diodes left 11 on its own check,
-  and no sign-off run has read a database after the rounds;
+  (signoff-4), none after its three rounds (`--only` run on the final
+  database); a whole run on that database is still to come;
 - slew and capacitance: 29 pins over 1.5 ns (worst 5.279 ns) and 4 pins
   over their capacitance limit on the detoured nets (signoff-4);
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 1.172 ns and
   up to 3.771 ns on signoff-4's build (own clock report), and 0.8375 ns of
-  port skew in `clocks`. On route-10 with sign-off's parasitics, the sizing
+  port skew in `clocks`; 0.632 ns and up to 3.238 ns on resize-3's final
+  database, where `clocks` passes. On route-10 with sign-off's parasitics, the sizing
   stage's tree balance drew the sinks from 2.492-3.169 ns to 2.512-3.049 ns
   before its route;
 - utilization on the routed database is 45.6% on signoff-4's build, inside
