@@ -660,6 +660,6 @@ says otherwise; utilization is the floorplan check's.
      - 0.0 after sizing; -310.1 at sign-off, 130 endpoints
      - +0.051 after sizing; -0.150 at sign-off (tt), on detoured clock nets
      - 57 in the incremental global route
-     - 0 markers after pass 18, and after pass 19 in the first antenna round; routing and lvs pass; 158 antenna nets before the rounds, 11 after the first
+     - 0 markers after pass 18, and after pass 19 in the first antenna round; routing and lvs pass; 158 antenna nets before the rounds, 11 after the first, none after the third (--only run on the final database: antenna, routing and clocks pass, setup -4.409, hold +0.038)
      - 107 cells resized, 3 SRAM clock and 12 slew buffers, 1,004 + 584 + 73 diodes; 45.6% utilization
      - resize-3.rst
