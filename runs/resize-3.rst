@@ -3,7 +3,7 @@ resize-3: the sizing stage on route-10's route
 
 ``make resize`` with ``RESIZE_INPUT = route`` and ``RESIZE_SPEF_DIR`` set to
 sign-off's parasitics of route-10's final database (``--only parasitics``,
-made in the session of repair-7), 12 threads. The chain is route-10, then
+made for repair-7), 12 threads. The chain is route-10, then
 this stage, then final: the repair stage is left out (``flow/config.mk``
 says why, after repair-7).
 
@@ -225,7 +225,7 @@ not recorded):
     own clock report at ss: trig_clk insertion 2.606 to 3.238 ns, skew 0.632 ns; SRAM clock pins
           2.648 to 3.238 ns; at tt skew 0.336 ns, clock pin slew 0.208 ns at u_bank_6's SRAM clk0
 
-So the antenna rounds in the same session as the full route close the
+So the antenna rounds in the same openroad run as the full route close the
 antennas on this outline, and the detoured nets still set setup and slew.
 
 Decided: the sizing stage keeps the global routes of the nets it routes
