@@ -264,8 +264,8 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_BUFFER_PERCENT ECO_DELAY_CELL \
-  ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE DIODE_CELL
-$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
+  ECO_MEND_SETUP_SLACK ECO_STOP ECO_REROUTE DIODE_CELL ANTENNA_MARGIN_ROUTED ECO_GUIDE_REACH
+$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco
 eco: $(ECO)/$(DESIGN_NAME).odb

@@ -238,3 +238,6 @@ export ECO_STOP ?=
 # (every net again, along kept global routes); on this die incremental routes among kept wires stalled near
 # 18,000 markers after 288 changed cells (repair-1), and eco-1 changed 3,166
 export ECO_REROUTE = guides
+# old guides are put back on a rerouted net where they reach each of its pins within this distance (um), as
+# in the sizing stage
+export ECO_GUIDE_REACH = $(RESIZE_GUIDE_REACH)

@@ -3,6 +3,7 @@ read_db $::env(ECO_BASE)
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
+source $::env(PROJECT_DIR)/flow/guides.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -201,7 +202,14 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
+# their old guides are put back where they still reach every pin within ECO_GUIDE_REACH: the incremental
+# global route gave rerouted nets guides three to eight times as long on this die (resize-3), and a
+# buffer or a legalized cell lands beside the net's old route
+set reach [ord::microns_to_dbu $::env(ECO_GUIDE_REACH)]
+set snapshot [snapshot_guides [dict values $nets]]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+lassign [restore_guides $snapshot $reach] restored kept
+puts "eco: old guides put back on $restored of the [expr {$restored + $kept}] nets routed again"
 global_connect
 
 # nets that detailed routing will route
@@ -217,6 +225,8 @@ puts "eco: $unrouted nets without wires after global routing"
 if {$::env(ECO_STOP) eq "groute"} {
   set stage eco_groute
 } else {
+  # an overflowing incremental route marks guides congested, which detailed routing refuses (DRT-0352)
+  puts "eco: [clear_congested_guides $block] congested guides left unmarked for detailed routing"
   if {$::env(ECO_REROUTE) eq "guides"} {
     droute_along_guides eco $reports
   } elseif {$::env(ECO_REROUTE) eq "changed"} {
@@ -224,18 +234,8 @@ if {$::env(ECO_STOP) eq "groute"} {
   } else {
     error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or guides"
   }
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    # diodes on the detailed wires with every placed cell locked, as in the antenna stage
-    place_diodes 30
-    global_connect
-    droute_incremental $reports/eco_drc.rpt
-    incr round
-  }
-  check_antennas -report_file $reports/eco_antennas.rpt
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
-  }
+  # diodes on the detailed wires with every placed cell locked, as in the sizing stage
+  antenna_rounds eco $::env(ANTENNA_MARGIN_ROUTED) $reach $reports
   set stage eco
 }
 write_stage $stage

@@ -97,3 +97,45 @@ proc place_diodes_keeping_guides {margin reach} {
   }
   return [concat $diodes [restore_guides $nets $reach]]
 }
+
+# each congested guide of the block made anew with the same shape and without the mark; the count
+proc clear_congested_guides {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      set box [$guide getBox]
+      set term [$guide isConnectedToTerm]
+      set jumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      set new [odb::dbGuide_create $net $layer $via $box 0]
+      $new setIsConnectedToTerm $term
+      $new setIsJumper $jumper
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# up to three rounds of diodes on the detailed wires of the nets over the antenna rule, each followed by a
+# detailed route of the whole die that keeps every other wire; the diodes' nets keep their old guides where
+# these reach every pin within reach (dbu), and congested guides lose the mark (DRT-0352). The antenna
+# report of the result is written to reports/<label>_antennas.rpt.
+proc antenna_rounds {label margin reach reports} {
+  set block [ord::get_db_block]
+  set round 0
+  while {[set violations [check_antennas]] && $round < 3} {
+    incr round
+    lassign [place_diodes_keeping_guides $margin $reach] diodes restored kept
+    global_connect
+    puts "$label: antenna round $round, $violations nets over the rule, $diodes diodes, old guides put back on $restored of [expr {$restored + $kept}] nets, [clear_congested_guides $block] congested guides left unmarked"
+    detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
+      -drc_report_iter_step 1 -verbose 1
+  }
+  check_antennas -report_file $reports/${label}_antennas.rpt
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+}

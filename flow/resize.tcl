@@ -164,26 +164,6 @@ proc off_macros {x y} {
   }
   return [list $x $y]
 }
-# each congested guide of the block made anew with the same shape and without the mark; the count
-proc clear_congested_guides {block} {
-  set cleared 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} continue
-      set layer [$guide getLayer]
-      set via [$guide getViaLayer]
-      set box [$guide getBox]
-      set term [$guide isConnectedToTerm]
-      set jumper [$guide isJumper]
-      odb::dbGuide_destroy $guide
-      set new [odb::dbGuide_create $net $layer $via $box 0]
-      $new setIsConnectedToTerm $term
-      $new setIsJumper $jumper
-      incr cleared
-    }
-  }
-  return $cleared
-}
 set slew_buffers {}
 set slew_nets [dict create]
 foreach name [slew_violators] {
@@ -321,19 +301,7 @@ if {$::env(RESIZE_REROUTE) eq "guides"} {
   droute_along_guides resize $reports
   # the routed database before the antenna rounds, kept for a look if a round stops the stage
   write_db $::env(BUILD)/resize_routed.odb
-  set round 0
-  while {[set violations [check_antennas]] && $round < 3} {
-    incr round
-    lassign [place_diodes_keeping_guides $::env(ANTENNA_MARGIN_ROUTED) $reach] diodes restored kept
-    global_connect
-    puts "resize: antenna round $round, $violations nets over the rule, $diodes diodes, old guides put back on $restored of [expr {$restored + $kept}] nets, [clear_congested_guides $block] congested guides left unmarked"
-    detailed_route -output_drc $reports/resize_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
-      -drc_report_iter_step 1 -verbose 1
-  }
-  check_antennas -report_file $reports/resize_antennas.rpt
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
-  }
+  antenna_rounds resize $::env(ANTENNA_MARGIN_ROUTED) $reach $reports
   write_stage resize
   exit
 } elseif {$::env(RESIZE_REROUTE) ne "changed"} {
