@@ -421,6 +421,16 @@ says otherwise; utilization is the floorplan check's.
      - not routed in detail
      - 498 cells added, 2,474 resized, 1,208 moved; 7 pins over 1.0 ns at ss
      - eco-2.rst
+   * - eco-4
+     - 86bd32f (checkout a12672c)
+     - production ECO stage on resize-3's final database with the old guides put back, to global routing
+     - -4.408 before, -1.624 after, sign-off's parasitics
+     - -311.9 before, -129.4 after
+     - +0.051 at ff with 60 ps
+     - 33,194 in the incremental global route before the old guides went back on 6,344 of 6,695 nets
+     - not routed in detail
+     - 641 cells added, 2,732 resized, 1,409 moved; 89 pins over 1.0 ns at ss
+     - eco-4.rst
    * - cts-10
      - bd3fba7 (checkout 6723e88)
      - tree designed from the floorplan on place-16, global routing
