@@ -1,5 +1,11 @@
+# a change that only adds or resizes cells on a routed database: slew, hold and setup repaired on sign-off's
+# parasitics of that database, the changed cells legalized with every other cell locked, and the changed
+# nets routed again. The production ECO (ECO_OUTPUT = eco) reads the signed-off base with the production
+# constraints; the base's own last fixes (ECO_OUTPUT = mend) read the sizing stage's routed database with
+# the base's constraints. The log's lines begin with ECO_OUTPUT, and so do the names of its reports.
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_db $::env(ECO_BASE)
+set label $::env(ECO_OUTPUT)
 source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
@@ -27,17 +33,17 @@ set_false_path -from [get_ports {scan_en scan_mode}]
 if {$::env(ECO_SPEF_DIR) eq ""} {
   # in a process of its own, since OpenRCX rewrites the wires that it extracts (flow/extract.tcl)
   set ::env(EXTRACT_DB) $::env(ECO_BASE)
-  set ::env(EXTRACT_SPEF) $::env(BUILD)/eco_before.spef
+  set ::env(EXTRACT_SPEF) $::env(BUILD)/${label}_before.spef
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
 }
 foreach corner $::env(CORNERS) {
   regexp {sky130_fd_sc_hd__(\w+)\.lib} $::env([string toupper $corner]_LIB_FILES) -> library_corner
   if {$::env(ECO_SPEF_DIR) eq ""} {
-    set spef $::env(BUILD)/eco_before.spef
+    set spef $::env(BUILD)/${label}_before.spef
   } else {
     set spef $::env(ECO_SPEF_DIR)/$library_corner.spef
   }
-  puts "eco: $corner ($library_corner) parasitics from $spef"
+  puts "$label: $corner ($library_corner) parasitics from $spef"
   read_spef -corner $corner $spef
 }
 
@@ -51,13 +57,13 @@ proc hold_violations {} {
 
 proc eco_report {label} {
   foreach corner $::env(CORNERS) {
-    set report $::env(BUILD)/reports/eco_slew_${label}_$corner.rpt
+    set report $::env(BUILD)/reports/${::label}_slew_${label}_$corner.rpt
     report_check_types -max_slew -scenes $corner -violators > $report
     set channel [open $report]
     set slew_misses [regexp -all {VIOLATED} [read $channel]]
     close $channel
-    puts [format "eco %s, %s: setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns, tns %.3f ns; %d pins over the slew limit" \
-      $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    puts [format "%s %s, %s: setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns, tns %.3f ns; %d pins over the slew limit" \
+      $::label $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min] $slew_misses]
   }
 }
@@ -73,7 +79,7 @@ set setup_before [sta::worst_slack -corner slow -max]
 # slew and capacitance first, then hold at every corner; hold repair keeps setup slack. The router's
 # congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6)
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # a net that the repair buffered keeps the extracted parasitics of the whole original net under its
 # driver's name, so the driver's slew is still read on wire that now ends at one buffer (272 pins in
@@ -99,10 +105,10 @@ proc estimate_changed_nets {} {
   foreach net [dict values $nets] {
     est::estimate_parasitic_net $net
   }
-  puts "eco: [dict size $nets] nets of new and resized cells estimated from placement, $unnamed pins without a net"
+  puts "$label: [dict size $nets] nets of new and resized cells estimated from placement, $unnamed pins without a net"
 }
 proc slew_violations {} {
-  set report $::env(BUILD)/reports/eco_slew_round.rpt
+  set report $::env(BUILD)/reports/${::label}_slew_round.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set channel [open $report]
   set count [regexp -all {VIOLATED} [read $channel]]
@@ -113,11 +119,11 @@ proc slew_violations {} {
 for {set round 1} {$round <= 3} {incr round} {
   estimate_changed_nets
   set violations [slew_violations]
-  puts "eco: slew round $round, $violations pins over the slew or capacitance limit"
+  puts "$label: slew round $round, $violations pins over the slew or capacitance limit"
   if {$violations == 0} {
     break
   }
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
@@ -127,13 +133,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set mended 0
   foreach pin [hold_violations] {
     if {[get_property $pin slack_max] < $::env(ECO_MEND_SETUP_SLACK)} {
-      puts "eco: hold miss at [get_full_name $pin] left, setup slack too small for a delay cell"
+      puts "$label: hold miss at [get_full_name $pin] left, setup slack too small for a delay cell"
       continue
     }
     insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin -buffer_name hold_mend -net_name hold_mend
     incr mended
   }
-  puts "eco: round $round, $mended hold endpoints mended with $::env(ECO_DELAY_CELL)"
+  puts "$label: round $round, $mended hold endpoints mended with $::env(ECO_DELAY_CELL)"
   if {$mended == 0} {
     break
   }
@@ -141,11 +147,20 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # setup repair only where the change left ss setup negative and worse than the base's
-if {[sta::worst_slack -corner slow -max] < min(0.0, $setup_before)} {
+# with ECO_SETUP = sizing, every endpoint below ECO_SETUP_MARGIN at any corner is repaired by cell sizing
+# alone, so that each net keeps its pins and its extracted parasitics while the repair judges it (as in the
+# sizing stage); with ECO_SETUP = worse, setup is repaired only where the change left ss setup negative and
+# worse than before it
+if {$::env(ECO_SETUP) eq "sizing"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+} elseif {$::env(ECO_SETUP) ne "worse"} {
+  error "ECO_SETUP is $::env(ECO_SETUP), not sizing or worse"
+} elseif {[sta::worst_slack -corner slow -max] < min(0.0, $setup_before)} {
   repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_REPAIR_PASSES)
 }
 eco_report after
-report_check_types -max_capacitance -violators > $reports/eco_capacitance.rpt
+report_check_types -max_capacitance -violators > $reports/${label}_capacitance.rpt
 
 # unchanged cells are locked while the new and resized ones are legalized
 set changed {}
@@ -182,8 +197,8 @@ foreach name [array names before] {
     incr moved
   }
 }
-puts [format "eco: %d cells added, %d resized, %d moved, %d removed, of %d in the base" \
-  $added $resized $moved $removed [array size before]]
+puts [format "%s: %d cells added, %d resized, %d moved, %d removed, of %d in the base" \
+  $label $added $resized $moved $removed [array size before]]
 
 # the nets on a new or resized cell are routed again globally; in detail, with ECO_REROUTE = changed, only
 # they are, among the kept wires of all others, and with guides the whole die is, along kept global routes
@@ -196,20 +211,31 @@ foreach inst $changed {
     }
   }
 }
+# among kept wires (ECO_REROUTE = changed), the nets whose wires pass over a changed cell are routed again
+# too: the router keeps them, and the markers where they meet the cell's pins do not clear (repair-1)
+set over 0
+if {$::env(ECO_REROUTE) eq "changed"} {
+  foreach net [nets_over_cells $changed] {
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr over
+    }
+  }
+}
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "$label: [dict size $nets] nets to route again ($over of them only for wires over changed cells)"
 # their old guides are put back where they still reach every pin within ECO_GUIDE_REACH: the incremental
 # global route gave rerouted nets guides three to eight times as long on this die (resize-3), and a
 # buffer or a legalized cell lands beside the net's old route
 set reach [ord::microns_to_dbu $::env(ECO_GUIDE_REACH)]
 set snapshot [snapshot_guides [dict values $nets]]
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt -verbose
 lassign [restore_guides $snapshot $reach] restored kept
-puts "eco: old guides put back on $restored of the [expr {$restored + $kept}] nets routed again"
+puts "$label: old guides put back on $restored of the [expr {$restored + $kept}] nets routed again"
 global_connect
 
 # nets that detailed routing will route
@@ -219,28 +245,28 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: $unrouted nets without wires after global routing"
+puts "$label: $unrouted nets without wires after global routing"
 
 # ECO_STOP=groute ends the stage after global routing, for a look without the hours of detailed routing
 if {$::env(ECO_STOP) eq "groute"} {
-  set stage eco_groute
+  set stage ${label}_groute
 } else {
   # an overflowing incremental route marks guides congested, which detailed routing refuses (DRT-0352)
-  puts "eco: [clear_congested_guides $block] congested guides left unmarked for detailed routing"
+  puts "$label: [clear_congested_guides $block] congested guides left unmarked for detailed routing"
   if {$::env(ECO_REROUTE) eq "guides"} {
-    droute_along_guides eco $reports
+    droute_along_guides $label $reports
   } elseif {$::env(ECO_REROUTE) eq "changed"} {
-    droute_incremental $reports/eco_drc.rpt
+    droute_incremental $reports/${label}_drc.rpt
   } else {
     error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or guides"
   }
   # diodes on the detailed wires with every placed cell locked, as in the sizing stage
-  antenna_rounds eco $::env(ANTENNA_MARGIN_ROUTED) $reach $reports
-  set stage eco
+  antenna_rounds $label $::env(ANTENNA_MARGIN_ROUTED) $reach $reports
+  set stage $label
 }
 write_stage $stage
 
 # hold-buffer area of the result, logged here and judged among the own checks
 set ::env(CHECK_DB) $::env(BUILD)/$stage.odb
 catch {exec openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/scripts/hold_area.tcl} hold_area
-puts "eco: $hold_area"
+puts "$label: $hold_area"
