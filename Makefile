@@ -239,15 +239,18 @@ $(eval $(call handoff_rules,$(FINAL),,))
 # the base's last fixes: the sizing stage's routed database, filled and extracted by sign-off in a folder of
 # its own, mended by the ECO stage with the base's constraints (MEND_* in flow/config.mk)
 RESIZE_FINAL = $(PROJECT_DIR)/build/final_resize
+# settings that the mend and the production ECO (below) share
+ECO_COMMON_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_BUFFER_PERCENT ECO_DELAY_CELL ECO_MEND_SETUP_SLACK \
+  ECO_STOP DIODE_CELL ANTENNA_MARGIN_ROUTED ECO_GUIDE_REACH
 $(eval $(call extracted_stage,$(RESIZE_FINAL),resize,$(MEND_SPEF_DIR)))
-MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SETUP_MARGIN MEND_SLEW_MARGIN
+MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SETUP_MARGIN MEND_SLEW_MARGIN MEND_CAP_MARGIN
 $(eval $(call stamp,mend,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND_VARS)))
 .PHONY: mend
 mend: $(BUILD)/mend.odb
 $(BUILD)/mend.odb: $(BUILD)/resize.odb $(BUILD)/stamps/mend $(MEND_SPEF_DIR)/ss_100C_1v60.spef
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	ECO_OUTPUT=mend ECO_BASE=$(BUILD)/resize.odb ECO_SDC= ECO_SPEF_DIR=$(MEND_SPEF_DIR) ECO_REROUTE=$(MEND_REROUTE) \
-	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) \
+	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN) \
 	  CORNERS="$(ECO_CORNERS)" NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/mend.log
 
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
@@ -277,10 +280,8 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 # eco_groute.odb instead
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
-ECO_COMMON_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_BUFFER_PERCENT ECO_DELAY_CELL ECO_MEND_SETUP_SLACK \
-  ECO_STOP DIODE_CELL ANTENNA_MARGIN_ROUTED ECO_GUIDE_REACH
-ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_SETUP \
-  ECO_SETUP_MARGIN
+ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+  ECO_SETUP ECO_SETUP_MARGIN
 $(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco

@@ -223,14 +223,17 @@ export RESIZE_STOP ?=
 # hold and setup at every corner on sign-off's parasitics of that stage's final database, with the base's
 # constraints. On resize-4's routed database sign-off read setup -0.008 ns on one endpoint, where the sizing
 # had read +0.090 ns before its route, and 21 pins over 1.5 ns on one net, whose buf_16 driver reaches
-# loads 650 um apart. Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), and slew by
-# repair_design to MEND_SLEW_MARGIN (%) below the limit, which keeps the change to a few nets; those are
+# loads 650 um apart. Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), and slew and
+# capacitance by repair_design to MEND_SLEW_MARGIN and MEND_CAP_MARGIN (%) below their limits; at the
+# 20% of the other stages the repair took 213 nets on that database for one that sign-off flags. This keeps
+# the change to a few nets; those are
 # routed again among the kept wires of all others (MEND_REROUTE = changed) or the whole die along kept
 # global routes (guides)
 export MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_resize/parasitics
 export MEND_REROUTE = changed
 export MEND_SETUP_MARGIN = 0.05
 export MEND_SLEW_MARGIN = 5
+export MEND_CAP_MARGIN = 5
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
@@ -253,10 +256,12 @@ export ECO_REROUTE = guides
 # old guides are put back on a rerouted net where they reach each of its pins within this distance (um), as
 # in the sizing stage
 export ECO_GUIDE_REACH = $(RESIZE_GUIDE_REACH)
-# the stage's name in its log, reports and database; the slew margin of its repair (%); and its setup repair:
+# the stage's name in its log, reports and database; the slew and capacitance margins of its repair (%); and
+# its setup repair:
 # worse (only where the change left ss setup negative and worse than the base's) or sizing (sizing alone,
 # to ECO_SETUP_MARGIN in ns, at every endpoint)
 export ECO_OUTPUT = eco
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+export ECO_CAP_MARGIN = $(CAP_MARGIN)
 export ECO_SETUP = worse
 export ECO_SETUP_MARGIN = 0

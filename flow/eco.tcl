@@ -79,7 +79,7 @@ set setup_before [sta::worst_slack -corner slow -max]
 # slew and capacitance first, then hold at every corner; hold repair keeps setup slack. The router's
 # congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6)
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # a net that the repair buffered keeps the extracted parasitics of the whole original net under its
 # driver's name, so the driver's slew is still read on wire that now ends at one buffer (272 pins in
@@ -105,7 +105,7 @@ proc estimate_changed_nets {} {
   foreach net [dict values $nets] {
     est::estimate_parasitic_net $net
   }
-  puts "$label: [dict size $nets] nets of new and resized cells estimated from placement, $unnamed pins without a net"
+  puts "$::label: [dict size $nets] nets of new and resized cells estimated from placement, $unnamed pins without a net"
 }
 proc slew_violations {} {
   set report $::env(BUILD)/reports/${::label}_slew_round.rpt
@@ -123,7 +123,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$violations == 0} {
     break
   }
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
