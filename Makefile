@@ -77,7 +77,7 @@ $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
 $(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) DIODE_CELL ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
-$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_GUIDE_REACH RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
+$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_GUIDE_REACH RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
   CLOCK_INSERTION_TARGET CLOCK_SKEW_TARGET CLOCK_LATE_DERATE CLOCK_BALANCE_SETUP_LOSS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
@@ -244,7 +244,7 @@ ECO_COMMON_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_BUFFER_PERCENT ECO_DEL
   ECO_STOP DIODE_CELL ANTENNA_MARGIN_ROUTED ECO_GUIDE_REACH
 $(eval $(call extracted_stage,$(RESIZE_FINAL),resize,$(MEND_SPEF_DIR)))
 MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SETUP_MARGIN MEND_SLEW_MARGIN MEND_CAP_MARGIN
-$(eval $(call stamp,mend,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND_VARS)))
+$(eval $(call stamp,mend,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND_VARS)))
 .PHONY: mend
 mend: $(BUILD)/mend.odb
 $(BUILD)/mend.odb: $(BUILD)/resize.odb $(BUILD)/stamps/mend $(MEND_SPEF_DIR)/ss_100C_1v60.spef
@@ -282,7 +282,7 @@ export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
   ECO_SETUP ECO_SETUP_MARGIN
-$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco
 eco: $(ECO)/$(DESIGN_NAME).odb

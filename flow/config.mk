@@ -226,11 +226,12 @@ export RESIZE_STOP ?=
 # loads 650 um apart. Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), and slew and
 # capacitance by repair_design to MEND_SLEW_MARGIN and MEND_CAP_MARGIN (%) below their limits; at the
 # 20% of the other stages the repair took 213 nets on that database for one that sign-off flags. This keeps
-# the change to a few nets; those are
-# routed again among the kept wires of all others (MEND_REROUTE = changed) or the whole die along kept
-# global routes (guides)
+# the change to a few nets. The die is then routed again in detail along its kept global routes (guides):
+# routed among the kept wires of all others (changed), the 123 nets of mend-1's first try left 1,353
+# markers that did not fall from pass 12 to pass 64, as the incremental routes of the antenna stage did
+# (antenna-2, antenna-3)
 export MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_resize/parasitics
-export MEND_REROUTE = changed
+export MEND_REROUTE = guides
 export MEND_SETUP_MARGIN = 0.05
 export MEND_SLEW_MARGIN = 5
 export MEND_CAP_MARGIN = 5

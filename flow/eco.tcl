@@ -10,6 +10,7 @@ source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
 source $::env(PROJECT_DIR)/flow/guides.tcl
+source $::env(PROJECT_DIR)/flow/sizes.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -125,6 +126,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
+# pins that the rounds leave over the limit: each one's driver takes the next larger size. On resize-4's
+# final database repair_design left u_bank_5/u_sram/u_macro/addr1[2] at 1.94 ns through three rounds, at the
+# end of a 500 um net with 23 diodes below a buf_4 whose own output slew was within its margin
+upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins.rpt
 estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 

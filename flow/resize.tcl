@@ -22,6 +22,7 @@ source $::env(PROJECT_DIR)/flow/grt_common.tcl
 source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
 source $::env(PROJECT_DIR)/flow/guides.tcl
+source $::env(PROJECT_DIR)/flow/sizes.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -44,20 +45,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# pins over the slew limit, from the violators' report of every corner
+# pins over the slew limit (flow/sizes.tcl), from this stage's report
 proc slew_violators {} {
-  set report $::env(BUILD)/reports/resize_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set channel [open $report]
-  set lines [split [read $channel] \n]
-  close $channel
-  set pins {}
-  foreach line $lines {
-    if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
+  return [slew_violators_in $::env(BUILD)/reports/resize_slew.rpt]
 }
 
 proc resize_report {label} {
@@ -69,24 +59,6 @@ proc resize_report {label} {
   puts "resize $label: [llength [slew_violators]] pins over the slew limit"
 }
 resize_report before
-
-# the next larger cell of the same function and row height, or "" at the largest
-proc next_size {master} {
-  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> base size]} {
-    return ""
-  }
-  set best ""
-  foreach cell [get_lib_cells */${base}_*] {
-    set name [get_name $cell]
-    if {![regexp "^${base}_(\\d+)\$" $name -> other] || $other <= $size || [lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} {
-      continue
-    }
-    if {$best eq "" || $other < [lindex $best 0]} {
-      set best [list $other $name]
-    }
-  }
-  return [lindex $best 1]
-}
 
 array set before {}
 foreach inst [$block getInsts] {
@@ -105,33 +77,7 @@ lassign [split_sram_clocks] clock_buffers clock_nets
 set balanced [balance_clock_tree trig_clk]
 
 # slew: the driver of each net over RESIZE_SLEW_TARGET takes the next larger size, up to three rounds
-for {set round 1} {$round <= 3} {incr round} {
-  set upsized 0
-  set drivers [dict create]
-  foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set next [next_size [get_property $cell ref_name]]
-    # the instance from the timer's cell: on route-10 findInst did not find one driver by the name
-    # that the timer gave, and the stage stopped on the NULL it returned
-    if {$next eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      puts "resize: slew below $name ([get_property $cell ref_name]) has no larger cell"
-      continue
-    }
-    replace_cell $name [lindex [get_lib_cells */$next] 0]
-    incr upsized
-  }
-  puts "resize: slew round $round, $upsized drivers upsized"
-  if {$upsized == 0} break
-}
+upsize_slew_drivers resize $::env(BUILD)/reports/resize_slew.rpt
 
 # setup: sizing moves only
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
