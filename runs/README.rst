@@ -673,3 +673,23 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 18, and after pass 19 in the first antenna round; routing and lvs pass; 158 antenna nets before the rounds, 11 after the first, none after the third (--only run on the final database: antenna, routing and clocks pass, setup -4.409, hold +0.038)
      - 107 cells resized, 3 SRAM clock and 12 slew buffers, 1,004 + 584 + 73 diodes; 45.6% utilization
      - resize-3.rst
+   * - resize-4
+     - 86bd32f (checkout bdf15ef)
+     - sizing stage on route-10 as resize-3, with the old guides put back on the rerouted nets and the diodes' nets; die routed in detail again along kept global routes, three antenna rounds; 9,061 s
+     - -0.903 before, +0.090 after sizing, on sign-off's parasitics; -0.008 at sign-off before the antenna rounds, -0.0035 after them (--only runs, 1 endpoint)
+     - 0.0 after sizing; -0.008 and -0.0035 at sign-off
+     - +0.038 at sign-off before the rounds, +0.042 after them
+     - old guides back on 263 of 268 rerouted nets and 314 of 376 diode nets
+     - 0 markers after pass 16; antenna rounds 160, 14 and 3 nets, none after the third (antenna passes); 21 slew and 1 capacitance pin before the rounds, 27 and 2 after them; clocks passes
+     - 107 cells resized, 3 SRAM clock and 12 slew buffers, 992 + 591 + 87 + 37 diodes
+     - resize-4.rst
+   * - mend-1
+     - 86bd32f (checkouts 8eb84bc and 11a13aa)
+     - mend stage on resize-4's routed database with sign-off's parasitics of its final database: first try routed the changed nets among kept wires (stopped), second try routes the die again along kept global routes (not finished in this session)
+     - -0.004 before, +0.071 after, on sign-off's parasitics
+     - 0.0 after
+     - +0.042 before, +0.051 after (ff)
+     -
+     - first try: 1,353 markers from pass 12 to pass 64; second try: 186 markers after pass 15
+     - 7 cells added, 13 resized, 8 moved; 27 slew pins before, none after on the stage's estimates
+     - mend-1.rst

@@ -8,59 +8,45 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/resize-3-layout.png)
+![routed layout](runs/resize-4-layout.png)
 
-The picture is the final database of signoff-4's layout: route-10, then
-the sizing stage resize-3, taken at its routed database before the stage's
+The picture is resize-4's final database: route-10, then the sizing stage
+with the old global routes kept on the nets it routes again, after its
 antenna rounds. The SRAMs sit in two rows of four, the north row mirrored
 so that every read port faces the central band that holds the fit core.
-Earlier pictures are in `runs/` (repair-7, route-9, place-18).
+Earlier pictures are in `runs/` (resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
-The design is not signed off. The figures below come from the whole
-sign-off run signoff-4 (`signoff run signoff/welland_tf.toml -D
-final=build/final_routed --record`, `runs/signoff.csv`), made at commit
-6a5a935 on a build of the present RTL (86bd32f) and outline: route-10
-(`runs/route-10.rst`), then the sizing stage on it (resize-3,
-`runs/resize-3.rst`), whose database after its full detailed route along
-kept global routes was filled and judged before the stage's antenna rounds.
-Its verdict is SIGNOFF FAIL: `antenna`, `slack`, `electrical` and `clocks`
-miss, and the other 25 checks pass, `drc`, `lvs` and `routing` among them.
-The run took 1,333 s on 8 threads. `signoff/pending` keeps `slack` and
-`electrical`; the `antenna` and `clocks` rows were removed, since both pass
-on resize-3's database after its antenna rounds.
+The design is not signed off. The last whole sign-off run is signoff-4
+(`signoff run signoff/welland_tf.toml -D final=build/final_routed
+--record`, `runs/signoff.csv`), made at commit 6a5a935 on resize-3's
+routed database, whose verdict was SIGNOFF FAIL with `antenna`, `slack`,
+`electrical` and `clocks` missing and 25 checks passing, `drc`, `lvs` and
+`routing` among them. Its layout is superseded: resize-3's incremental
+global routes detoured the nets they routed again (`runs/resize-3.rst`).
 
-resize-3 ended with three antenna rounds (`build/final` of commit 977fbe8's
-build). On that final database, `signoff run --only
-antenna,routing,slack,electrical,clocks` at 977fbe8 (not a sign-off run,
-not recorded) read: `antenna`, `routing` and `clocks` pass, hold +0.038 ns,
-setup -4.409 ns (129 endpoints), 31 slew and 4 capacitance pins. The table gives both where they differ. Since 977fbe8 the sizing stage
-puts back the old global routes of the nets it routes again
-(`flow/guides.tcl`), so `make` now builds a different final database,
-which has not been routed or signed off yet.
-
-The sizing had read setup +0.090 ns at ss and hold +0.051 ns or more at
-every corner on sign-off's parasitics of route-10. At sign-off the layout
-read -4.403 ns: the stage's incremental global route gave the few nets it
-routed again (slew buffers' nets, resized cells' nets and two tree taps'
-clock nets) guides three to eight times as long as route-10's, and the
-detailed route followed them (`runs/resize-3.rst`). The previous whole run,
-signoff-3 on an older layout and RTL, read -0.591 ns, 181 antenna nets and
-31 slew pins.
+The figures marked resize-4 come from `signoff run --only
+slack,electrical,clocks,antenna` on resize-4's final database (`make
+resize` at commit bdf15ef, filled in `build/final_resize`; not a whole run,
+not recorded) and from the own checks on that database. The mend stage
+that follows it (`make mend`, mend-1) had repaired its last setup and slew
+misses on sign-off's parasitics, and its detailed route of the die had not
+ended when these figures were written, so no whole run was made on the
+chain of the present commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -4.403 ns, 130 of 17,391 endpoints, by 310.1 ns in all (seed_word_q[60] to u_hyp's ctx_kappa, through a detoured net); -4.409 ns after the antenna rounds | signoff-4; resize-3 final, `--only` run |
-| hold, every corner, 40 ps | slack >= 0 | -0.150 ns at tt on u_cfg/cap_wdata[9] to cap_wdata[0]/SCD before the antenna rounds; +0.038 ns after them | signoff-4; resize-3 final, `--only` run |
-| detailed routing, DRC, LVS | clean | no router marker (pass 18); `routing`, `drc` and `lvs` pass | resize-3, signoff-4 |
-| antenna | none | 158 nets over the rule before the stage's antenna rounds; none after them (`antenna` passes) | signoff-4; resize-3 final, `--only` run |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 29 pins over 1.5 ns (worst 5.279 ns), 4 pins over their capacitance limit (worst 481.6 fF); after the rounds 31 and 4 (worst 5.238 ns, 487.3 fF) | signoff-4; resize-3 final, `--only` run |
-| clock pin slew at tt | 0.15 ns | `clocks` passes it; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction | signoff-4 |
-| port skew | 0.5 ns | 0.8375 ns on trig_clk at ss before the antenna rounds (`clocks` fails); `clocks` passes after them | signoff-4; resize-3 final, `--only` run |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 1.172 ns and 2.599 to 3.771 ns before the antenna rounds, 0.632 ns and 2.606 to 3.238 ns after them (missed); fab_clk 0.102 ns and up to 0.958 ns | own clock report on signoff-4's build and on resize-3's final database |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -0.0035 ns, 1 of 17,391 endpoints (u_hyp/radius_next[6] to g_lane[2].p0_arc[10]); -0.008 ns before the antenna rounds; the mend stage reads +0.071 ns on the same parasitics after its sizing | resize-4 (`--only`), mend-1 |
+| hold, every corner, 40 ps | slack >= 0 | +0.042 ns | resize-4 (`--only`) |
+| detailed routing, DRC, LVS | clean | no router marker (pass 16, and after each antenna round); `drc`, `lvs` and `routing` last run whole on resize-3's database, where they pass | resize-4, signoff-4 |
+| antenna | none | none after three rounds (`antenna` passes) | resize-4 (`--only`) |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 27 pins over 1.5 ns (worst 1.938 ns at u_bank_5's SRAM addr1[2]; 20 of them on net13405 below the buf_16 place13405), 2 pins over their capacitance limit (worst 47.51 fF against 45.79 fF); none on the mend stage's parasitics after its repair | resize-4 (`--only`), mend-1 |
+| clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.206 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | resize-4 (`--only`), own clock report |
+| port skew | 0.5 ns | `clocks` passes | resize-4 (`--only`) |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.584 ns and 2.531 to 3.115 ns (missed); fab_clk 0.104 ns and up to 0.967 ns | own clock report on resize-4's final database |
 | bank output register to its dout1 pin | at most 100 um | 28.7 um | floorplan check on signoff-4's build |
-| hold buffers | under 8% of cell area | 0.10% | own check on signoff-4's build |
+| hold buffers | under 8% of cell area | 0.10% | own check on signoff-4's build; 0.10% in the mend stage's log |
 | static IR drop | 2.5% | passes (`ir`) | signoff-4 |
 | power | | 112.0 mW | signoff-4 |
 | seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-4 |
@@ -71,29 +57,29 @@ signoff-3 on an older layout and RTL, read -0.591 ns, 181 antenna nets and
 | cell count | at most 200,000 synthesized | 103,888 | signoff-4 |
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.6%, band 52.4% | floorplan check on signoff-4's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-4 |
-| modes | func and shift | both timed at every corner | signoff-4 |
+| modes | func and shift | both timed at every corner | signoff-4, resize-4 (`--only`) |
 | CI | about 20 minutes | 19 min 42 s, passed, with an empty HOME, beside the flow's placement | `.ci/run` on 4708192 |
 
-The worst setup path of signoff-4 (excerpt of the run's
-`timing/func/ss_100C_1v60/setup.rpt`):
+The worst setup path on resize-4's final database (excerpt of the
+`--only` run's `timing/func/ss_100C_1v60/setup.rpt`):
 
 ```
-     1   16.1652    0.0785    0.7714    3.9790 v u_ingest/seed_word_q[60]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_4)
-     3  758.2362    0.1813    0.3541    4.3331 v u_ingest/slew_buffer_1116348/X (sky130_fd_sc_hd__buf_16)
-     3   15.2881    0.6207    2.5984    6.9315 ^ u_hyp/_12712_/Y (sky130_fd_sc_hd__inv_2)
-     ... 5 cells in u_hyp ...
-     4  460.8554    4.0113    2.9833   12.1431 v u_hyp/_13038_/Y (sky130_fd_sc_hd__nand4_4)
-     2    8.2492    0.5911    1.6956   13.8388 ^ u_hyp/_13044_/Y (sky130_fd_sc_hd__nand3b_4)
-     ... 19 cells in u_hyp ...
-                                       18.4604   data arrival time
-                                       14.0577   data required time
-                                       -4.4027   slack (VIOLATED)
+     7  129.3351    0.5834    1.1696    4.2381 ^ u_hyp/radius_next[6]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_4)
+     ... 12 cells in u_hyp ...
+     2   15.1399    0.8751    0.7673    8.4071 ^ u_hyp/_23660_/Y (sky130_fd_sc_hd__o21ai_0)
+     ... 18 cells in u_hyp ...
+     4   88.7163    0.4175    0.5580   13.6639 ^ u_hyp/place9388/X (sky130_fd_sc_hd__clkbuf_4)
+     1    2.5772    0.1273    0.2718   13.9357 v u_hyp/_24368_/Y (sky130_fd_sc_hd__o21ai_1)
+                                       13.9358   data arrival time
+                                       13.9322   data required time
+                                       -0.0035   slack (VIOLATED)
 ```
 
-The slew buffer beside seed_word_q[60] drives 758 fF where route-10's net
-held 332 fF, and nand4_4 _13038_ drives 461 fF on a net whose guides grew
-from 476 um to 4,092 um: both nets were routed again by the stage's
-incremental global route. Together they take 5.6 ns of this path.
+Against resize-3's -4.403 ns, keeping the old global routes of the nets
+that the sizing stage routes again brought the routed database to within
+0.1 ns of what the sizing had read before its route (+0.090 ns). The last
+3.5 ps and the slew on net13405, whose buf_16 driver reaches loads 650 um
+apart in banks 0, 1 and 5, are the mend stage's (`runs/mend-1.rst`).
 
 ## Status
 
@@ -116,49 +102,44 @@ constraints for both modes, scan stitching, the bank output registers at
 their dout1 pins, global routing without overflow with capacity kept back
 on every layer, detailed routing with no marker that passes sign-off's
 `routing`, `drc` and `lvs` (route-7 and repair-3 on older RTL; `routing`
-and `lvs` on resize-3 as well), the rtl check on the routed netlist,
+and `lvs` on resize-3 as well), antenna repair to no antenna net (resize-3
+and resize-4, `--only` runs), the rtl check on the routed netlist,
 utilization on the routed database (45.6%), the production ECO's
 configuration, constraints, macro check and stage, and the own checks,
-each seen to fail on a bad input. Capacitance limits and hold at every
-corner passed on signoff-3's older layout and miss on signoff-4's (below).
+each seen to fail on a bad input.
 
 Open:
-- a routed base of the present outline that passes sign-off. route-10
-  rebuilds the layout from an empty build (global routing without overflow
-  with met1 at 63% of its capacity, detailed routing to no marker after
-  pass 21, `runs/route-10.rst`). The repair stage on it (repair-7) read
-  -1.871 ns and 65 slew misses at sign-off, and the sizing stage on it
-  (resize-3) -4.403 ns, 29 slew and 4 capacitance misses, hold misses of
-  up to -0.150 ns and 0.8375 ns of port skew (signoff-4). Both lost their
-  figures on the nets that their incremental global routes routed again:
-  the guides of those nets came out three to eight times as long as
-  route-10's (`runs/resize-3.rst`). The next run of the sizing stage keeps
-  the global routes of resized cells' nets and routes only new nets again.
-  From an empty build the chain takes about 2 h 35 min to the route and
-  about 2 h for the sizing stage with its antenna rounds;
-- setup at ss: -4.403 ns at sign-off on resize-3 (signoff-4), against
-  +0.090 ns that sizing alone read on sign-off's parasitics of route-10;
-- hold: -0.150 ns at tt on a scan path in u_cfg, below a detoured tree tap,
-  before the antenna rounds (signoff-4); +0.038 ns after them;
-- antennas: 158 nets on resize-3's database before its antenna rounds
-  (signoff-4), none after its three rounds (`--only` run on the final
-  database); a whole run on that database is still to come;
-- slew and capacitance: 29 pins over 1.5 ns (worst 5.279 ns) and 4 pins
-  over their capacitance limit on the detoured nets (signoff-4);
-- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 1.172 ns and
-  up to 3.771 ns on signoff-4's build (own clock report), and 0.8375 ns of
-  port skew in `clocks`; 0.632 ns and up to 3.238 ns on resize-3's final
-  database, where `clocks` passes. On route-10 with sign-off's parasitics, the sizing
-  stage's tree balance drew the sinks from 2.492-3.169 ns to 2.512-3.049 ns
-  before its route;
-- utilization on the routed database is 45.6% on signoff-4's build, inside
-  the 45% to 47% window, but that layout is not signed off;
+- a routed base of the present outline that passes sign-off. The chain is
+  route-10 (`runs/route-10.rst`), the sizing stage (resize-4, 9,061 s,
+  `runs/resize-4.rst`) and the mend stage (mend-1, `runs/mend-1.rst`).
+  resize-4 misses setup by 3.5 ps on one endpoint and slew on 27 pins
+  (`--only` run on its final database). The mend stage sizes and buffers
+  those to setup +0.071 ns and no pin over the slew or capacitance limit
+  on sign-off's parasitics of resize-4's final database; its first try
+  routed the changed nets among the kept wires of all others and stalled
+  at 1,353 markers, and its second try, which routes the die again along
+  the kept global routes, had not ended its detailed route (186 markers
+  after pass 15) when these figures were written. Neither the mend's
+  final database nor a whole sign-off run of the present chain exists
+  yet. From an empty build the chain takes about 2 h 35 min to the route,
+  2 h 30 min for the sizing stage and about 2 h for the mend;
+- setup at ss: -0.0035 ns on resize-4's final database (`--only`); the
+  three attempts so far are the repair stage (repair-7, -1.871 ns), the
+  sizing stage on detoured global routes (resize-3, -4.409 ns) and the
+  sizing stage with kept global routes (resize-4, -0.0035 ns), followed by
+  the mend stage, not yet finished;
+- slew and capacitance: 27 pins over 1.5 ns and 2 pins over their
+  capacitance limit on resize-4's final database (`--only`);
+- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.584 ns and
+  up to 3.115 ns on resize-4's final database (own clock report), where
+  sign-off's `clocks` passes;
 - the production ECO waits for a signed-off base. Looks up to global
   routing on repair-5's final database (eco-2, eco-3, `runs/eco-2.rst`)
-  show that hold already holds 60 ps there and that the 1.0 ns slew limit
-  costs about 500 new cells (0.35%) and 1,200 moved cells (0.85%), far
-  within their bounds; seven pins stay over 1.0 ns, four of them on a clock
-  gate's output that only the base can mend. Neither configuration has
+  and on resize-3's (eco-4, `runs/eco-4.rst`) show that the 1.0 ns slew
+  limit costs 500 to 650 new cells (up to 0.46%) and 1,200 to 1,400 moved
+  cells (up to 1.01%), within their bounds of 3% and 2%, and that hold
+  holds 60 ps. The ECO stage now keeps the old global routes of the nets
+  it routes again, as the sizing stage does. Neither configuration has
   SIGNOFF PASS, the hand-off views of the production stepping are not made,
   and no release is made.
 
@@ -184,6 +165,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database) |
 | `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database) |
 | `make resize` | setup and slew mended by sizing alone on sign-off's parasitics of the route stage, buffers on the nets whose drivers have no larger cell, diodes, the die routed again along kept global routes, antenna rounds |
+| `make mend` | the base's last fixes on the sizing stage's routed database: slew, capacitance, hold and setup (by sizing) on sign-off's parasitics of its final database, with the ECO stage and the base's constraints, then the die routed again along kept global routes and antenna rounds |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`) |
