@@ -58,7 +58,7 @@ chain of the present commit.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.6%, band 52.4% | floorplan check on signoff-4's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-4 |
 | modes | func and shift | both timed at every corner | signoff-4, resize-4 (`--only`) |
-| CI | about 20 minutes | 19 min 42 s, passed, with an empty HOME, beside the flow's placement | `.ci/run` on 4708192 |
+| CI | about 20 minutes | 18 min 55 s, passed, with an empty HOME, beside the flow's placement | `.ci/run` on 55e6cfb |
 
 The worst setup path on resize-4's final database (excerpt of the
 `--only` run's `timing/func/ss_100C_1v60/setup.rpt`):
