@@ -199,9 +199,9 @@ run that covers it. Bench runs are named by their plusargs.
        cell area of the previous outline's final database, which held
        44.1%.
      - The floorplan check on the final routed database, and the
-       die_area_um2 goal in the whole sign-off run: on resize-3's routed
-       database the floorplan check reads 45.6% and the goals pass
-       (signoff-4, 3.41 mm2); that layout is not signed off.
+       die_area_um2 goal in the whole sign-off run: on the mend's final
+       database the floorplan check reads 45.8% and the goals pass
+       (signoff-5, 3.41 mm2); that layout misses only the electrical check.
    * - CR-2
      - A solver stage added to every pass costs three cycles of latency; at
        six lanes the pad is one cycle, so the result comes at A + 128 and the

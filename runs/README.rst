@@ -683,13 +683,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 16; antenna rounds 160, 14 and 3 nets, none after the third (antenna passes); 21 slew and 1 capacitance pin before the rounds, 27 and 2 after them; clocks passes
      - 107 cells resized, 3 SRAM clock and 12 slew buffers, 992 + 591 + 87 + 37 diodes
      - resize-4.rst
-   * - mend-1
-     - 86bd32f (checkouts 8eb84bc and 11a13aa)
-     - mend stage on resize-4's routed database with sign-off's parasitics of its final database: first try routed the changed nets among kept wires (stopped), second try routes the die again along kept global routes (not finished in this session)
-     - -0.004 before, +0.071 after, on sign-off's parasitics
-     - 0.0 after
-     - +0.042 before, +0.051 after (ff)
+   * - mend-1, signoff-5
+     - 86bd32f (checkouts 8eb84bc and 11a13aa; signoff-5 at 24bfd2c)
+     - mend stage on resize-4's routed database with sign-off's parasitics of its final database: first try routed the changed nets among kept wires (stopped), second try routed the die again along kept global routes, three antenna rounds, 10,304 s; signoff-5 (whole run, recorded) on its final database
+     - -0.004 before, +0.071 after, on sign-off's parasitics; +0.0022 at sign-off
+     - 0.0
+     - +0.042 before, +0.051 after (ff); +0.047 at sign-off
      -
-     - first try: 1,353 markers from pass 12 to pass 64; second try: 186 markers after pass 15
-     - 7 cells added, 13 resized, 8 moved; 27 slew pins before, none after on the stage's estimates
+     - first try: 1,353 markers from pass 12 to pass 64; second try: 0 after pass 27, antenna rounds 139, 10 and 4 nets, none left; drc, lvs, routing, antenna and clocks pass; electrical misses (35 slew pins, 1 capacitance pin)
+     - 7 cells added, 13 resized, 8 moved, 493 + 62 + 31 diodes; 45.8% utilization
      - mend-1.rst

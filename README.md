@@ -12,74 +12,71 @@ flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
 The picture is resize-4's final database: route-10, then the sizing stage
 with the old global routes kept on the nets it routes again, after its
-antenna rounds. The SRAMs sit in two rows of four, the north row mirrored
-so that every read port faces the central band that holds the fit core.
-Earlier pictures are in `runs/` (resize-3, repair-7, route-9, place-18).
+antenna rounds; the mend stage that follows changes 20 cells on it. The
+SRAMs sit in two rows of four, the north row mirrored so that every read
+port faces the central band that holds the fit core. Earlier pictures are
+in `runs/` (resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
-The design is not signed off. The last whole sign-off run is signoff-4
-(`signoff run signoff/welland_tf.toml -D final=build/final_routed
---record`, `runs/signoff.csv`), made at commit 6a5a935 on resize-3's
-routed database, whose verdict was SIGNOFF FAIL with `antenna`, `slack`,
-`electrical` and `clocks` missing and 25 checks passing, `drc`, `lvs` and
-`routing` among them. Its layout is superseded: resize-3's incremental
-global routes detoured the nets they routed again (`runs/resize-3.rst`).
-
-The figures marked resize-4 come from `signoff run --only
-slack,electrical,clocks,antenna` on resize-4's final database (`make
-resize` at commit bdf15ef, filled in `build/final_resize`; not a whole run,
-not recorded) and from the own checks on that database. The mend stage
-that follows it (`make mend`, mend-1) had repaired its last setup and slew
-misses on sign-off's parasitics, and its detailed route of the die had not
-ended when these figures were written, so no whole run was made on the
-chain of the present commit.
+The design is not signed off. The figures below come from the whole
+sign-off run signoff-5 (`signoff run signoff/welland_tf.toml -j 8
+--record`, `runs/signoff.csv`), made at commit 24bfd2c on the final
+database of the present chain: route-10 (`runs/route-10.rst`), the sizing
+stage resize-4 (`runs/resize-4.rst`) and the mend stage mend-1
+(`runs/mend-1.rst`). Its verdict is SIGNOFF FAIL: 27 checks pass, `drc`,
+`lvs`, `routing`, `antenna`, `clocks`, `rtl`, `gatesim`, `power`, `ir` and
+`goals` among them; `electrical` misses; and `slack` fails only because
+its row in `signoff/pending` was left in the run: setup and hold are met
+at every corner (+0.0022 ns and +0.047 ns). The row is removed since. The
+run took about 1,340 s on 8 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -0.0035 ns, 1 of 17,391 endpoints (u_hyp/radius_next[6] to g_lane[2].p0_arc[10]); -0.008 ns before the antenna rounds; the mend stage reads +0.071 ns on the same parasitics after its sizing | resize-4 (`--only`), mend-1 |
-| hold, every corner, 40 ps | slack >= 0 | +0.042 ns | resize-4 (`--only`) |
-| detailed routing, DRC, LVS | clean | no router marker (pass 16, and after each antenna round); `drc`, `lvs` and `routing` last run whole on resize-3's database, where they pass | resize-4, signoff-4 |
-| antenna | none | none after three rounds (`antenna` passes) | resize-4 (`--only`) |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 27 pins over 1.5 ns (worst 1.938 ns at u_bank_5's SRAM addr1[2]; 20 of them on net13405 below the buf_16 place13405), 2 pins over their capacitance limit (worst 47.51 fF against 45.79 fF); none on the mend stage's parasitics after its repair | resize-4 (`--only`), mend-1 |
-| clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.206 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | resize-4 (`--only`), own clock report |
-| port skew | 0.5 ns | `clocks` passes | resize-4 (`--only`) |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.584 ns and 2.531 to 3.115 ns (missed); fab_clk 0.104 ns and up to 0.967 ns | own clock report on resize-4's final database |
-| bank output register to its dout1 pin | at most 100 um | 28.7 um | floorplan check on signoff-4's build |
-| hold buffers | under 8% of cell area | 0.10% | own check on signoff-4's build; 0.10% in the mend stage's log |
-| static IR drop | 2.5% | passes (`ir`) | signoff-4 |
-| power | | 112.0 mW | signoff-4 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-4 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`) | signoff-4 |
-| RTL against the routed netlist | rtl check passes | passes, 25 of 26,042 points on random cycles | signoff-4 |
-| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-4's build |
-| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-4's build |
-| cell count | at most 200,000 synthesized | 103,888 | signoff-4 |
-| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.6%, band 52.4% | floorplan check on signoff-4's build |
-| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-4 |
-| modes | func and shift | both timed at every corner | signoff-4, resize-4 (`--only`) |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | +0.0022 ns (g_lane[0] z_hi_r5[3] to kept_zz[18]) | signoff-5 |
+| hold, every corner, 40 ps | slack >= 0 | +0.047 ns | signoff-5 |
+| detailed routing, DRC, LVS | clean | no router marker (pass 27, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-1, signoff-5 |
+| antenna | none | none (`antenna` passes) | signoff-5 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (`signoff/pending`) | signoff-5 |
+| clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | signoff-5, own clock report |
+| port skew | 0.5 ns | 0.205 ns (`clocks` passes) | signoff-5 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.624 ns and 2.508 to 3.132 ns (missed); fab_clk 0.101 ns and up to 0.954 ns | own clock report on signoff-5's build |
+| bank output register to its dout1 pin | at most 100 um | 45.8 um | floorplan check on signoff-5's build |
+| hold buffers | under 8% of cell area | 0.10% | own check on signoff-5's build |
+| static IR drop | 2.5% | 0.03% (`ir` passes) | signoff-5 |
+| power | | 111.8 mW | signoff-5 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-5 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`) | signoff-5 |
+| RTL against the routed netlist | rtl check passes | passes, 131 of 131 outputs proved equal | signoff-5 |
+| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-5's build |
+| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-5's build |
+| cell count | at most 200,000 synthesized | 103,888 | signoff-5 |
+| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-5's build |
+| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-5 |
+| modes | func and shift | both timed at every corner | signoff-5 |
 | CI | about 20 minutes | 18 min 55 s, passed, with an empty HOME, beside the flow's placement | `.ci/run` on 55e6cfb |
 
-The worst setup path on resize-4's final database (excerpt of the
-`--only` run's `timing/func/ss_100C_1v60/setup.rpt`):
+The worst setup path of signoff-5 (excerpt of the run's
+`timing/func/ss_100C_1v60/setup.rpt`):
 
 ```
-     7  129.3351    0.5834    1.1696    4.2381 ^ u_hyp/radius_next[6]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_4)
-     ... 12 cells in u_hyp ...
-     2   15.1399    0.8751    0.7673    8.4071 ^ u_hyp/_23660_/Y (sky130_fd_sc_hd__o21ai_0)
-     ... 18 cells in u_hyp ...
-     4   88.7163    0.4175    0.5580   13.6639 ^ u_hyp/place9388/X (sky130_fd_sc_hd__clkbuf_4)
-     1    2.5772    0.1273    0.2718   13.9357 v u_hyp/_24368_/Y (sky130_fd_sc_hd__o21ai_1)
-                                       13.9358   data arrival time
-                                       13.9322   data required time
-                                       -0.0035   slack (VIOLATED)
+Startpoint: g_lane[0].u_lane/z_hi_r5[3]$_SDFF_PN1_
+Endpoint: g_lane[0].u_lane/kept_zz[18]$_DFFE_PP_
+     2   13.2492    0.1304    0.6944    3.8435 v g_lane[0].u_lane/z_hi_r5[3]$_SDFF_PN1_/Q (sky130_fd_sc_hd__sdfxtp_1)
+     ... 44 cells in g_lane[0].u_lane ...
+                    0.2398    0.0001   14.0070 ^ g_lane[0].u_lane/kept_zz[18]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                       14.0070   data arrival time
+                                       14.0092   data required time
+                                        0.0022   slack (MET)
 ```
 
-Against resize-3's -4.403 ns, keeping the old global routes of the nets
-that the sizing stage routes again brought the routed database to within
-0.1 ns of what the sizing had read before its route (+0.090 ns). The last
-3.5 ps and the slew on net13405, whose buf_16 driver reaches loads 650 um
-apart in banks 0, 1 and 5, are the mend stage's (`runs/mend-1.rst`).
+Setup went from -4.403 ns (signoff-4, resize-3) to -0.0035 ns with the
+sizing stage's global routes kept (resize-4), and to +0.0022 ns after the
+mend. The slew misses that are left sit on two nets that the mend's
+`repair_design` buffered with placement estimates: a clkbuf_1 in u_xbar
+that drives two pins 350 um away (129.5 fF, 2.359 ns), and the buffer
+after place13405 (from u_ingest/wr_base[0]) whose net still spans banks
+0, 1 and 5 (20 pins at up to 1.84 ns).
 
 ## Status
 
@@ -102,37 +99,30 @@ constraints for both modes, scan stitching, the bank output registers at
 their dout1 pins, global routing without overflow with capacity kept back
 on every layer, detailed routing with no marker that passes sign-off's
 `routing`, `drc` and `lvs` (route-7 and repair-3 on older RTL; `routing`
-and `lvs` on resize-3 as well), antenna repair to no antenna net (resize-3
-and resize-4, `--only` runs), the rtl check on the routed netlist,
-utilization on the routed database (45.6%), the production ECO's
+and `lvs` on resize-3 and the mend's database as well), antenna repair to
+no antenna net, setup and hold at every corner on the routed and extracted
+database, and sign-off's clock checks (signoff-5), the rtl check on the
+routed netlist, utilization on the routed database (45.8%), the production ECO's
 configuration, constraints, macro check and stage, and the own checks,
 each seen to fail on a bad input.
 
 Open:
-- a routed base of the present outline that passes sign-off. The chain is
-  route-10 (`runs/route-10.rst`), the sizing stage (resize-4, 9,061 s,
-  `runs/resize-4.rst`) and the mend stage (mend-1, `runs/mend-1.rst`).
-  resize-4 misses setup by 3.5 ps on one endpoint and slew on 27 pins
-  (`--only` run on its final database). The mend stage sizes and buffers
-  those to setup +0.071 ns and no pin over the slew or capacitance limit
-  on sign-off's parasitics of resize-4's final database; its first try
-  routed the changed nets among the kept wires of all others and stalled
-  at 1,353 markers, and its second try, which routes the die again along
-  the kept global routes, had not ended its detailed route (186 markers
-  after pass 15) when these figures were written. Neither the mend's
-  final database nor a whole sign-off run of the present chain exists
-  yet. From an empty build the chain takes about 2 h 35 min to the route,
-  2 h 30 min for the sizing stage and about 2 h for the mend;
-- setup at ss: -0.0035 ns on resize-4's final database (`--only`); the
-  three attempts so far are the repair stage (repair-7, -1.871 ns), the
-  sizing stage on detoured global routes (resize-3, -4.409 ns) and the
-  sizing stage with kept global routes (resize-4, -0.0035 ns), followed by
-  the mend stage, not yet finished;
-- slew and capacitance: 27 pins over 1.5 ns and 2 pins over their
-  capacitance limit on resize-4's final database (`--only`);
-- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.584 ns and
-  up to 3.115 ns on resize-4's final database (own clock report), where
-  sign-off's `clocks` passes;
+- a routed base that passes sign-off. On the present chain (route-10,
+  resize-4, mend-1) signoff-5 misses only `electrical`: 35 slew pins and
+  one capacitance pin on nets that the mend's `repair_design` buffered on
+  placement estimates (`signoff/pending`). The three attempts at setup
+  were the repair stage (repair-7, -1.871 ns), the sizing stage on
+  detoured global routes (resize-3, -4.409 ns) and the sizing stage with
+  kept global routes (resize-4, -0.0035 ns); the mend closed setup
+  (+0.0022 ns). From an empty build the chain takes about 2 h 35 min to
+  the route, 2 h 30 min for the sizing stage and 2 h 50 min for the mend;
+- slew: the mend judges the nets of its new buffers on placement
+  estimates, which read these nets within the limit; after the route one
+  clkbuf_1 drives 129.5 fF over 350 um, and the buffer after place13405
+  still reaches loads in three banks;
+- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
+  up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
+  `clocks` passes;
 - the production ECO waits for a signed-off base. Looks up to global
   routing on repair-5's final database (eco-2, eco-3, `runs/eco-2.rst`)
   and on resize-3's (eco-4, `runs/eco-4.rst`) show that the 1.0 ns slew
