@@ -84,3 +84,7 @@ What it decided
 - The remaining setup miss (8 ps) and the slew on ``net13405`` are mended
   on the routed database by an ECO of the base (the mend stage), not by
   another run of this stage.
+
+The stage's log (``build/flow/logs/resize.log``) was overwritten later by a
+rebuild of the stage that a nested ``make check`` started and that was
+stopped at once; the figures above were read from the log before that.
