@@ -250,8 +250,25 @@ mend: $(BUILD)/mend.odb
 $(BUILD)/mend.odb: $(BUILD)/resize.odb $(BUILD)/stamps/mend $(MEND_SPEF_DIR)/ss_100C_1v60.spef
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	ECO_OUTPUT=mend ECO_BASE=$(BUILD)/resize.odb ECO_SDC= ECO_SPEF_DIR=$(MEND_SPEF_DIR) ECO_REROUTE=$(MEND_REROUTE) \
-	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN) \
+	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SLEW_REPAIR=design \
+	  ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN) \
 	  CORNERS="$(ECO_CORNERS)" NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/mend.log
+
+# second round: the mend's routed database, filled and extracted by sign-off in a folder of its own, mended
+# again with drivers upsized and no buffer added (MEND2_* in flow/config.mk)
+MEND_FINAL = $(PROJECT_DIR)/build/final_mend
+$(eval $(call extracted_stage,$(MEND_FINAL),mend,$(MEND2_SPEF_DIR)))
+MEND2_VARS = $(ECO_COMMON_VARS) MEND2_SPEF_DIR MEND_REROUTE MEND2_SETUP_MARGIN MEND2_SLEW_TARGET MEND2_SPLIT_SLEW \
+  MEND2_SPLIT_LENGTH ECO_SPLIT_WEAK
+$(eval $(call stamp,mend2,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND2_VARS)))
+.PHONY: mend2
+mend2: $(BUILD)/mend2.odb
+$(BUILD)/mend2.odb: $(BUILD)/mend.odb $(BUILD)/stamps/mend2 $(MEND2_SPEF_DIR)/ss_100C_1v60.spef
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	ECO_OUTPUT=mend2 ECO_BASE=$(BUILD)/mend.odb ECO_SDC= ECO_SPEF_DIR=$(MEND2_SPEF_DIR) ECO_REROUTE=$(MEND_REROUTE) \
+	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND2_SETUP_MARGIN) ECO_SLEW_REPAIR=upsize ECO_SLEW_TARGET=$(MEND2_SLEW_TARGET) \
+	  ECO_SPLIT_SLEW=$(MEND2_SPLIT_SLEW) ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH) \
+	  CORNERS="$(ECO_CORNERS)" NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/mend2.log
 
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
 .PHONY: signoff own-checks
@@ -281,7 +298,7 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-  ECO_SETUP ECO_SETUP_MARGIN
+  ECO_SETUP ECO_SETUP_MARGIN ECO_SLEW_REPAIR ECO_SLEW_TARGET ECO_SPLIT_SLEW ECO_SPLIT_LENGTH ECO_SPLIT_WEAK
 $(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco

@@ -191,13 +191,14 @@ export REPAIR2_SETUP_MARGIN = 0.3
 # count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
-# the stage that the final database is filled from: resize, the sizing stage below, on the route stage.
+# the stage that the final database is filled from: mend2, the second round of the base's last fixes below,
+# which reads the mend, which reads the sizing stage, which reads the route stage.
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
 # repair-3's -0.591 (repair-4), and so is the antenna stage, whose incremental routes stalled on repair-5
 # (antenna-2, antenna-3)
-export FINAL_FROM = mend
+export FINAL_FROM = mend2
 # sizing stage on the routed database: the stage it reads, sign-off's parasitics of that stage's final
 # database, the setup margin in ns, the slew that drivers are sized for in ns, the buffer put beside a
 # driver that has no larger cell and still misses that slew, and the route after it (changed: the resized
@@ -235,6 +236,21 @@ export MEND_REROUTE = guides
 export MEND_SETUP_MARGIN = 0.05
 export MEND_SLEW_MARGIN = 5
 export MEND_CAP_MARGIN = 5
+# second round on sign-off's parasitics of the mend's final database (flow/eco.tcl with ECO_OUTPUT = mend2).
+# signoff-5 read setup +0.0022 ns there, where the mend had read +0.071 ns before its route, and 35 pins
+# over 1.5 ns, nearly all on nets of buffers that the mend's repair_design had added on placement
+# estimates. This round adds no buffer: the driver of each net over MEND2_SLEW_TARGET (ns) takes the next
+# larger size, judged on the extracted wires that the net keeps, and setup is repaired by sizing alone to
+# MEND2_SETUP_MARGIN (ns), twice the first round's, since the route after it moved setup by 0.07 ns
+export MEND2_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_mend/parasitics
+export MEND2_SETUP_MARGIN = 0.1
+export MEND2_SLEW_TARGET = 1.4
+# a net over MEND2_SPLIT_SLEW (ns), the block's limit, whose driver has no larger cell, gets repeaters at most
+# MEND2_SPLIT_LENGTH um apart. signoff-5's net16344 carries about 0.3 fF of wire a micron, so 300 um
+# is about 90 fF, which a buf_4 drives well inside the limit. A pin just under the target on such a net
+# is left as it is: the net of u_ingest/seed_word_q[54] reads 1.40 ns, on a path that once limited setup
+export MEND2_SPLIT_SLEW = 1.5
+export MEND2_SPLIT_LENGTH = 300
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
@@ -266,3 +282,13 @@ export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)
 export ECO_SETUP = worse
 export ECO_SETUP_MARGIN = 0
+# slew repair: design (repair_design to ECO_SLEW_MARGIN and ECO_CAP_MARGIN) or upsize (drivers only, to
+# ECO_SLEW_TARGET in ns; see flow/eco.tcl)
+export ECO_SLEW_REPAIR = design
+export ECO_SLEW_TARGET = 1.0
+export ECO_SPLIT_SLEW = 1.0
+export ECO_SPLIT_LENGTH = 300
+# buffers that the repeaters of a split net may not be: the weakest, which repair_design chose on
+# placement estimates for a 350 um net that then carried 129.5 fF (signoff-5), and the delay cells
+export ECO_SPLIT_WEAK = */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 \
+  */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*

@@ -78,21 +78,33 @@ foreach inst [$block getInsts] {
 set setup_before [sta::worst_slack -corner slow -max]
 
 # slew and capacitance first, then hold at every corner; hold repair keeps setup slack. The router's
-# congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6)
+# congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6).
+# With ECO_SLEW_REPAIR = design, repair_design buffers and sizes to ECO_SLEW_MARGIN and ECO_CAP_MARGIN (%)
+# below the limits; with upsize, no buffer is added: the driver of each net over ECO_SLEW_TARGET (ns) takes
+# the next larger size, so that every net keeps its pins and its extracted parasitics. On the mend's final
+# database the pins over the limit in sign-off lay on nets of buffers that repair_design had added on
+# placement estimates, a clkbuf_1 among them driving 129.5 fF (signoff-5)
+if {$::env(ECO_SLEW_REPAIR) ni {design upsize}} {
+  error "ECO_SLEW_REPAIR is $::env(ECO_SLEW_REPAIR), not design or upsize"
+}
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if {$::env(ECO_SLEW_REPAIR) eq "design"} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 # a net that the repair buffered keeps the extracted parasitics of the whole original net under its
 # driver's name, so the driver's slew is still read on wire that now ends at one buffer (272 pins in
 # eco-2). The nets of new and resized cells are estimated again from placement, and the repair runs once
 # more on what is left
+# (with ECO_SLEW_REPAIR = upsize only the nets of new cells are: a resized cell's nets keep their wires)
 proc estimate_changed_nets {} {
   global before
   set nets [dict create]
   set unnamed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
+    if {[info exists before($name)] && ($::env(ECO_SLEW_REPAIR) eq "upsize"
+        || [lindex $before($name) 0] eq [[$inst getMaster] getName])} continue
     foreach pin [get_pins -of_objects [get_cells $name]] {
       set net [get_nets -quiet -of_objects $pin]
       # an unconnected pin gives a null net
@@ -117,7 +129,10 @@ proc slew_violations {} {
   return $count
 }
 # rounds 4 and 5 changed nothing in eco-3
-for {set round 1} {$round <= 3} {incr round} {
+if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+}
+for {set round 1} {$round <= 3 && $::env(ECO_SLEW_REPAIR) eq "design"} {incr round} {
   estimate_changed_nets
   set violations [slew_violations]
   puts "$label: slew round $round, $violations pins over the slew or capacitance limit"
@@ -128,8 +143,23 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 # pins that the rounds leave over the limit: each one's driver takes the next larger size. On resize-4's
 # final database repair_design left u_bank_5/u_sram/u_macro/addr1[2] at 1.94 ns through three rounds, at the
-# end of a 500 um net with 23 diodes below a buf_4 whose own output slew was within its margin
-upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins.rpt
+# end of a 500 um net with 23 diodes below a buf_4 whose own output slew was within its margin. With
+# ECO_SLEW_REPAIR = upsize this is the whole slew repair, in up to five rounds: a clkbuf_1 reaches a clkbuf_16
+upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins.rpt \
+  [expr {$::env(ECO_SLEW_REPAIR) eq "upsize" ? 5 : 3}]
+# with upsize, a net still over ECO_SPLIT_SLEW (ns) whose driver has no larger cell gets repeaters at most
+# ECO_SPLIT_LENGTH um apart: on the mend's final database a buf_16 drove 602 fF of wire to loads 600 um
+# west and 1,100 um south of it at 1.84 ns (signoff-5). The new nets are estimated from placement, and
+# their drivers are upsized as above
+if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
+  set split [split_slew_nets $label $::env(BUILD)/reports/${label}_slew_split.rpt $::env(ECO_SPLIT_SLEW) \
+    $::env(ECO_SPLIT_LENGTH) $::env(ECO_SPLIT_WEAK)]
+  puts "$label: $split nets buffered again"
+  if {$split > 0} {
+    estimate_changed_nets
+    upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_split.rpt 5
+  }
+}
 estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 

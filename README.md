@@ -156,6 +156,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database) |
 | `make resize` | setup and slew mended by sizing alone on sign-off's parasitics of the route stage, buffers on the nets whose drivers have no larger cell, diodes, the die routed again along kept global routes, antenna rounds |
 | `make mend` | the base's last fixes on the sizing stage's routed database: slew, capacitance, hold and setup (by sizing) on sign-off's parasitics of its final database, with the ECO stage and the base's constraints, then the die routed again along kept global routes and antenna rounds |
+| `make mend2` | a second round of the base's last fixes on sign-off's parasitics of the mend's final database: the driver of each net over 1.4 ns takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets repeaters at most 300 um apart, hold, setup by sizing; no other buffer; then the die routed again along kept global routes and antenna rounds |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`) |
