@@ -259,7 +259,7 @@ $(BUILD)/mend.odb: $(BUILD)/resize.odb $(BUILD)/stamps/mend $(MEND_SPEF_DIR)/ss_
 MEND_FINAL = $(PROJECT_DIR)/build/final_mend
 $(eval $(call extracted_stage,$(MEND_FINAL),mend,$(MEND2_SPEF_DIR)))
 MEND2_VARS = $(ECO_COMMON_VARS) MEND2_SPEF_DIR MEND_REROUTE MEND2_SETUP_MARGIN MEND2_SLEW_TARGET MEND2_SPLIT_SLEW \
-  MEND2_SPLIT_LENGTH ECO_SPLIT_WEAK
+  MEND2_SPLIT_LENGTH ECO_SPLIT_WEAK ECO_SLEW_BUFFER
 $(eval $(call stamp,mend2,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND2_VARS)))
 .PHONY: mend2
 mend2: $(BUILD)/mend2.odb
@@ -298,7 +298,8 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-  ECO_SETUP ECO_SETUP_MARGIN ECO_SLEW_REPAIR ECO_SLEW_TARGET ECO_SPLIT_SLEW ECO_SPLIT_LENGTH ECO_SPLIT_WEAK
+  ECO_SETUP ECO_SETUP_MARGIN ECO_SLEW_REPAIR ECO_SLEW_TARGET ECO_SPLIT_SLEW ECO_SPLIT_LENGTH ECO_SPLIT_WEAK \
+  ECO_SLEW_BUFFER
 $(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco

@@ -288,6 +288,7 @@ export ECO_SLEW_REPAIR = design
 export ECO_SLEW_TARGET = 1.0
 export ECO_SPLIT_SLEW = 1.0
 export ECO_SPLIT_LENGTH = 300
+export ECO_SLEW_BUFFER = $(RESIZE_SLEW_BUFFER)
 # buffers that the repeaters of a split net may not be: the weakest, which repair_design chose on
 # placement estimates for a 350 um net that then carried 129.5 fF (signoff-5), and the delay cells
 export ECO_SPLIT_WEAK = */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 \

@@ -159,6 +159,18 @@ if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
     estimate_changed_nets
     upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_split.rpt 5
   }
+  # a net still over ECO_SPLIT_SLEW gets a buffer of ECO_SLEW_BUFFER beside its driver, as in the sizing
+  # stage (buffer_slew_nets, flow/sizes.tcl): on mend-1's final database the repeaters left 42 nets over
+  # 1.0 ns, 24 of them driven by an sdfxtp_4 with up to 36 loads beside it (eco-5)
+  set report $::env(BUILD)/reports/${label}_slew_buffer.rpt
+  slew_violators_in $report
+  set slew_buffers [buffer_slew_nets $label [slew_nets_of [slew_pins_over $report $::env(ECO_SPLIT_SLEW)]] \
+    [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0] ${label}_slew_buffer]
+  puts "$label: [llength $slew_buffers] slew buffers added"
+  if {[llength $slew_buffers] > 0} {
+    estimate_changed_nets
+    upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_buffer.rpt 5
+  }
 }
 estimate_changed_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)

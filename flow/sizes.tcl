@@ -106,3 +106,78 @@ proc split_slew_nets {label report threshold max_length weak_buffers} {
   unset_dont_use $weak
   return [dict size $nets]
 }
+
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+# a point off every macro, by the shortest move to a point 5 um outside its edge
+proc off_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - 5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# the signal nets of the given pins that have one driver, not a macro: a dict from net to its pins
+proc slew_nets_of {pin_names} {
+  set slew_nets [dict create]
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver_cell [get_cells -of_objects $drivers]
+    if {[[[sta::sta_to_db_inst $driver_cell] getMaster] isBlock]} continue
+    dict lappend slew_nets $net $pin
+  }
+  return $slew_nets
+}
+
+# each net of slew_nets (from slew_nets_of) gets a buffer of cell beside its driver that drives all of its
+# loads, as a larger size of the driver would. Where the driver is that buffer already, its wire is the
+# cause: a second one halfway between the driver and the pins over the limit drives those pins alone. The
+# buffers are named prefix_<n>; returns their database instances; the log lines begin with label
+proc buffer_slew_nets {label slew_nets cell prefix} {
+  set slew_buffers {}
+  set index 0
+  foreach net [dict keys $slew_nets] {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set name ${prefix}_$index
+    if {[get_property [get_cells -of_objects $driver] ref_name] ne [get_name $cell]} {
+      set inst [insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+        -location [pin_xy $driver]]
+    } else {
+      set loads {}
+      set x 0.0
+      set y 0.0
+      foreach pin [dict get $slew_nets $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        lappend loads $pin
+        lassign [pin_xy $pin] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      if {[llength $loads] == 0} continue
+      lassign [pin_xy $driver] dx dy
+      set location [off_macros [expr {($dx + $x / [llength $loads]) / 2}] [expr {($dy + $y / [llength $loads]) / 2}]]
+      set inst [insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+        -location $location]
+    }
+    incr index
+    lappend slew_buffers [sta::sta_to_db_inst $inst]
+    puts "$label: slew buffer [get_full_name $inst] at [[sta::sta_to_db_inst $inst] getLocation] on the net of [get_full_name $driver]"
+  }
+  return $slew_buffers
+}
