@@ -282,10 +282,13 @@ export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)
 export ECO_SETUP = worse
 export ECO_SETUP_MARGIN = 0
-# slew repair: design (repair_design to ECO_SLEW_MARGIN and ECO_CAP_MARGIN) or upsize (drivers only, to
-# ECO_SLEW_TARGET in ns; see flow/eco.tcl)
-export ECO_SLEW_REPAIR = design
-export ECO_SLEW_TARGET = 1.0
+# slew repair: design (repair_design to ECO_SLEW_MARGIN and ECO_CAP_MARGIN) or upsize (drivers sized to
+# ECO_SLEW_TARGET in ns, repeaters and buffers beside the drivers on nets over ECO_SPLIT_SLEW; see
+# flow/eco.tcl). On the mend's final database upsize left no pin over 1.0 ns at any corner with 294 new
+# and 918 moved cells (eco-6), where repair_design on resize-3's had left 89 with 641 new and 1,409 moved
+# (eco-4); repair_design's buffers on placement estimates gave signoff-5's slew misses
+export ECO_SLEW_REPAIR = upsize
+export ECO_SLEW_TARGET = 0.9
 export ECO_SPLIT_SLEW = 1.0
 export ECO_SPLIT_LENGTH = 300
 export ECO_SLEW_BUFFER = $(RESIZE_SLEW_BUFFER)

@@ -693,3 +693,13 @@ says otherwise; utilization is the floorplan check's.
      - first try: 1,353 markers from pass 12 to pass 64; second try: 0 after pass 27, antenna rounds 139, 10 and 4 nets, none left; drc, lvs, routing, antenna and clocks pass; electrical misses (35 slew pins, 1 capacitance pin)
      - 7 cells added, 13 resized, 8 moved, 493 + 62 + 31 diodes; 45.8% utilization
      - mend-1.rst
+   * - eco-5, eco-6
+     - 86bd32f (checkouts 091f37d and e339310)
+     - production ECO stage on the mend's final database with slew repaired by sizing, repeaters and (eco-6) buffers beside the drivers, to global routing
+     - +0.002 before and after, sign-off's parasitics and estimates for new wires
+     - 0.0
+     - +0.053 at ff with 60 ps
+     - 11,838 in the incremental global route before the old guides went back on 4,165 of 4,352 nets
+     - not routed in detail
+     - eco-6: 294 cells added, 1,748 resized, 918 moved; no pin over 1.0 ns at any corner (eco-5: 306 on 42 nets)
+     - eco-5.rst
