@@ -280,7 +280,8 @@ signoff: gds views
 	  $(MAKE) signoff-eco || status=1; exit $$status
 
 # own checks on the final layout: scan shift, four-state reset, hold-buffer area, clock skew and insertion,
-# and the floorplan targets; every one runs, and the target fails if any of them failed
+# and the floorplan targets; every one runs, and the target fails if any of them failed. The floorplan check
+# is called here itself: a nested make would not inherit the caller's -o options
 own-checks: $(FINAL)/$(DESIGN_NAME).odb
 	status=0; \
 	python3 scripts/scan_shift.py $(FINAL)/$(DESIGN_NAME).v $(BUILD)/reports/scan_chains.txt \
@@ -289,7 +290,8 @@ own-checks: $(FINAL)/$(DESIGN_NAME).odb
 	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb openroad -no_init -no_splash -exit scripts/hold_area.tcl || status=1; \
 	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb CLOCK_SPEF=$(FINAL)/$(DESIGN_NAME).spef \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
-	$(MAKE) check CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb || status=1; \
+	CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/logs/check.log || status=1; \
 	exit $$status
 
 # production ECO: repair, legalization and routing of the changed nets on the routed base, then fill and
