@@ -10,8 +10,9 @@ include $(PLATFORM_DIR)/config.mk
 export BUILD PROJECT_DIR RTL_DIR
 
 ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-OPENROAD_ROUTE = /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+# stage scripts run through flow/openroad.sh and flow/run.tcl, which read each script whole before it starts
+OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' flow/openroad.sh -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_ROUTE = /usr/bin/time -f 'elapsed %e s, peak %M kB' flow/openroad.sh -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 .PHONY: synth floorplan pins scan taps pdn place check clean
 synth: $(BUILD)/synth.odb
