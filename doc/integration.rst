@@ -25,19 +25,21 @@ base, so the two steppings have the same LEF pins, the same netlist function
 and the same clock structure.
 
 Neither stepping is signed off yet. The engineering stepping's latest
-recorded sign-off run is signoff-3 (``runs/route-7.rst``): routing, DRC,
-LVS, hold, clock pin slew, IR drop and 19 other checks pass, and setup at ss
-(-0.591 ns), antennas (181 nets) and slew on diode-loaded nets are open.
-That layout is of RTL 3ed818a; the RTL has since changed in the banks'
-allocation logic (86bd32f, the same function in fewer levels). Its layout
-is routed and repaired (repair-5, ``runs/repair-5.rst``), and a partial
-sign-off probe of it reads setup -0.337 ns at ss on 24 endpoints, 166
-antenna nets and one pin at 1.525 ns of slew; it is not yet signed off, so
-every other figure on this page that names a run is of the older layout. The production stepping has not yet been
-built on a routed base without markers: its stage ran to global routing on
-an earlier base only (``runs/eco-1.rst``), so the figures that tell the two
-steppings apart are not yet measured. The README's targets table and
-``signoff/pending`` give the present state of each.
+recorded sign-off run is signoff-5 (``runs/mend-1.rst``), on the final
+database of the route (route-10), the sizing stage (resize-4) and the
+mend (mend-1): routing, DRC, LVS, antenna, setup (+0.0022 ns at ss), hold
+(+0.047 ns), clocks, IR drop, power and 19 other checks pass, and the
+electrical check misses on 35 pins over the 1.5 ns slew limit, on the nets
+of buffers that the mend added. A second mend round (mend-2,
+``runs/mend-2.rst``) sizes their drivers and gives the longest of those nets
+repeaters; its first try routed without a marker and without an antenna
+net, and its database was lost to a failure after the route, so it is run
+again. The production stepping has been run to global routing on
+signoff-5's database only (eco-5 and eco-6, ``runs/eco-5.rst``): no pin
+over 1.0 ns at any corner on its estimates, with 294 new and 918 moved
+cells. The figures that tell the two steppings apart are not yet measured.
+The README's targets table and ``signoff/pending`` give the present state
+of each.
 
 Upstream order of hits and seeds
 --------------------------------
@@ -144,11 +146,11 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, joined from above on the block's
 met5 straps. On the functional workload of the testbench at tt_025C_1v80,
-sign-off (signoff-2) reads 110.7 mW: 49.7 mW in the SRAMs, 18.9 mW in the
-clock network, 29.3 mW in the registers, 12.8 mW in the other logic, and
-0.08 mW of leakage. The static drop is 0.032% on ``VDD`` and 0.030% on
-``VSS`` with ideal supplies on all met5 straps, against the block's budget
-of 2.5%; the chip's own grid and bumps come on top.
+sign-off (signoff-5) reads 111.8 mW: 49.7 mW in the SRAMs, 19.9 mW in the
+clock network, 29.3 mW in the registers, 12.9 mW in the other logic, and
+0.08 mW of leakage. The static drop is 0.030% on ``VDD`` (0.54 mV) and on
+``VSS`` (0.544 mV) with ideal supplies on all met5 straps, against the
+block's budget of 2.5%; the chip's own grid and bumps come on top.
 
 Rules for the integrator
 ------------------------
@@ -203,22 +205,13 @@ Known limits and open items
 
 Every row of ``signoff/pending`` is an open item of the block:
 
-- setup at ss_100C_1v60 misses by 0.591 ns on 209 endpoints (signoff-3),
-  worst from the ingest's write base to the banks' valid bits; the block
-  does not yet run at 83.3 MHz at the slow corner. The RTL of 86bd32f
-  removes the logic of those paths; on the previous outline its repaired
-  layout read -0.337 ns on 24 endpoints in a partial probe (repair-5), and
-  sizing took that to +0.013 ns on the same parasitics before the last
-  route, which was never timed (resize-2);
-- 181 nets break the antenna rule (signoff-3);
-- 31 pins exceed the 1.5 ns slew limit at ss, on nets that antenna diodes
-  load (signoff-3);
-- the ``trig_clk`` tree measured 0.519 ns of skew and up to 3.253 ns of
-  insertion at ss in signoff-3's build and 0.687 ns and 3.297 ns on
-  route-8, against the specification's 0.5 and 3.0 ns; the rebuilt tree
-  reads 0.541 ns and 2.879 ns on global routes (groute-23);
-- utilization on the routed database was 44.8% (signoff-3) and 44.1%
-  (repair-5), against 46% within one point; the present outline is sized for
-  46% and not yet routed to its end;
-- the production stepping is not built on a routed base, and neither
+- slew: 35 pins over 1.5 ns at ss and one pin over its capacitance limit on
+  signoff-5's database, on nets that the mend's buffers drive; the second
+  mend round (mend-2) is meant to close them and is not yet signed off;
+- the ``trig_clk`` tree reads 0.624 ns of skew and 2.508 to 3.132 ns of
+  insertion at ss on signoff-5's build (own clock report), against the
+  specification's 0.5 and 3.0 ns, and three SRAM clock pins 0.208 ns of
+  slew at tt on the flow's extraction, against 0.15 ns; sign-off's own
+  clock checks pass on it;
+- the production stepping is not built on a signed-off base, and neither
   stepping is released.

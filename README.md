@@ -8,14 +8,14 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/resize-4-layout.png)
+![routed layout](runs/mend-1-layout.png)
 
-The picture is resize-4's final database: route-10, then the sizing stage
-with the old global routes kept on the nets it routes again, after its
-antenna rounds; the mend stage that follows changes 20 cells on it. The
+The picture is the mend's final database (mend-1), the one that signoff-5
+signed off in part: route-10, then the sizing stage with the old global
+routes kept on the nets it routes again (resize-4), then the mend. The
 SRAMs sit in two rows of four, the north row mirrored so that every read
 port faces the central band that holds the fit core. Earlier pictures are
-in `runs/` (resize-3, repair-7, route-9, place-18).
+in `runs/` (resize-4, resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
@@ -107,31 +107,37 @@ configuration, constraints, macro check and stage, and the own checks,
 each seen to fail on a bad input.
 
 Open:
-- a routed base that passes sign-off. On the present chain (route-10,
-  resize-4, mend-1) signoff-5 misses only `electrical`: 35 slew pins and
-  one capacitance pin on nets that the mend's `repair_design` buffered on
+- a routed base that passes sign-off. On the chain route-10, resize-4 and
+  mend-1, signoff-5 misses only `electrical`: 35 slew pins and one
+  capacitance pin on nets that the mend's `repair_design` buffered on
   placement estimates (`signoff/pending`). The three attempts at setup
   were the repair stage (repair-7, -1.871 ns), the sizing stage on
   detoured global routes (resize-3, -4.409 ns) and the sizing stage with
   kept global routes (resize-4, -0.0035 ns); the mend closed setup
   (+0.0022 ns). From an empty build the chain takes about 2 h 35 min to
-  the route, 2 h 30 min for the sizing stage and 2 h 50 min for the mend;
-- slew: the mend judges the nets of its new buffers on placement
-  estimates, which read these nets within the limit; after the route one
-  clkbuf_1 drives 129.5 fF over 350 um, and the buffer after place13405
-  still reaches loads in three banks;
+  the route, 2 h 30 min for the sizing stage, 2 h 50 min for the mend and
+  2 h 50 min for the second mend round;
+- slew: the second mend round (`make mend2`, `runs/mend-2.rst`) adds no
+  buffer on placement estimates: it sizes the drivers of the nets over
+  1.4 ns on sign-off's parasitics, and gives the one net whose buf_16
+  driver has no larger size eight repeaters. On those parasitics it left
+  no pin over 1.5 ns, with setup +0.051 ns. Its first try routed with no
+  marker after pass 28 and no antenna net after two rounds, and its
+  database was then lost: the stage script had been edited during the
+  run, openroad read the shifted text after the last command and failed,
+  and make deleted the database. Stage scripts are now read whole before
+  they run. The second try and the sign-off run on its final database are
+  not yet done;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
   up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
   `clocks` passes;
 - the production ECO waits for a signed-off base. Looks up to global
-  routing on repair-5's final database (eco-2, eco-3, `runs/eco-2.rst`)
-  and on resize-3's (eco-4, `runs/eco-4.rst`) show that the 1.0 ns slew
-  limit costs 500 to 650 new cells (up to 0.46%) and 1,200 to 1,400 moved
-  cells (up to 1.01%), within their bounds of 3% and 2%, and that hold
-  holds 60 ps. The ECO stage now keeps the old global routes of the nets
-  it routes again, as the sizing stage does. Neither configuration has
-  SIGNOFF PASS, the hand-off views of the production stepping are not made,
-  and no release is made.
+  routing on signoff-5's database (eco-5, eco-6, `runs/eco-5.rst`) with
+  slew repaired by sizing, repeaters and buffers beside the drivers leave
+  no pin over 1.0 ns at any corner on their estimates, with 294 new cells
+  (0.21%) and 918 moved (0.65%), within the bounds of 3% and 2%; hold holds
+  60 ps. Neither configuration has SIGNOFF PASS, the hand-off views of the
+  production stepping are not made, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
