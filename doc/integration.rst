@@ -131,11 +131,12 @@ loaded the fast model takes the slow clock-to-output. Use them so:
   the block's insertion delay but no uncertainty.
 - The clock arcs include each tree's insertion delay from the port: the
   chip's tree should arrive at ``trig_clk`` and ``fab_clk`` early by about
-  the block's mean register latency. On the flow's extraction of signoff-2's
-build, without derates, the ``trig_clk`` registers and SRAM clock pins are
-reached 2.64 to 3.19 ns after the port at ss, 1.52 to 1.79 ns at tt and
-1.03 to 1.22 ns at ff, and the ``fab_clk`` registers 0.85 to 0.96, 0.49 to
-0.57 and 0.33 to 0.39 ns (own clock report).
+  the block's mean register latency. On the flow's extraction of signoff-5's
+  build (the mend's final database), without derates, the ``trig_clk``
+  registers and SRAM clock pins are reached 2.51 to 3.13 ns after the port
+  at ss, 1.43 to 1.79 ns at tt and 0.98 to 1.24 ns at ff, and the
+  ``fab_clk`` registers 0.85 to 0.95, 0.49 to 0.56 and 0.34 to 0.39 ns (own
+  clock report).
 - The models are written without the inputs' driving cell, so the chip's
   own drivers are counted once.
 - The production stepping's models differ from the base's only where the

@@ -54,7 +54,7 @@ run took about 1,340 s on 8 threads.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-5's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-5 |
 | modes | func and shift | both timed at every corner | signoff-5 |
-| CI | about 20 minutes | 18 min 55 s, passed, with an empty HOME, beside the flow's placement | `.ci/run` on 55e6cfb |
+| CI | about 20 minutes | 20 min 29 s, passed, with an empty HOME, beside the second mend round's route | `.ci/run` on 38c2c80 |
 
 The worst setup path of signoff-5 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
