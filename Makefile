@@ -244,16 +244,23 @@ RESIZE_FINAL = $(PROJECT_DIR)/build/final_resize
 ECO_COMMON_VARS = $(ROUTE_VARS) RCX_RULES ECO_CORNERS ECO_BUFFER_PERCENT ECO_DELAY_CELL ECO_MEND_SETUP_SLACK \
   ECO_STOP DIODE_CELL ANTENNA_MARGIN_ROUTED ECO_GUIDE_REACH
 $(eval $(call extracted_stage,$(RESIZE_FINAL),resize,$(MEND_SPEF_DIR)))
+# a round of the base's last fixes by the ECO stage, with setup repaired by sizing alone: $(1) its name, $(2)
+# the routed stage that it reads, $(3) the folder of sign-off's parasitics of that stage's final database,
+# $(4) the names of its settings, $(5) its settings for flow/eco.tcl
+MEND_SCRIPTS = flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc
+define mend_stage
+$$(eval $$(call stamp,$(1),$$(MEND_SCRIPTS),$(4)))
+.PHONY: $(1)
+$(1): $$(BUILD)/$(1).odb
+$$(BUILD)/$(1).odb: $$(BUILD)/$(2).odb $$(BUILD)/stamps/$(1) $(3)/ss_100C_1v60.spef
+	mkdir -p $$(BUILD)/logs $$(BUILD)/reports
+	ECO_OUTPUT=$(1) ECO_BASE=$$(BUILD)/$(2).odb ECO_SDC= ECO_SPEF_DIR=$(3) ECO_REROUTE=$$(MEND_REROUTE) \
+	  ECO_SETUP=sizing $(5) \
+	  CORNERS="$$(ECO_CORNERS)" NUM_CORES=$$(ROUTE_THREADS) $$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $$(BUILD)/logs/$(1).log
+endef
 MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SETUP_MARGIN MEND_SLEW_MARGIN MEND_CAP_MARGIN
-$(eval $(call stamp,mend,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND_VARS)))
-.PHONY: mend
-mend: $(BUILD)/mend.odb
-$(BUILD)/mend.odb: $(BUILD)/resize.odb $(BUILD)/stamps/mend $(MEND_SPEF_DIR)/ss_100C_1v60.spef
-	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	ECO_OUTPUT=mend ECO_BASE=$(BUILD)/resize.odb ECO_SDC= ECO_SPEF_DIR=$(MEND_SPEF_DIR) ECO_REROUTE=$(MEND_REROUTE) \
-	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SLEW_REPAIR=design \
-	  ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN) \
-	  CORNERS="$(ECO_CORNERS)" NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/mend.log
+$(eval $(call mend_stage,mend,resize,$(MEND_SPEF_DIR),$(MEND_VARS),ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) \
+  ECO_SLEW_REPAIR=design ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN)))
 
 # second round: the mend's routed database, filled and extracted by sign-off in a folder of its own, mended
 # again with drivers upsized and no buffer added (MEND2_* in flow/config.mk)
@@ -261,15 +268,9 @@ MEND_FINAL = $(PROJECT_DIR)/build/final_mend
 $(eval $(call extracted_stage,$(MEND_FINAL),mend,$(MEND2_SPEF_DIR)))
 MEND2_VARS = $(ECO_COMMON_VARS) MEND2_SPEF_DIR MEND_REROUTE MEND2_SETUP_MARGIN MEND2_SLEW_TARGET MEND2_SPLIT_SLEW \
   MEND2_SPLIT_LENGTH ECO_SPLIT_WEAK ECO_SLEW_BUFFER
-$(eval $(call stamp,mend2,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(MEND2_VARS)))
-.PHONY: mend2
-mend2: $(BUILD)/mend2.odb
-$(BUILD)/mend2.odb: $(BUILD)/mend.odb $(BUILD)/stamps/mend2 $(MEND2_SPEF_DIR)/ss_100C_1v60.spef
-	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	ECO_OUTPUT=mend2 ECO_BASE=$(BUILD)/mend.odb ECO_SDC= ECO_SPEF_DIR=$(MEND2_SPEF_DIR) ECO_REROUTE=$(MEND_REROUTE) \
-	  ECO_SETUP=sizing ECO_SETUP_MARGIN=$(MEND2_SETUP_MARGIN) ECO_SLEW_REPAIR=upsize ECO_SLEW_TARGET=$(MEND2_SLEW_TARGET) \
-	  ECO_SPLIT_SLEW=$(MEND2_SPLIT_SLEW) ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH) \
-	  CORNERS="$(ECO_CORNERS)" NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/mend2.log
+$(eval $(call mend_stage,mend2,mend,$(MEND2_SPEF_DIR),$(MEND2_VARS),ECO_SETUP_MARGIN=$(MEND2_SETUP_MARGIN) \
+  ECO_SLEW_REPAIR=upsize ECO_SLEW_TARGET=$(MEND2_SLEW_TARGET) ECO_SPLIT_SLEW=$(MEND2_SPLIT_SLEW) \
+  ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH)))
 
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
 .PHONY: signoff own-checks
