@@ -204,7 +204,9 @@ The scan chains of place-18 hold 82 flops (chain 0) and 1,200 or 1,201 flops
 Known limits and open items
 ---------------------------
 
-Every row of ``signoff/pending`` is an open item of the block:
+Every row of ``signoff/pending`` is an open item of the block, and so is
+the slew miss below, whose row is out of the list ahead of the next whole
+sign-off run:
 
 - slew: 35 pins over 1.5 ns at ss and one pin over its capacitance limit on
   signoff-5's database, on nets that the mend's buffers drive; the second

@@ -37,7 +37,7 @@ run took about 1,340 s on 8 threads.
 | hold, every corner, 40 ps | slack >= 0 | +0.047 ns | signoff-5 |
 | detailed routing, DRC, LVS | clean | no router marker (pass 27, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-1, signoff-5 |
 | antenna | none | none (`antenna` passes) | signoff-5 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (`signoff/pending`) | signoff-5 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (missed; the second mend round is meant to close it) | signoff-5 |
 | clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | signoff-5, own clock report |
 | port skew | 0.5 ns | 0.205 ns (`clocks` passes) | signoff-5 |
 | clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.624 ns and 2.508 to 3.132 ns (missed); fab_clk 0.101 ns and up to 0.954 ns | own clock report on signoff-5's build |
@@ -110,7 +110,7 @@ Open:
 - a routed base that passes sign-off. On the chain route-10, resize-4 and
   mend-1, signoff-5 misses only `electrical`: 35 slew pins and one
   capacitance pin on nets that the mend's `repair_design` buffered on
-  placement estimates (`signoff/pending`). The three attempts at setup
+  placement estimates. The three attempts at setup
   were the repair stage (repair-7, -1.871 ns), the sizing stage on
   detoured global routes (resize-3, -4.409 ns) and the sizing stage with
   kept global routes (resize-4, -0.0035 ns); the mend closed setup
@@ -139,7 +139,10 @@ Open:
   60 ps. Neither configuration has SIGNOFF PASS, the hand-off views of the
   production stepping are not made, and no release is made.
 
-Open items of the sign-off command stand in `signoff/pending`.
+Open items of the sign-off command stand in `signoff/pending`. Its
+electrical row is taken out ahead of the whole run on the second mend
+round's database, since a row whose check passes fails a run; it comes
+back with that run's figures if the check misses.
 
 ## Use
 
