@@ -92,4 +92,7 @@ Second try
 
 The same stage with the stage code of commit e339310 (unchanged since; the
 buffers beside drivers included), started again on 12 threads at 08:30 UTC,
-with no script edited during the run.
+with no script edited during the run. Its log repeats the first try's: the
+same repair lines (and ``0 slew buffers added``), the same markers after
+each of the 29 passes, no marker after pass 28, and the same first antenna
+round (98 nets, 310 diodes).

@@ -126,8 +126,8 @@ Open:
   database was then lost: the stage script had been edited during the
   run, openroad read the shifted text after the last command and failed,
   and make deleted the database. Stage scripts are now read whole before
-  they run. The second try and the sign-off run on its final database are
-  not yet done;
+  they run. The second try repeats the first's log pass for pass; the
+  sign-off run on its final database is not yet done;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
   up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
   `clocks` passes;
