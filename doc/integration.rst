@@ -31,10 +31,9 @@ mend (mend-1): routing, DRC, LVS, antenna, setup (+0.0022 ns at ss), hold
 (+0.047 ns), clocks, IR drop, power and 19 other checks pass, and the
 electrical check misses on 35 pins over the 1.5 ns slew limit, on the nets
 of buffers that the mend added. A second mend round (mend-2,
-``runs/mend-2.rst``) sizes their drivers and gives the longest of those nets
-repeaters; its first try routed without a marker and without an antenna
-net, and its database was lost to a failure after the route, so it is run
-again. The production stepping has been run to global routing on
+``runs/mend-2.rst``) sized the drivers of those nets and gave the longest
+one repeaters; on its final database signoff-6 fails setup by 1.670 ns on
+70 endpoints and slew on 3 pins, on those repeaters. The production stepping has been run to global routing on
 signoff-5's database only (eco-5 and eco-6, ``runs/eco-5.rst``): no pin
 over 1.0 ns at any corner on its estimates, with 294 new and 918 moved
 cells. The figures that tell the two steppings apart are not yet measured.
@@ -204,13 +203,12 @@ The scan chains of place-18 hold 82 flops (chain 0) and 1,200 or 1,201 flops
 Known limits and open items
 ---------------------------
 
-Every row of ``signoff/pending`` is an open item of the block, and so is
-the slew miss below, whose row is out of the list ahead of the next whole
-sign-off run:
+Every row of ``signoff/pending`` is an open item of the block:
 
-- slew: 35 pins over 1.5 ns at ss and one pin over its capacitance limit on
-  signoff-5's database, on nets that the mend's buffers drive; the second
-  mend round (mend-2) is meant to close them and is not yet signed off;
+- setup at ss misses by 1.670 ns on 70 endpoints and slew on 3 pins on the
+  second mend round's database (signoff-6), on the repeaters of one long
+  net; the first round's database met setup (+0.0022 ns) and missed slew
+  on 35 pins (signoff-5);
 - the ``trig_clk`` tree reads 0.624 ns of skew and 2.508 to 3.132 ns of
   insertion at ss on signoff-5's build (own clock report), against the
   specification's 0.5 and 3.0 ns, and three SRAM clock pins 0.208 ns of

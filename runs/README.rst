@@ -703,3 +703,13 @@ says otherwise; utilization is the floorplan check's.
      - not routed in detail
      - eco-6: 294 cells added, 1,748 resized, 918 moved; no pin over 1.0 ns at any corner (eco-5: 306 on 42 nets)
      - eco-5.rst
+   * - mend-2, signoff-6
+     - 86bd32f (checkout 091f37d; second try e339310's stage code; signoff-6 at 4502ea8)
+     - second mend round on the mend's routed database with sign-off's parasitics of its final database: drivers sized, one net given repeaters, die routed again along kept global routes, two antenna rounds; first try's database lost to a failure after its route, second try 10,345 s; signoff-6 (whole run, recorded) on its final database
+     - +0.002 before, +0.051 after, on sign-off's parasitics and estimates for the repeaters; -1.670 at sign-off
+     - -29.97 at sign-off, 70 endpoints
+     - +0.047 before, +0.056 after (ff); +0.057 at sign-off
+     -
+     - 0 markers after pass 28; antenna rounds 98 and 7 nets, none left; drc, lvs, routing, antenna and clocks pass; electrical misses (3 slew pins, 1 capacitance pin)
+     - 10 cells added, 28 resized, 14 moved, 310 + 61 diodes; 140,791 instances without fill
+     - mend-2.rst

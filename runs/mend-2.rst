@@ -96,3 +96,50 @@ with no script edited during the run. Its log repeats the first try's: the
 same repair lines (and ``0 slew buffers added``), the same markers after
 each of the 29 passes, no marker after pass 28, and the same first antenna
 round (98 nets, 310 diodes).
+
+The second try took 10,345 s and wrote its database; its second antenna
+round (7 nets, 61 diodes) left no antenna net, as the first try's did.
+``make final gds views`` then filled it into ``build/final``.
+
+signoff-6: the whole sign-off run on mend-2's final database
+------------------------------------------------------------
+
+``signoff run signoff/welland_tf.toml -j 8 --record`` at commit 4502ea8,
+about 1,530 s. SIGNOFF FAIL: 27 checks pass, among them ``drc``, ``lvs``,
+``routing``, ``antenna``, ``clocks``, ``rtl``, ``gatesim``, ``power`` (111.8
+mW), ``ir`` and ``goals``; ``slack`` and ``electrical`` fail:
+
+::
+
+    fail slew/func/ss_100C_1v60: 3 pins over; worst wire16362/A 1.983 ns (at most 1.5), u_bank_1/_1950_/B 1.517 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst max_length16363/X 514.5 fF (at most 495.3)
+    fail setup/func/ss_100C_1v60: -1.6699 ns (at least 0), u_ingest/wr_base[0]$_DFF_P_/Q to u_bank_5/drop_full$_DFF_PN0_/D; 70 of 17391 endpoints miss, by 29.97 ns in all
+    figures: ... cell_area_um2=7.7899e+05 wire_length_um=4.6016e+06 power_mw=111.85 period_ns=12 setup_slack_ns=-1.6699 hold_slack_ns=0.056703
+
+The worst setup path (the run's ``timing/func/ss_100C_1v60/setup.rpt``)
+runs from ``u_ingest/wr_base[0]`` through place13405 and wire16351 into
+the repeaters that this round put on net16344: the first of them,
+wire16361 (buf_6), drives 380 fF at 1.146 ns of slew and the next,
+wire16360 (buf_8), takes 1.354 ns; six repeaters lie between wire16351 and
+u_bank_5's buffer place13404, 3.76 ns in all. The repair had read these
+nets on placement estimates and set setup at +0.051 ns. The slew and
+capacitance pins left are on the same repeaters' nets, apart from
+``u_bank_1/_1950_/B`` at 1.517 ns. Hold is met at every corner (+0.057
+ns).
+
+Own checks on the same build: scan shift (8 chains, 8,486 flops), four-state
+reset, hold buffers (0.10%) and the floorplan targets pass; the clock report
+misses trig_clk skew 0.608 ns and insertion 2.509 to 3.117 ns at ss, and
+three SRAM clock pins at 0.210 ns at tt.
+
+What it decided
+---------------
+
+- Sizing drivers on sign-off's parasitics worked: of signoff-5's 35 slew
+  pins only the ones on the repeated net and one pin at 1.517 ns are left.
+- Repeaters placed by the resizer's repair of one net, judged on placement
+  estimates, are as wrong after the route as the first round's buffers
+  were: the chain cost 1.67 ns of setup. Net16344 needs a topology that is
+  judged on its routed wires, for example a buffer beside the far load
+  cluster fed by one long wire from a strong driver, and read again after
+  the route before a whole run.

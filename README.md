@@ -19,7 +19,12 @@ in `runs/` (resize-4, resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
-The design is not signed off. The figures below come from the whole
+The design is not signed off. The latest whole sign-off run, signoff-6
+(`runs/mend-2.rst`, at commit 4502ea8 on the second mend round's final
+database, which `make` now builds), is SIGNOFF FAIL: 27 checks pass, and
+setup misses by 1.670 ns on 70 endpoints and slew on 3 pins, both on the
+repeaters that the round put on one long net on placement estimates. The
+table keeps the better database's figures: those of the whole
 sign-off run signoff-5 (`signoff run signoff/welland_tf.toml -j 8
 --record`, `runs/signoff.csv`), made at commit 24bfd2c on the final
 database of the present chain: route-10 (`runs/route-10.rst`), the sizing
@@ -37,7 +42,7 @@ run took about 1,340 s on 8 threads.
 | hold, every corner, 40 ps | slack >= 0 | +0.047 ns | signoff-5 |
 | detailed routing, DRC, LVS | clean | no router marker (pass 27, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-1, signoff-5 |
 | antenna | none | none (`antenna` passes) | signoff-5 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (missed; the second mend round is meant to close it) | signoff-5 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (missed; signoff-6: 3 pins, worst 1.983 ns, and 1 capacitance pin) | signoff-5, signoff-6 |
 | clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | signoff-5, own clock report |
 | port skew | 0.5 ns | 0.205 ns (`clocks` passes) | signoff-5 |
 | clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.624 ns and 2.508 to 3.132 ns (missed); fab_clk 0.101 ns and up to 0.954 ns | own clock report on signoff-5's build |
@@ -126,8 +131,12 @@ Open:
   database was then lost: the stage script had been edited during the
   run, openroad read the shifted text after the last command and failed,
   and make deleted the database. Stage scripts are now read whole before
-  they run. The second try repeats the first's log pass for pass; the
-  sign-off run on its final database is not yet done;
+  they run. The second try repeated the first's log pass for pass, and
+  signoff-6 on its final database fails: setup -1.670 ns on 70 endpoints
+  and 3 slew pins, on the chain of six repeaters that the round put on
+  net16344 on placement estimates (the first drives 380 fF), and one pin
+  at 1.517 ns. Sizing the drivers on sign-off's parasitics worked; the
+  long net needs a topology read on its routed wires;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
   up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
   `clocks` passes;
@@ -139,10 +148,8 @@ Open:
   60 ps. Neither configuration has SIGNOFF PASS, the hand-off views of the
   production stepping are not made, and no release is made.
 
-Open items of the sign-off command stand in `signoff/pending`. Its
-electrical row is taken out ahead of the whole run on the second mend
-round's database, since a row whose check passes fails a run; it comes
-back with that run's figures if the check misses.
+Open items of the sign-off command stand in `signoff/pending`, with
+signoff-6's figures.
 
 ## Use
 
