@@ -1,6 +1,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bus_rst_n,
   input  logic        trig_rst_n,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -91,8 +92,11 @@ module ahb_slave (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the bus state takes fab_rst_n without the synchronizer, like the master, so that an address phase in the
+  // first cycle after the release is taken. the release is safe at any phase: the master is idle at the first
+  // edge after it, and from idle with no transfer these flops load their reset values.
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       ahb_hresp <= 1'b0;
       ahb_hreadyout <= 1'b1;
       req <= 1'b0;

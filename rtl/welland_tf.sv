@@ -33,6 +33,7 @@ module welland_tf #(
   logic trig_rst_sync_n;
   logic fab_rst_sync_n;
   logic trig_rst_fab_n;
+  logic fab_bus_rst_n;
 
   // configuration
   logic         cfg_ingest_en;
@@ -182,6 +183,9 @@ module welland_tf #(
     .scan_mode  (scan_mode),
     .rst_sync_n (fab_rst_sync_n)
   );
+
+  // held off in scan mode like the synchronizers' resets
+  assign fab_bus_rst_n = fab_rst_n | scan_mode;
 
   reset_sync u_trig_reset_fab (
     .clk        (fab_clk),
@@ -527,6 +531,7 @@ module welland_tf #(
   ahb_slave u_ahb (
     .clk           (fab_clk),
     .rst_n         (fab_rst_sync_n),
+    .bus_rst_n     (fab_bus_rst_n),
     .trig_rst_n    (trig_rst_fab_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

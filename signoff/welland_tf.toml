@@ -64,6 +64,13 @@ reason = "a sequential transfer is served as a non-sequential one, so only htran
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb.ahb_hresp", "u_ahb.ahb_hreadyout", "u_ahb.req"]
+modes = ["func"]
+reason = "the AHB-Lite slave's bus state leaves reset with the master, so that an address phase in the first fab_clk cycle after the release is taken; at the first edge after the release the master is still idle, and from idle with no transfer these three flops load their reset values, so a release at any phase leaves them defined"
+
+[[crossing]]
 scheme = "reset"
 from = ["trig_rst_n", "fab_rst_n"]
 modes = ["func"]
