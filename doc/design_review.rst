@@ -30,10 +30,10 @@ run that covers it. Bench runs are named by their plusargs.
        workload run prints latency and seed interval.
    * - R-2
      - Event framing by parity change misses an empty event between two events
-       of equal parity, and a clear could hit a seed in flight.
+       of equal parity, and a clear could hit a seed that reads the half.
      - serious
      - A header word opens every event. Its clear waits while a seed of that
-       parity is in flight, hits of the new event are dropped and counted
+       parity keeps the half busy, hits of the new event are dropped and counted
        meanwhile and its tracks are flagged.
      - +test=framing,fill: an empty event between two of equal parity, and a header
        in each cycle of a seed's setup and passes.
@@ -156,8 +156,8 @@ run that covers it. Bench runs are named by their plusargs.
      - Only the header's clear waited for seeds, so hits could be written into
        a half that a seed was reading.
      - serious
-     - Every hit of a half with a seed in flight is dropped and counted, and
-       the tracks of that event carry the incomplete flag. The integration
+     - Every hit of a busy half is dropped and counted, and sets the event's
+       incomplete flag. The integration
        notes require an event's last hit before its first seed.
      - +test=framing,fill, hits into a busy half.
    * - R-15

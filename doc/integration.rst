@@ -72,9 +72,9 @@ Clocks and resets
 
 ``trig_clk`` (83.3 MHz) and ``fab_clk`` (50 MHz) are asynchronous to each
 other. In shift mode both run at 20 MHz. Each reset is asserted
-asynchronously and must be held low for at least 100 ns (9 cycles of
-``trig_clk``, 5 of ``fab_clk``). The AHB-Lite master must be held in reset
-with ``fab_rst_n``. While ``trig_rst_n`` is low the block answers every
+asynchronously and held low for the minimum length given in the interface's
+Resets section. The AHB-Lite master must be held in reset with
+``fab_rst_n``. While ``trig_rst_n`` is low the block answers every
 AHB-Lite access with ERROR and ignores hits and seeds.
 
 Test
@@ -120,7 +120,11 @@ Timing views
 Each stepping hands over a Liberty model for each of ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, each written by ``write_timing_model`` in a
 session with that corner's cell library alone, since with several corners
-loaded the fast model takes the slow clock-to-output. Use them so:
+loaded the fast model takes the slow clock-to-output. The SRAM macro has a
+typical Liberty model only (TT, 1.8 V, 25 C), which the flow and sign-off use
+at every corner with a 10% derate, so every arc of the ss and ff models that
+passes through an SRAM is an estimate, as are the block's setup and hold
+figures that rest on them. Use them so:
 
 - The models are of the functional mode (``func``), with both clocks
   propagated through the block's own trees. Shift mode is timed on the flat
@@ -155,8 +159,8 @@ block's budget of 2.5%; the chip's own grid and bumps come on top.
 Rules for the integrator
 ------------------------
 
-- Hold each reset low for at least 100 ns, and the AHB-Lite master in reset
-  with ``fab_rst_n``.
+- Hold each reset low for its minimum length (interface, Resets), and the
+  AHB-Lite master in reset with ``fab_rst_n``.
 - Send hits before the seeds of their event, headers of one parity at least
   107 cycles after that parity's last seed, and seeds at least 96 cycles
   apart.
@@ -196,9 +200,6 @@ The parasitics for each corner, extracted by the sign-off run with the kit's
 rules (maximum RC at ss, minimum at ff, typical at tt), are written by
 ``signoff run`` into ``build/signoff/welland_tf/parasitics`` and
 ``build/signoff/welland_tf_eco/parasitics``.
-
-The scan chains of place-18 hold 82 flops (chain 0) and 1,200 or 1,201 flops
-(chains 1 to 7), 8,486 in all.
 
 Known limits and open items
 ---------------------------

@@ -250,16 +250,16 @@ Track word
      - a pass was abandoned at the read deadline
    * - 93
      - incomplete
-     - hits of the seed's event were dropped because its half was in use
+     - hits of the seed's event were dropped because its half was busy
    * - 92:91
      - passes
      - number of the pass whose result the track carries, 0 with no_fit
    * - 90:88
      - turn
-     - winning turn number
+     - winning turn number, 0 with no_fit
    * - 87:84
      - hits
-     - hits in the winning lane
+     - hits in the winning lane, 0 with no_fit
    * - 83:72
      - curvature
      - curvature of the winning turn, the seed's with no_fit
@@ -277,7 +277,7 @@ Track word
      - chi-square per degree of freedom, z units squared, 0 with no_fit
    * - 17:12
      - lanes
-     - valid lanes of the reported pass, lane n at bit 12 + n
+     - valid lanes of the reported pass, lane n at bit 12 + n, 0 with no_fit
    * - 11:0
      - tag
      - the seed's tag
@@ -364,7 +364,7 @@ read 0 and ignore writes.
      - DROP_BUSY
      - RO, write clears
      - 0
-     - [15:0] hits dropped because their half was in use
+     - [15:0] hits dropped because their half was busy
    * - 0x10C
      - SEED_REJECT
      - RO, write clears
@@ -432,11 +432,11 @@ Outcomes where requests meet
      - the slot takes one more read cycle for each further window
    * - a pass whose reads would run past the read deadline
      - abandoned, ABANDONED counts, the track carries the last pass that gave a valid lane and the abandoned flag
-   * - a header while a seed of its parity is in flight
-     - the clear waits until no seed of that parity is in flight; hits of that parity are dropped and counted meanwhile
-   * - a hit of a half in use by a seed in flight
-     - dropped, DROP_BUSY counts, and the tracks of the hit's event carry the incomplete flag (the event in the half, or the next one when its header waits)
-   * - a header, a hit and a clear in one cycle
+   * - a header while its half is busy
+     - the clear waits until the half is not busy; hits of that parity are dropped and counted meanwhile
+   * - a hit of a busy half
+     - dropped, DROP_BUSY counts, and the hit sets the incomplete flag of its event (the event in the half, or the next one when its header waits), which a track carries when it is set at the end of the track's cycle A + 106
+   * - a hit in the cycle in which a waiting clear of its half takes effect
      - the clear takes effect first, so the hit is stored in the cleared half
    * - a counter increment in the cycle of a write that clears it
      - the clear wins, the increment is lost
@@ -444,24 +444,38 @@ Outcomes where requests meet
      - returns the value before that cycle's increment
    * - a configuration write while a seed is in flight
      - the fit of that seed may use either value at each stage; program the block while no seed is in flight
+   * - a configuration write while hits arrive
+     - each hit uses either the old or the new values throughout
    * - an AHB-Lite access while ``trig_rst_n`` is low, or within its release
      - ERROR
    * - ``trig_rst_n`` falls during an access
      - the access ends with ERROR, or with OKAY when the trigger side had already performed it; a write is then done exactly once
    * - ``fab_rst_n`` falls during an access
      - the response is lost with the bus; a write that reached the trigger side is done exactly once
-   * - the first access after either reset ends
-     - completes normally
+   * - the first access after either reset and its release (Resets)
+     - performed normally, with its wait states
    * - hits and seeds while ``trig_rst_n`` is low or within its release
      - ignored and not counted
 
 Resets
 ------
 
-``trig_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
-through two flip-flop stages in their own clock domain. Each must be held low
-for at least 100 ns, which is 9 cycles of ``trig_clk`` and 5 of ``fab_clk``.
-A reset of one domain returns that domain to idle and leaves the other
-running. A trigger reset drops every seed in flight without a track, and
-clears the valid bits of both halves. A fabric reset leaves the configuration
-registers as they were.
+``trig_rst_n`` and ``fab_rst_n`` are asserted asynchronously and may rise at
+any phase of either clock. Each must be held low for at least 100 ns, which
+is 8.3 periods of ``trig_clk`` and 5 of ``fab_clk``. A reset of one domain
+returns that domain to idle and leaves the other running.
+
+``trig_rst_n`` is released through two flip-flop stages on each clock. Hits
+and seeds sampled at the first two ``trig_clk`` edges after it rises are
+ignored, and an access whose address phase is sampled at the first two
+``fab_clk`` edges after it rises is answered with ERROR. In each case one
+edge more is possible when the rise comes close to an edge. A trigger reset
+drops every seed in flight without a track, clears the valid bits of both
+halves, and returns every register and counter to its reset value.
+
+The AHB-Lite master must be held in reset by ``fab_rst_n``, so that it is
+idle at the first ``fab_clk`` edge after the rise. The slave's bus state
+leaves reset with ``fab_rst_n`` itself, so an access whose address phase is
+sampled at the second edge, the first that the master can make, is
+performed with its wait states. A fabric reset leaves the configuration
+registers and counters as they were.

@@ -107,12 +107,14 @@ because hits of a busy half are dropped.
 Event framing
 -------------
 
-Half P of every bank holds the event of parity P. Half P is busy in cycle c
-when a seed of parity P accepted in cycle A is in flight, A < c <= A + 106.
-A header for half P in cycle h clears the valid bits of half P in every bank
-in the first cycle c' >= h in which half P is not busy. Between h and c' the
-clear is pending, and a further header of parity P in that time, or in cycle
-c' itself, joins the same clear. The clear takes effect ahead of a hit in cycle c', so that
+Half P of every bank holds the event of parity P. A seed is in flight from
+its cycle A until its track leaves in cycle A + 128. Half P is busy in cycle
+c when a seed of parity P accepted in cycle A has A < c <= A + 106, which
+covers the seed's bank reads. A header for half P in cycle h clears the
+valid bits of half P in every bank in the first cycle c' >= h in which half
+P is not busy. The clear is pending in cycles h to c' - 1, so none when
+c' = h, and a further header of parity P in that time, or in cycle c'
+itself, joins the same clear. The clear takes effect ahead of a hit in cycle c', so that
 hit is stored in the cleared half.
 
 Each half has an incomplete flag and a carried flag. A DROP_BUSY while no
@@ -120,9 +122,9 @@ clear of the half is pending belongs to the event in the half and sets its
 incomplete flag. A DROP_BUSY while a clear is pending belongs to the next
 event and sets the carried flag. The clear moves the carried flag into the
 incomplete flag and clears the carried flag. A track carries the incomplete
-flag when the flag of its half is set in cycle A + 106 of its seed. A half
-cannot be cleared while one of its seeds is in flight, so the flag then
-covers every hit of the seed's event that was dropped before its last read.
+flag when the flag of its half is set at the end of cycle A + 106 of its
+seed. A half cannot be cleared while one of its seeds keeps it busy, so the
+flag then covers every hit of the seed's event that was dropped before its last read.
 
 Seed acceptance
 ---------------
@@ -131,7 +133,8 @@ A seed in cycle A is accepted when all of these hold, and otherwise rejected
 and counted in SEED_REJECT:
 
 - fit is enabled (CONTROL[1] = 1),
-- no seed was accepted in cycles A - 95 to A - 1,
+- no seed was accepted in cycles A - 95 to A - 1, counting only seeds
+  accepted since the last trigger reset,
 - no clear of the seed's half is pending in cycle A.
 
 Every accepted seed gives exactly one track, in cycle A + 128.
@@ -498,10 +501,16 @@ Each reset is asserted asynchronously and released through a two-stage
 ``reset_sync`` in its own domain. The fabric side also takes the trigger
 reset through a ``reset_sync`` on ``fab_clk``. While it is asserted every
 access ends with ERROR, and an access waiting for an acknowledge ends with
-ERROR and drops its request. A reset must be held low for at least 100 ns
-(9 ``trig_clk`` and 5 ``fab_clk`` cycles), which lets the fabric side drop a
-pending request before the trigger side leaves reset, and lets both reset
-synchronizers of the trigger reset see it.
+ERROR and drops its request. The minimum reset length (interface, Resets)
+lets the fabric side drop a pending request before the trigger side leaves
+reset, and lets both reset synchronizers of the trigger reset see it.
+
+The AHB-Lite slave's bus state (``ahb_hresp``, ``ahb_hreadyout`` and the
+request) is the exception: it takes ``fab_rst_n`` without the synchronizer,
+as the master does, so that an address phase in the first cycle after the
+release is taken. The master is idle at the first ``fab_clk`` edge after the
+release, and from idle with no transfer these flops load their reset values,
+so a release at any phase leaves them defined.
 
 Modes, scan and clock gating
 ----------------------------
@@ -518,8 +527,9 @@ balanced by length. No chain mixes clocks, and none ends on a synchronizer's
 first stage. The flow replaces flops after floorplan and stitches the chains
 by location after global placement: the ``trig_clk`` flops are cut into seven
 columns of equal count, and each chain runs through its column in 40 um
-strips of alternating direction. With 7,614 scan flops, chain 0 holds 82
-and chains 1 to 7 hold 1,076 each, so a shift takes 1,076 cycles.
+strips of alternating direction. The layout has 8,486 scan flops. Chain 0
+holds 82 and chains 1 to 7 hold 1,200 or 1,201, so a shift takes 1,201
+cycles.
 
 Size
 ----
