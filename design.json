@@ -60,7 +60,7 @@
       "+test=framing,fill",
       "+test=full,lanes,exact_fit",
       "+test=turns_prior,turns_separated,handover",
-      "+test=ahb",
+      "+test=ahb,fab_first_access",
       "+test=trig_reset +case=random",
       "+test=fab_reset +case=conflict",
       "+test=min_reset +case=handover",

@@ -1993,6 +1993,64 @@ module welland_tf_tb;
         overlap_case(1'(order / 2), 1'(order % 2), write_length);
   endtask
 
+  // an access whose address phase is taken at the second fab_clk edge after fab_rst_n rises
+
+  localparam logic [31:0] SLOPE_KNOWN = 32'h0000_07ad;
+  localparam logic [31:0] SLOPE_WRITTEN = 32'h0000_0352;
+
+  task automatic fab_first_access_case(input logic write, input real release_delay);
+    real taken_edge;
+    string access;
+
+    access = write ? "write to SLOPE" : "read of SLOPE";
+    $display("fab_first_access: %s, fab_rst_n released %0.1f ns after a fab_clk edge", access, release_delay);
+
+    // the read of PRIOR leaves another value on hrdata, so stale read data cannot pass for SLOPE
+    queue_clear();
+    queue_write(SLOPE, SLOPE_KNOWN);
+    queue_read(PRIOR);
+    bus_go();
+
+    @(posedge fab_clk);
+    #(0.3 * fab_period);
+    fab_reset_assert();
+    #(RESET_MINIMUM_NS);
+    @(posedge fab_clk);
+    #(release_delay);
+    fab_reset_release();
+
+    // the bus drives from the next falling edge, so the rising edge after it takes the address phase
+    @(posedge fab_clk);
+    #0.1;
+    taken_edge = $realtime - 0.1 + fab_period;
+    queue_clear();
+    if (write)
+      queue_write(SLOPE, SLOPE_WRITTEN);
+    else
+      queue_check(SLOPE, SLOPE_KNOWN);
+    bus_go();
+    if (operation_taken_ns[0] - taken_edge > 0.01 || taken_edge - operation_taken_ns[0] > 0.01)
+      report_error("bench: access taken at an unexpected edge");
+    if (operation_result[0] == OKAY && operation_wait[0] < 2)
+      report_error($sformatf("%s in the first cycle after fab_rst_n ended OKAY without a wait state", access));
+
+    expect_register(SLOPE, write ? SLOPE_WRITTEN : SLOPE_KNOWN);
+  endtask
+
+  task automatic test_fab_first_access();
+    real release_delay [$];
+
+    watchdog_arm(100000.0);
+    reset_both(150.0);
+
+    // just after the edge as a synchronous release gives it, then at other phases
+    release_delay = {0.4, 0.1 * fab_period, 0.5 * fab_period, 0.9 * fab_period};
+    foreach (release_delay[i]) begin
+      fab_first_access_case(1'b1, release_delay[i]);
+      fab_first_access_case(1'b0, release_delay[i]);
+    end
+  endtask
+
   // test selection
 
   function automatic real phase_for(input string name);
@@ -2073,7 +2131,7 @@ module welland_tf_tb;
       if (name == "trig_reset" || name == "fab_reset" || name == "min_reset")
         load_case(traffic);
       else if (name != "ahb" && name != "handshake_reset" && name != "counter_order" && name != "saturation"
-               && name != "overlap_reset")
+               && name != "overlap_reset" && name != "fab_first_access")
         load_case(name);
 
       if (name == "ahb")
@@ -2092,6 +2150,8 @@ module welland_tf_tb;
         test_saturation();
       else if (name == "overlap_reset")
         test_overlap_reset();
+      else if (name == "fab_first_access")
+        test_fab_first_access();
       else if (name == "workload")
         run_workload();
       else
