@@ -19,10 +19,13 @@ signed off against its own targets:
   (``make eco eco-gds eco-views``, views in ``build/eco``), signed off against
   ``signoff/welland_tf_eco.toml``.
 
-The ECO only adds and resizes cells and routes the changed nets again. The
-ports, pins, outline, SRAM placement, clock tree and logic are those of the
-base, so the two steppings have the same LEF pins, the same netlist function
-and the same clock structure.
+The ECO only adds and resizes cells. The changed nets get new global routes,
+and every signal net is then routed again in detail along its global route,
+except the nets of the two clock trees. These keep the base's wires and are
+not routed again, and the ECO stage stops if any of them differs from the
+base. The ports, pins, outline, SRAM placement, clock tree and logic are
+those of the base, so the two steppings have the same LEF pins, the same
+netlist function and the same clock structure.
 
 Neither stepping is signed off yet. The engineering stepping's best
 recorded sign-off run is signoff-5 (``runs/mend-1.rst``), on the final
@@ -142,8 +145,11 @@ figures that rest on them. Use them so:
   clock report).
 - The models are written without the inputs' driving cell, so the chip's
   own drivers are counted once.
-- The production stepping's models differ from the base's only where the
-  ECO added or resized cells, on paths that hold and slew repair touched.
+- The production stepping's models differ from the base's where the ECO
+  added or resized cells, on paths that hold and slew repair touched, and
+  by the small parasitic changes of the signal wires that it routed again.
+  The clock trees keep the base's cells and wires, so their insertion
+  delays change only through the coupling to those wires.
 
 Power
 -----

@@ -232,6 +232,8 @@ export RESIZE_STOP ?=
 # markers that did not fall from pass 12 to pass 64, as the incremental routes of the antenna stage did
 # (antenna-2, antenna-3)
 export MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_resize/parasitics
+# the mend routes the clock nets again too (guides), as the sizing stage does after its clock buffers;
+# keep_clock, the production ECO's, has not been run on this die
 export MEND_REROUTE = guides
 export MEND_SETUP_MARGIN = 0.05
 export MEND_SLEW_MARGIN = 5
@@ -266,10 +268,13 @@ export ECO_BUFFER_PERCENT = 2.5
 export ECO_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd1_1
 export ECO_MEND_SETUP_SLACK = 1.0
 export ECO_STOP ?=
-# detailed routing after the change: changed (the touched nets among the kept wires of all others) or guides
-# (every net again, along kept global routes); on this die incremental routes among kept wires stalled near
-# 18,000 markers after 288 changed cells (repair-1), and eco-1 changed 3,166
-export ECO_REROUTE = guides
+# detailed routing after the change: changed (the touched nets among the kept wires of all others), guides
+# (every net again, clock nets included, along kept global routes) or keep_clock (as guides, but the clock
+# tree's nets keep the base's wires and are routed neither globally nor in detail, since the production
+# stepping keeps the base's clock tree; the stage log gives their count with "wires unchanged" and stops
+# on any difference). On this die incremental routes among kept wires stalled near 18,000 markers after
+# 288 changed cells (repair-1), and eco-1 changed 3,166
+export ECO_REROUTE = keep_clock
 # old guides are put back on a rerouted net where they reach each of its pins within this distance (um), as
 # in the sizing stage
 export ECO_GUIDE_REACH = $(RESIZE_GUIDE_REACH)

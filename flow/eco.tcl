@@ -1,8 +1,9 @@
 # a change that only adds or resizes cells on a routed database: slew, hold and setup repaired on sign-off's
-# parasitics of that database, the changed cells legalized with every other cell locked, and the changed
-# nets routed again. The production ECO (ECO_OUTPUT = eco) reads the signed-off base with the production
-# constraints; the base's own last fixes (ECO_OUTPUT = mend) read the sizing stage's routed database with
-# the base's constraints. The log's lines begin with ECO_OUTPUT, and so do the names of its reports.
+# parasitics of that database, the changed cells legalized with every other cell locked, and the nets
+# routed again as ECO_REROUTE asks. The production ECO (ECO_OUTPUT = eco) reads the signed-off base with
+# the production constraints; the base's own last fixes (ECO_OUTPUT = mend) read the sizing stage's routed
+# database with the base's constraints. The log's lines begin with ECO_OUTPUT, and so do the names of its
+# reports.
 source $::env(PROJECT_DIR)/flow/setup.tcl
 read_db $::env(ECO_BASE)
 set label $::env(ECO_OUTPUT)
@@ -17,6 +18,26 @@ file mkdir $reports
 
 # fill goes back in the final stage
 remove_fillers
+
+# with ECO_REROUTE = keep_clock the clock tree's nets keep the base's wires: they are recorded here, and
+# the stage stops wherever they differ from the record
+if {$::env(ECO_REROUTE) ni {changed guides keep_clock}} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not changed, guides or keep_clock"
+}
+set keep_clock [expr {$::env(ECO_REROUTE) eq "keep_clock"}]
+set clock_nets {}
+set clock_records [dict create]
+set clock_steps [dict create]
+if {$keep_clock} {
+  set clock_nets [clock_tree_nets]
+  foreach net $clock_nets {
+    dict set clock_records [$net getName] [wire_record $net]
+    dict set clock_steps [$net getName] [wire_steps $net]
+  }
+  set clock_guides [snapshot_guides $clock_nets]
+  set marked [llength [lsearch -all [lmap net $clock_nets {$net getSigType}] CLOCK]]
+  puts "$label: [llength $clock_nets] clock tree nets keep their wires ($marked marked CLOCK)"
+}
 
 # constraints of the production stepping
 set ::clock_tree_built 1
@@ -77,6 +98,31 @@ foreach inst [$block getInsts] {
 }
 set setup_before [sta::worst_slack -corner slow -max]
 
+# cells on the kept clock nets go back to the base's size after each repair step, since a new size marks
+# the clock net for the incremental global route. A register that the slew repair upsized leaves its net
+# to the buffer that buffer_slew_nets puts beside it
+proc keep_clock_cells {step} {
+  global keep_clock clock_nets before label
+  if {!$keep_clock} return
+  set restored 0
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![info exists before($name)]} {
+        error "$label: $step put the new cell $name on the clock net [$net getName]"
+      }
+      set master [lindex $before($name) 0]
+      if {[[[$iterm getInst] getMaster] getName] ne $master} {
+        if {![replace_cell $name [lindex [get_lib_cells */$master] 0]]} {
+          error "$label: $name on the clock net [$net getName] could not be set back to $master"
+        }
+        incr restored
+      }
+    }
+  }
+  puts "$label: $restored cells on clock nets set back to their base size after $step"
+}
+
 # slew and capacitance first, then hold at every corner; hold repair keeps setup slack. The router's
 # congestion flag is set by every call, and the base's global routes may keep a few overflows (repair-6).
 # With ECO_SLEW_REPAIR = design, repair_design buffers and sizes to ECO_SLEW_MARGIN and ECO_CAP_MARGIN (%)
@@ -86,6 +132,15 @@ set setup_before [sta::worst_slack -corner slow -max]
 # placement estimates, a clkbuf_1 among them driving 129.5 fF (signoff-5)
 if {$::env(ECO_SLEW_REPAIR) ni {design upsize}} {
   error "ECO_SLEW_REPAIR is $::env(ECO_SLEW_REPAIR), not design or upsize"
+}
+# the clock wires are taken off their nets until the incremental global route has ended, since its end
+# removes the wires of every net that a changed cell touched
+set detached {}
+foreach net $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    lappend detached $net [$net getWire]
+    [$net getWire] detach
+  }
 }
 global_route -start_incremental -allow_congestion
 if {$::env(ECO_SLEW_REPAIR) eq "design"} {
@@ -147,6 +202,7 @@ for {set round 1} {$round <= 3 && $::env(ECO_SLEW_REPAIR) eq "design"} {incr rou
 # ECO_SLEW_REPAIR = upsize this is the whole slew repair, in up to five rounds: a clkbuf_1 reaches a clkbuf_16
 upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins.rpt \
   [expr {$::env(ECO_SLEW_REPAIR) eq "upsize" ? 5 : 3}]
+keep_clock_cells "the slew repair"
 # with upsize, a net still over ECO_SPLIT_SLEW (ns) whose driver has no larger cell gets repeaters at most
 # ECO_SPLIT_LENGTH um apart: on the mend's final database a buf_16 drove 602 fF of wire to loads 600 um
 # west and 1,100 um south of it at 1.84 ns (signoff-5). The new nets are estimated from placement, and
@@ -158,6 +214,7 @@ if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
   if {$split > 0} {
     estimate_changed_nets
     upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_split.rpt 5
+    keep_clock_cells "the repeaters"
   }
   # a net still over ECO_SPLIT_SLEW gets a buffer of ECO_SLEW_BUFFER beside its driver, as in the sizing
   # stage (buffer_slew_nets, flow/sizes.tcl): on mend-1's final database the repeaters left 42 nets over
@@ -170,6 +227,7 @@ if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
   if {[llength $slew_buffers] > 0} {
     estimate_changed_nets
     upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_buffer.rpt 5
+    keep_clock_cells "the slew buffers"
   }
 }
 estimate_changed_nets
@@ -206,6 +264,7 @@ if {$::env(ECO_SETUP) eq "sizing"} {
 } elseif {[sta::worst_slack -corner slow -max] < min(0.0, $setup_before)} {
   repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_REPAIR_PASSES)
 }
+keep_clock_cells "the hold and setup repair"
 eco_report after
 report_check_types -max_capacitance -violators > $reports/${label}_capacitance.rpt
 
@@ -248,7 +307,8 @@ puts [format "%s: %d cells added, %d resized, %d moved, %d removed, of %d in the
   $label $added $resized $moved $removed [array size before]]
 
 # the nets on a new or resized cell are routed again globally; in detail, with ECO_REROUTE = changed, only
-# they are, among the kept wires of all others, and with guides the whole die is, along kept global routes
+# they are, among the kept wires of all others, with guides the whole die is, along kept global routes,
+# and with keep_clock every net but the clock tree's is
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -257,6 +317,10 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+set touched [lmap name [dict keys $nets] {expr {[dict exists $clock_records $name] ? $name : [continue]}}]
+if {[llength $touched] > 0} {
+  error "$label: [llength $touched] clock nets are on changed cells: [lrange $touched 0 9]"
 }
 # among kept wires (ECO_REROUTE = changed), the nets whose wires pass over a changed cell are routed again
 # too: the router keeps them, and the markers where they meet the cell's pins do not clear (repair-1)
@@ -283,6 +347,18 @@ set snapshot [snapshot_guides [dict values $nets]]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt -verbose
 lassign [restore_guides $snapshot $reach] restored kept
 puts "$label: old guides put back on $restored of the [expr {$restored + $kept}] nets routed again"
+foreach {net wire} $detached {
+  $wire attach $net
+}
+if {$keep_clock} {
+  check_wire_records $label "global routing" $clock_records
+  # a kept wire over a changed cell's pins is a marker that only the changed cell's nets can resolve
+  set over_clock [lmap net [nets_over_cells $changed] {
+    expr {[dict exists $clock_records [$net getName]] ? [$net getName] : [continue]}
+  }]
+  puts "$label: [llength $over_clock] clock nets with li1 or met1 wires or vias within 0.2 um of a changed cell:\
+    [lrange $over_clock 0 9]"
+}
 global_connect
 
 # nets that detailed routing will route
@@ -305,10 +381,51 @@ if {$::env(ECO_STOP) eq "groute"} {
   } elseif {$::env(ECO_REROUTE) eq "changed"} {
     droute_incremental $reports/${label}_drc.rpt
   } else {
-    error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or guides"
+    # FIXED wires for the router's passes and the antenna rounds, ROUTED again before the stage is written
+    set_wire_type $clock_nets FIXED
+    droute_along_guides $label $reports $clock_nets
+    check_wire_records $label "detailed routing" $clock_records
   }
-  # diodes on the detailed wires with every placed cell locked, as in the sizing stage
-  antenna_rounds $label $::env(ANTENNA_MARGIN_ROUTED) $reach $reports
+  # diodes on the detailed wires with every placed cell locked, as in the sizing stage. The rounds place
+  # diodes on every net within the margin of the rule, clock nets too, and the router's update after them
+  # removes the wires of each net that took one. Such a diode is taken out again, and its clock net gets
+  # back the base's wire and guides, so the clock nets keep the base's diodes and antenna ratios
+  proc take_clock_diodes {} {
+    global clock_nets clock_steps clock_guides before label
+    set diodes {}
+    foreach net $clock_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![info exists before([$inst getName])] && [[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+          lappend diodes $inst $net
+        }
+      }
+    }
+    set nets [dict create]
+    foreach {inst net} $diodes {
+      odb::dbInst_destroy $inst
+      dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+      write_wire $net [dict get $clock_steps $name] FIXED
+    }
+    restore_guides [dict filter $clock_guides script {name guides} {dict exists $nets $name}]
+    puts "$label: [expr {[llength $diodes] / 2}] diodes on [dict size $nets] clock nets taken out again"
+  }
+  set after_diodes [expr {$keep_clock ? "take_clock_diodes" : ""}]
+  if {[catch {antenna_rounds $label $::env(ANTENNA_MARGIN_ROUTED) $reach $reports $after_diodes} message]} {
+    set trace $::errorInfo
+    if {$keep_clock} {
+      check_wire_records $label "the antenna rounds" $clock_records
+    }
+    error $message $trace
+  }
+  if {$keep_clock} {
+    check_wire_records $label "the antenna rounds" $clock_records
+    set_wire_type $clock_nets ROUTED
+    check_wire_records $label "the return to ROUTED" $clock_records 1
+    puts "$label: [dict size $clock_records] clock nets, wires unchanged"
+  }
   set stage $label
 }
 write_stage $stage

@@ -121,14 +121,18 @@ proc clear_congested_guides {block} {
 
 # up to three rounds of diodes on the detailed wires of the nets over the antenna rule, each followed by a
 # detailed route of the whole die that keeps every other wire; the diodes' nets keep their old guides where
-# these reach every pin within reach (dbu), and congested guides lose the mark (DRT-0352). The antenna
-# report of the result is written to reports/<label>_antennas.rpt.
-proc antenna_rounds {label margin reach reports} {
+# these reach every pin within reach (dbu), and congested guides lose the mark (DRT-0352). A command given
+# as after_diodes runs after each round's diodes are placed. The antenna report of the result is written to
+# reports/<label>_antennas.rpt.
+proc antenna_rounds {label margin reach reports {after_diodes ""}} {
   set block [ord::get_db_block]
   set round 0
   while {[set violations [check_antennas]] && $round < 3} {
     incr round
     lassign [place_diodes_keeping_guides $margin $reach] diodes restored kept
+    if {$after_diodes ne ""} {
+      uplevel #0 $after_diodes
+    }
     global_connect
     puts "$label: antenna round $round, $violations nets over the rule, $diodes diodes, old guides put back on $restored of [expr {$restored + $kept}] nets, [clear_congested_guides $block] congested guides left unmarked"
     detailed_route -output_drc $reports/${label}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
