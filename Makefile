@@ -114,8 +114,25 @@ $(BUILD)/reports/place_layout.png: $(BUILD)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
 export CHECK_DB ?= $(BUILD)/place.odb
+export SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 check: $(CHECK_DB)
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log
+
+# the floorplan check on bad chain reports made from the good one: each must fail on its own item
+BAD_CHAINS = $(BUILD)/bad_chains
+.PHONY: check-bad-chains
+check-bad-chains: $(CHECK_DB)
+	rm -rf $(BAD_CHAINS)
+	python3 tests/cases/bad_chains.py $(SCAN_CHAINS) $(BAD_CHAINS)
+	status=0; while read -r name item; do \
+	  code=0; SCAN_CHAINS=$(BAD_CHAINS)/$$name.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BAD_CHAINS)/$$name.log 2>&1 || code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q "^FAIL $$item " $(BAD_CHAINS)/$$name.log; then \
+	    echo "$$name: $$item failed, exit 1"; \
+	  else \
+	    echo "$$name: exit $$code, $$item did not fail"; status=1; \
+	  fi; \
+	done < $(BAD_CHAINS)/cases; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -531,6 +531,13 @@ strips of alternating direction. The layout has 8,486 scan flops. Chain 0
 holds 82 and chains 1 to 7 hold 1,200 or 1,201, so a shift takes 1,201
 cycles.
 
+The stitching writes one line a flop (chain, position, instance) to
+``reports/scan_chains.txt`` in the build folder. The floorplan check, run in
+CI on the placed database and among the own checks on the final one, holds
+that report to the rules above and to the scan connections of the netlist.
+Chains 1 to 7 may differ in length by one flop, and a synchronizer's first
+stage is the flop named ``first_stage`` in ``reset_sync`` and ``sync_cell``.
+
 Size
 ----
 

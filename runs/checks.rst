@@ -38,6 +38,16 @@ in a scratch copy, and failed as it should.
      - a database with ``hit_valid`` moved to the east edge, and one with a
        die 2000 um taller
      - pin sides (1 misplaced) and aspect (0.802) failed
+   * - floorplan check, scan chains (``make check-bad-chains``)
+     - seven chain reports that ``tests/cases/bad_chains.py`` made from the
+       stitching's report of a placed database of 801f204: the first flops
+       of chains 0 and 3 exchanged, a first stage moved to the end of
+       chain 0, chain 7 appended to chain 6, the first flop of chain 1 moved
+       to the head of chain 2, a flop of chain 5 left out, two neighbours in
+       chain 4 exchanged, and a line with a fourth field
+     - each failed its own item (clocks, ends, numbering, balance,
+       membership, order, report), exit 1; chain order failed with every
+       one
    * - scan shift (``scripts/scan_shift.py``)
      - a stitched netlist with one SCD input of chain 3 cut at position 500
      - chain 3 failed with 64 mismatches from cycle 1071, exit 1
@@ -82,6 +92,12 @@ in a scratch copy, and failed as it should.
 
 The macro check passed on route-4's database against itself, and on the ECO
 stage's database after global routing (eco-1) against route-4's.
+
+The chain items passed on that placed database of 801f204 with its own
+report (8,486 flops, 8,494 links), on the clock tree stage's database made
+from it, and on a scratch copy of the latter with fill, 52 added delay cells
+on 42 scan inputs, 112 diodes on scan and clock nets and the nets renamed as in
+the final stage. No final database was checked.
 
 The mutant run of ``signoff`` (``make test``) passes its bars; its
 survivors are listed in ``runs/mutants.rst`` as weaknesses of the tests.

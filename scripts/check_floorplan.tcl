@@ -11,6 +11,60 @@ proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# what feeds a net through buffers, inverters and, if asked, the CLK pin of clock gates: {port name
+# inversions} or {pin iterm inversions}
+proc net_source {net through_gates} {
+  set inversions 0
+  for {set hop 0} {$hop < 32} {incr hop} {
+    if {$net eq "NULL"} {
+      error "unconnected pin on the way"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "net [$net getName] has [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$through_gates && [string match *dlclkp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        incr outputs
+      }
+    }
+    if {[llength $inputs] != 1 || $outputs != 1} {
+      return [list pin $driver $inversions]
+    }
+    if {[string match *inv* $master]} {
+      incr inversions
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "net [$net getName] is more than 32 cells from its source"
+}
+
 proc overlap_area {box x0 y0 x1 y1} {
   set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
   set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
@@ -270,6 +324,168 @@ if {[catch {
   }
   result "scan flops" [expr {$flops > 0 && [llength $plain] == 0}] \
     "$flops flops, [llength $plain] without scan [lrange $plain 0 4]"
+
+  # scan chains: the report that the stitching wrote, one line a flop, held to the netlist
+  set scan_insts [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      dict set scan_insts [$inst getName] $inst
+    }
+  }
+  set chains [dict create]
+  set unparsed {}
+  set lines 0
+  if {[catch {open $::env(SCAN_CHAINS)} channel]} {
+    result "chain report" 0 "cannot read $::env(SCAN_CHAINS)"
+  } else {
+    while {[gets $channel line] >= 0} {
+      incr lines
+      if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+        dict lappend chains [scan $chain %d] [list [scan $position %d] $name]
+      } else {
+        lappend unparsed "line $lines '$line'"
+      }
+    }
+    close $channel
+    result "chain report" [expr {$lines > 0 && [llength $unparsed] == 0}] \
+      "$lines lines in $::env(SCAN_CHAINS), [llength $unparsed] not parsed [lrange $unparsed 0 2]"
+  }
+
+  if {[dict size $chains] == 0} {
+    result "chains" 0 "no chain read, so no chain item is checked"
+  } else {
+    # chains 0 to 7, positions from 0 without a gap
+    set gaps {}
+    foreach chain [dict keys $chains] {
+      set entries [lsort -integer -index 0 [dict get $chains $chain]]
+      set positions [lmap entry $entries {lindex $entry 0}]
+      set want {}
+      for {set i 0} {$i < [llength $positions]} {incr i} {
+        lappend want $i
+      }
+      if {$positions ne $want} {
+        lappend gaps $chain
+      }
+      dict set chains $chain [lmap entry $entries {lindex $entry 1}]
+    }
+    set numbers [lsort -integer [dict keys $chains]]
+    result "chain numbering" [expr {$numbers eq {0 1 2 3 4 5 6 7} && [llength $gaps] == 0}] \
+      "chains [join $numbers ,] (want 0 to 7)[expr {[llength $gaps] ? ", positions with a gap or repeat in chains [join $gaps ,]" : ""}]"
+
+    # every scan flop on exactly one chain, and nothing else
+    set seen [dict create]
+    set unknown {}
+    foreach chain $numbers {
+      foreach name [dict get $chains $chain] {
+        dict incr seen $name
+        if {![dict exists $scan_insts $name]} {
+          lappend unknown $name
+        }
+      }
+    }
+    set repeated {}
+    dict for {name count} $seen {
+      if {$count > 1} {
+        lappend repeated $name
+      }
+    }
+    set missing {}
+    foreach name [dict keys $scan_insts] {
+      if {![dict exists $seen $name]} {
+        lappend missing $name
+      }
+    }
+    result "chain membership" [expr {[llength $unknown] + [llength $repeated] + [llength $missing] == 0}] \
+      "[dict size $scan_insts] scan flops, [llength $missing] on no chain [lrange $missing 0 2],\
+        [llength $repeated] listed twice [lrange $repeated 0 2], [llength $unknown] listed but no scan\
+        flop [lrange $unknown 0 2]"
+
+    # clock of each flop, from its CLK pin back to the port
+    set clock_of [dict create]
+    set untraced {}
+    dict for {name inst} $scan_insts {
+      if {[catch {net_source [[$inst findITerm CLK] getNet] 1} source]} {
+        lappend untraced "$name: $source"
+      } elseif {[lindex $source 0] ne "port"} {
+        lappend untraced "$name from [pin_name [lindex $source 1]]"
+      } else {
+        dict set clock_of $name [lindex $source 1]
+      }
+    }
+    set fab_total [dict size [dict filter $clock_of value fab_clk]]
+    set wrong {}
+    foreach chain $numbers {
+      set want [expr {$chain == 0 ? "fab_clk" : "trig_clk"}]
+      foreach name [dict get $chains $chain] {
+        if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne $want} {
+          lappend wrong "$name ([dict get $clock_of $name]) on chain $chain"
+        }
+      }
+    }
+    set chain0 [expr {[dict exists $chains 0] ? [llength [dict get $chains 0]] : 0}]
+    result "chain clocks" [expr {[llength $untraced] == 0 && [llength $wrong] == 0 && $chain0 == $fab_total}] \
+      "$fab_total fab_clk flops, chain 0 holds $chain0, [llength $wrong] on a chain of the other clock\
+        [lrange $wrong 0 2], [llength $untraced] not traced to a clock port [lrange $untraced 0 2]"
+
+    # trig_clk chains balanced
+    set lengths {}
+    for {set chain 1} {$chain < 8} {incr chain} {
+      lappend lengths [expr {[dict exists $chains $chain] ? [llength [dict get $chains $chain]] : 0}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    result "chain balance" [expr {$spread <= 1}] "chains 1 to 7 hold [join $lengths ,] flops (at most one apart)"
+
+    # no chain ends on a synchronizer's first stage
+    set first_stages [llength [lsearch -all [dict keys $scan_insts] *first_stage*]]
+    set bad_ends {}
+    foreach chain $numbers {
+      set last [lindex [dict get $chains $chain] end]
+      if {[string match *first_stage* $last]} {
+        lappend bad_ends "chain $chain ends on $last"
+      }
+    }
+    # a count of zero means the names no longer match, not that the rule holds
+    result "chain ends" [expr {$first_stages > 0 && [llength $bad_ends] == 0}] \
+      "$first_stages synchronizer first stages among the scan flops, [llength $bad_ends] at a chain end $bad_ends"
+
+    # the report against the netlist: scan_in[c] to the first SCD, each Q to the next SCD, the last Q to
+    # scan_out[c], through buffers and an even number of inverters
+    set breaks {}
+    set links 0
+    foreach chain $numbers {
+      set want "scan_in\[$chain\]"
+      foreach name [dict get $chains $chain] {
+        incr links
+        if {![dict exists $scan_insts $name]} {
+          lappend breaks "$name is no scan flop"
+        } elseif {[catch {net_source [[[dict get $scan_insts $name] findITerm SCD] getNet] 0} source]} {
+          lappend breaks "$name/SCD: $source"
+        } else {
+          lassign $source kind object inversions
+          set found [expr {$kind eq "port" ? $object : [pin_name $object]}]
+          if {$found ne $want || $inversions % 2} {
+            lappend breaks "chain $chain $name/SCD from $found with $inversions inversions (want $want)"
+          }
+        }
+        set want "$name/Q"
+      }
+      incr links
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      if {$port eq "NULL"} {
+        lappend breaks "no port scan_out\[$chain\]"
+      } elseif {[catch {net_source [$port getNet] 0} source]} {
+        lappend breaks "scan_out\[$chain\]: $source"
+      } else {
+        lassign $source kind object inversions
+        set found [expr {$kind eq "port" ? $object : [pin_name $object]}]
+        if {$found ne $want || $inversions % 2} {
+          lappend breaks "scan_out\[$chain\] from $found with $inversions inversions (want $want)"
+        }
+      }
+    }
+    result "chain order" [expr {[llength $breaks] == 0}] \
+      "$links links of the report, [llength $breaks] not in the netlist [lrange $breaks 0 2]"
+  }
 } error]} {
   puts "FAIL the check could not run: $error"
   exit 2

@@ -38,8 +38,8 @@ run took about 1,340 s on 8 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | +0.0022 ns (g_lane[0] z_hi_r5[3] to kept_zz[18]) | signoff-5 |
-| hold, every corner, 40 ps | slack >= 0 | +0.047 ns | signoff-5 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | +0.0022 ns (g_lane[0] z_hi_r5[3] to kept_zz[18]), an estimate (SRAM) | signoff-5 |
+| hold, every corner, 40 ps | slack >= 0 | +0.047 ns, an estimate (SRAM) | signoff-5 |
 | detailed routing, DRC, LVS | clean | no router marker (pass 27, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-1, signoff-5 |
 | antenna | none | none (`antenna` passes) | signoff-5 |
 | slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (missed; signoff-6: 3 pins, worst 1.983 ns, and 1 capacitance pin) | signoff-5, signoff-6 |
@@ -175,7 +175,8 @@ is rebuilt when the content of its scripts or settings changes:
 | `make mend2` | a second round of the base's last fixes on sign-off's parasitics of the mend's final database: the driver of each net over 1.4 ns takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets repeaters at most 300 um apart, hold, setup by sizing; no other buffer; then the die routed again along kept global routes and antenna rounds |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
-| `make check` | the floorplan and scan targets on a database (`CHECK_DB`) |
+| `make check` | the floorplan and scan targets on a database (`CHECK_DB`), with its scan chains against the stitching's report (`SCAN_CHAINS`) |
+| `make check-bad-chains` | the floorplan check on bad chain reports that `tests/cases/bad_chains.py` makes from the good one, each of which must fail its own item (about 3 minutes, outside CI) |
 | `make own-checks` | the own checks on the final layout |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` |
 | `make ci` | the tests beside the flow through placement, `signoff run --early` and `make check` |
