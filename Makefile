@@ -78,7 +78,7 @@ $(eval $(call stamp,route,flow/route.tcl flow/grt_common.tcl,$(ROUTE_VARS)))
 $(eval $(call stamp,repair,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR_VARS)))
 $(eval $(call stamp,repair2,flow/repair.tcl flow/droute.tcl flow/extract.tcl flow/clock_slew.tcl flow/rename_nets.tcl flow/grt_common.tcl constraints/func.sdc,$(REPAIR2_VARS)))
 $(eval $(call stamp,antenna,flow/antenna.tcl flow/lock.tcl flow/droute.tcl flow/grt_common.tcl,$(ROUTE_VARS) DIODE_CELL ANTENNA_INPUT ANTENNA_MARGIN_ROUTED ANTENNA_ROUNDS))
-$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_GUIDE_REACH RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
+$(eval $(call stamp,resize,flow/resize.tcl flow/clock_pins.tcl flow/rename_nets.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/tree_buffers.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc,$(ROUTE_VARS) RESIZE_INPUT RESIZE_SPEF_DIR RESIZE_SETUP_MARGIN RESIZE_SLEW_TARGET RESIZE_SLEW_BUFFER RESIZE_SPLIT_CAP RESIZE_GUIDE_REACH RESIZE_STOP DIODE_CELL RESIZE_REROUTE ANTENNA_MARGIN_ROUTED SETUP_REPAIR_PASSES DONT_USE_CELLS CLOCK_SLEW_TARGET CLOCK_SRAM_CELLS CLOCK_SRAM_LATER \
   CLOCK_INSERTION_TARGET CLOCK_SKEW_TARGET CLOCK_LATE_DERATE CLOCK_BALANCE_SETUP_LOSS))
 $(eval $(call stamp,final,flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,$(FINAL_VARS)))
 
@@ -264,7 +264,8 @@ $(eval $(call extracted_stage,$(RESIZE_FINAL),resize,$(MEND_SPEF_DIR)))
 # a round of the base's last fixes by the ECO stage, with setup repaired by sizing alone: $(1) its name, $(2)
 # the routed stage that it reads, $(3) the folder of sign-off's parasitics of that stage's final database,
 # $(4) the names of its settings, $(5) its settings for flow/eco.tcl
-MEND_SCRIPTS = flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/grt_common.tcl constraints/func.sdc
+MEND_SCRIPTS = flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/tree_buffers.tcl flow/droute.tcl flow/grt_common.tcl \
+  constraints/func.sdc
 define mend_stage
 $$(eval $$(call stamp,$(1),$$(MEND_SCRIPTS),$(4)))
 .PHONY: $(1)
@@ -284,10 +285,10 @@ $(eval $(call mend_stage,mend,resize,$(MEND_SPEF_DIR),$(MEND_VARS),ECO_SETUP_MAR
 MEND_FINAL = $(PROJECT_DIR)/build/final_mend
 $(eval $(call extracted_stage,$(MEND_FINAL),mend,$(MEND2_SPEF_DIR)))
 MEND2_VARS = $(ECO_COMMON_VARS) MEND2_SPEF_DIR MEND_REROUTE MEND2_SETUP_MARGIN MEND2_SLEW_TARGET MEND2_SPLIT_SLEW \
-  MEND2_SPLIT_LENGTH ECO_SPLIT_WEAK ECO_SLEW_BUFFER
+  MEND2_SPLIT_LENGTH MEND2_SPLIT MEND2_SPLIT_CAP ECO_SPLIT_WEAK ECO_SLEW_BUFFER
 $(eval $(call mend_stage,mend2,mend,$(MEND2_SPEF_DIR),$(MEND2_VARS),ECO_SETUP_MARGIN=$(MEND2_SETUP_MARGIN) \
   ECO_SLEW_REPAIR=upsize ECO_SLEW_TARGET=$(MEND2_SLEW_TARGET) ECO_SPLIT_SLEW=$(MEND2_SPLIT_SLEW) \
-  ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH)))
+  ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH) ECO_SPLIT=$(MEND2_SPLIT) ECO_SPLIT_CAP=$(MEND2_SPLIT_CAP)))
 
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
 .PHONY: signoff own-checks
@@ -320,8 +321,8 @@ export ECO ?= $(PROJECT_DIR)/build/eco
 export ECO_BASE ?= $(FINAL)/$(DESIGN_NAME).odb
 ECO_VARS = $(ECO_COMMON_VARS) ECO_SDC ECO_BASE ECO_SPEF_DIR ECO_REROUTE ECO_OUTPUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
   ECO_SETUP ECO_SETUP_MARGIN ECO_SLEW_REPAIR ECO_SLEW_TARGET ECO_SPLIT_SLEW ECO_SPLIT_LENGTH ECO_SPLIT_WEAK \
-  ECO_SLEW_BUFFER
-$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
+  ECO_SLEW_BUFFER ECO_SPLIT ECO_SPLIT_CAP
+$(eval $(call stamp,eco,flow/eco.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl flow/tree_buffers.tcl flow/droute.tcl flow/extract.tcl flow/grt_common.tcl constraints/func.sdc $(ECO_SDC),$(ECO_VARS)))
 $(eval $(call stamp,eco_final,flow/final.tcl constraints/func.sdc $(ECO_SDC),$(FINAL_VARS) ECO_CORNERS ECO_SDC))
 .PHONY: eco eco-gds eco-views eco-checks signoff-eco
 eco: $(ECO)/$(DESIGN_NAME).odb

@@ -211,9 +211,14 @@ export FINAL_FROM = mend2
 export RESIZE_INPUT = route
 export RESIZE_SPEF_DIR ?= $(REPAIR_SPEF_DIR)
 export RESIZE_REROUTE = guides
-export RESIZE_SETUP_MARGIN = 0.1
+# resize-4 read +0.090 ns before its route and -0.008 ns at sign-off after it, so the margin is 0.2 ns
+export RESIZE_SETUP_MARGIN = 0.2
 export RESIZE_SLEW_TARGET = 1.4
 export RESIZE_SLEW_BUFFER = sky130_fd_sc_hd__buf_16
+# a net that a buffer of RESIZE_SLEW_BUFFER drives already is split on its detailed wires where the tree
+# beyond a point carries more than this (fF); a buf_16 drives 232 fF at 0.37 ns and 1,077 fF at 1.61 ns
+# at ss, and resize-4's net13405 carried 734 fF to banks 0, 1 and 5
+export RESIZE_SPLIT_CAP = 200
 # how far, in um, a pin may lie from the old guides of its net for them to be put back after an incremental
 # global route or a diode (flow/guides.tcl): one gcell. On resize-3's database it put back the guides of
 # 263 of 268 rerouted nets and 314 of 376 nets with diodes, where the incremental routes had made them
@@ -253,6 +258,11 @@ export MEND2_SLEW_TARGET = 1.4
 # is left as it is: the net of u_ingest/seed_word_q[54] reads 1.40 ns, on a path that once limited setup
 export MEND2_SPLIT_SLEW = 1.5
 export MEND2_SPLIT_LENGTH = 300
+# such nets are split on their detailed wires (routed) rather than on a Steiner estimate (steiner), where the
+# tree beyond a point carries more than MEND2_SPLIT_CAP fF; a buf_16 drives 232 fF at 0.37 ns and 1,077 fF at
+# 1.61 ns at ss, and 200 fF is about 650 um of signoff-5's net16344
+export MEND2_SPLIT = routed
+export MEND2_SPLIT_CAP = 200
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
@@ -296,6 +306,8 @@ export ECO_SLEW_REPAIR = upsize
 export ECO_SLEW_TARGET = 0.9
 export ECO_SPLIT_SLEW = 1.0
 export ECO_SPLIT_LENGTH = 300
+export ECO_SPLIT = steiner
+export ECO_SPLIT_CAP = 200
 export ECO_SLEW_BUFFER = $(RESIZE_SLEW_BUFFER)
 # buffers that the repeaters of a split net may not be: the weakest, which repair_design chose on
 # placement estimates for a 350 um net that then carried 129.5 fF (signoff-5), and the delay cells

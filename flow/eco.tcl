@@ -12,6 +12,7 @@ source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
 source $::env(PROJECT_DIR)/flow/guides.tcl
 source $::env(PROJECT_DIR)/flow/sizes.tcl
+source $::env(PROJECT_DIR)/flow/tree_buffers.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -207,10 +208,23 @@ keep_clock_cells "the slew repair"
 # ECO_SPLIT_LENGTH um apart: on the mend's final database a buf_16 drove 602 fF of wire to loads 600 um
 # west and 1,100 um south of it at 1.84 ns (signoff-5). The new nets are estimated from placement, and
 # their drivers are upsized as above
-if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
+# ECO_SPLIT = routed places buffers on the net's detailed wires instead (flow/tree_buffers.tcl), wherever
+# the tree beyond a point carries more than ECO_SPLIT_CAP fF: signoff-6 read setup -1.670 ns through
+# the repeaters that the resizer had put on that net's Steiner estimate, the first of them driving 380 fF
+if {$::env(ECO_SLEW_REPAIR) eq "upsize" && $::env(ECO_SPLIT) eq "routed"} {
+  set tree_buffers [buffer_routed_slew_nets $label $::env(BUILD)/reports/${label}_slew_split.rpt \
+    $::env(ECO_SPLIT_SLEW) [lindex [get_lib_cells */$::env(ECO_SLEW_BUFFER)] 0] \
+    [expr {$::env(ECO_SPLIT_CAP) * 1e-15}] ${label}_tree_buffer]
+  set split [llength $tree_buffers]
+  puts "$label: $split buffers on routed trees"
+} elseif {$::env(ECO_SLEW_REPAIR) eq "upsize" && $::env(ECO_SPLIT) eq "steiner"} {
   set split [split_slew_nets $label $::env(BUILD)/reports/${label}_slew_split.rpt $::env(ECO_SPLIT_SLEW) \
     $::env(ECO_SPLIT_LENGTH) $::env(ECO_SPLIT_WEAK)]
   puts "$label: $split nets buffered again"
+} elseif {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
+  error "ECO_SPLIT is $::env(ECO_SPLIT), not routed or steiner"
+}
+if {$::env(ECO_SLEW_REPAIR) eq "upsize"} {
   if {$split > 0} {
     estimate_changed_nets
     upsize_slew_drivers $label $::env(BUILD)/reports/${label}_slew_pins_split.rpt 5

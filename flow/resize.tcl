@@ -23,6 +23,7 @@ source $::env(PROJECT_DIR)/flow/droute.tcl
 source $::env(PROJECT_DIR)/flow/lock.tcl
 source $::env(PROJECT_DIR)/flow/guides.tcl
 source $::env(PROJECT_DIR)/flow/sizes.tcl
+source $::env(PROJECT_DIR)/flow/tree_buffers.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -85,11 +86,13 @@ repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -max_passes $::en
 resize_report after
 
 # slew that sizing leaves: a net still over RESIZE_SLEW_TARGET, whose driver has no larger cell (sdfxtp_4,
-# nor2_8 and nand3_4 on route-10), gets a buffer of RESIZE_SLEW_BUFFER beside its driver (buffer_slew_nets,
-# flow/sizes.tcl). This follows the setup repair, which is judged on whole extracted nets only; the new nets
-# have no parasitics until sign-off extracts them, so no figure is read for them here.
+# nor2_8 and nand3_4 on route-10), gets a buffer of RESIZE_SLEW_BUFFER beside its driver, and a net driven
+# by that buffer already gets buffers on its detailed wires where the tree beyond a point carries more than
+# RESIZE_SPLIT_CAP fF (buffer_slew_nets, flow/sizes.tcl). This follows the setup repair, which is judged on
+# whole extracted nets only; the new nets have no parasitics until sign-off extracts them, so no figure is
+# read for them here.
 set slew_buffers [buffer_slew_nets resize [slew_nets_of [slew_violators]] \
-  [lindex [get_lib_cells */$::env(RESIZE_SLEW_BUFFER)] 0] slew_buffer]
+  [lindex [get_lib_cells */$::env(RESIZE_SLEW_BUFFER)] 0] slew_buffer [expr {$::env(RESIZE_SPLIT_CAP) * 1e-15}]]
 puts "resize: [llength $slew_buffers] slew buffers added"
 # RESIZE_STOP=repair ends the stage here and writes nothing, for a look at what sizing reaches
 if {$::env(RESIZE_STOP) eq "repair"} {

@@ -33,13 +33,30 @@ proc slew_violators_in {report} {
   return [lsort -unique $pins]
 }
 
-# the driver of each net with a pin over the slew limit takes the next larger size, in up to rounds rounds,
-# each judged on the violators' report written to report; the log lines begin with label
+# output pins over their capacitance limit, from the violators' report of every corner, written to report
+proc capacitance_violators_in {report} {
+  report_check_types -max_capacitance -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the driver of each net with a pin over the slew limit, or over its capacitance limit, takes the next larger
+# size, in up to rounds rounds, each judged on the violators' reports written to report and report.cap; the
+# log lines begin with label. resize-4 left one pin 3.5% over its capacitance limit that only slew was
+# judged against
 proc upsize_slew_drivers {label report {rounds 3}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set upsized 0
     set drivers [dict create]
-    foreach name [slew_violators_in $report] {
+    foreach name [concat [slew_violators_in $report] [capacitance_violators_in $report.cap]] {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
       set net [get_nets -quiet -of_objects $pin]
@@ -147,9 +164,12 @@ proc slew_nets_of {pin_names} {
 
 # each net of slew_nets (from slew_nets_of) gets a buffer of cell beside its driver that drives all of its
 # loads, as a larger size of the driver would. Where the driver is that buffer already, its wire is the
-# cause: a second one halfway between the driver and the pins over the limit drives those pins alone. The
-# buffers are named prefix_<n>; returns their database instances; the log lines begin with label
-proc buffer_slew_nets {label slew_nets cell prefix} {
+# cause: with max_cap given, buffers go on the net's detailed wires wherever the tree beyond a point carries
+# more than max_cap farads (buffer_routed_tree, flow/tree_buffers.tcl), and without it a second buffer
+# halfway between the driver and the pins over the limit drives those pins alone. On resize-4 that halfway
+# buffer, placed on estimates, took only part of a 734 fF net. The buffers are named prefix_<n>; returns
+# their database instances; the log lines begin with label
+proc buffer_slew_nets {label slew_nets cell prefix {max_cap ""}} {
   set slew_buffers {}
   set index 0
   foreach net [dict keys $slew_nets] {
@@ -158,6 +178,11 @@ proc buffer_slew_nets {label slew_nets cell prefix} {
     if {[get_property [get_cells -of_objects $driver] ref_name] ne [get_name $cell]} {
       set inst [insert_buffer -net $net -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
         -location [pin_xy $driver]]
+    } elseif {$max_cap ne ""} {
+      set made [buffer_routed_tree $label $net $cell $max_cap ${prefix}_tree$index 0]
+      lappend slew_buffers {*}$made
+      incr index
+      continue
     } else {
       set loads {}
       set x 0.0
