@@ -167,6 +167,10 @@ Rules for the integrator
 
 - Hold each reset low for its minimum length (interface, Resets), and the
   AHB-Lite master in reset with ``fab_rst_n``.
+- Send no hit, header or seed in the first three ``trig_clk`` cycles after
+  ``trig_rst_n`` rises, and expect ERROR for an access made in the first
+  three ``fab_clk`` cycles after it, since the trigger side is still leaving
+  reset then (interface, Resets).
 - Send hits before the seeds of their event, headers of one parity at least
   107 cycles after that parity's last seed, and seeds at least 96 cycles
   apart.
