@@ -2,9 +2,10 @@
 # RESIZE_INPUT and sign-off's parasitics of that stage's final database (RESIZE_SPEF_DIR). No buffer, clone
 # or pin swap is made by the sizing, so every net keeps its pins and its extracted parasitics while the repair judges
 # it; a repair that added cells timed their new nets on wire-load estimates and read 1.1 ns better than
-# sign-off then did (repair-4). Two exceptions: SRAM clock pins over the clock pin slew target get a buffer
-# of their own first (flow/clock_pins.tcl), whose short net alone is estimated; and after the sizing is
-# judged, nets still over the slew target whose drivers have no larger cell get a buffer beside the driver.
+# sign-off then did (repair-4). Three exceptions: SRAM clock pins over the clock pin slew target get a
+# buffer of their own first (flow/clock_pins.tcl), whose short net alone is estimated; endpoints that miss
+# hold get hold buffers; and after the sizing is judged, nets still over the slew target whose drivers have
+# no larger cell get a buffer beside the driver, or buffers on their detailed wires.
 # The resized cells alone are legalized, with every other cell locked. Then,
 # with RESIZE_REROUTE = changed, the nets on them and over them are routed again in detail among the kept
 # wires; with guides, diodes go on the detailed wires of the nets over the antenna rule, and the whole die
@@ -83,6 +84,21 @@ upsize_slew_drivers resize $::env(BUILD)/reports/resize_slew.rpt
 # setup: sizing moves only
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+
+# hold: buffers at the endpoints that miss at any corner, within the setup slack. The global-route stage
+# leaves hold to the routed database, where the rebuilt chain of 801f204 read -0.142 ns at ff on estimates
+set present [dict create]
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $present [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+puts "resize: [llength $hold_buffers] hold buffers added"
 resize_report after
 
 # slew that sizing leaves: a net still over RESIZE_SLEW_TARGET, whose driver has no larger cell (sdfxtp_4,
@@ -103,7 +119,8 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
-    if {[lsearch -exact $clock_buffers $inst] >= 0 || [lsearch -exact $slew_buffers $inst] >= 0} {
+    if {[lsearch -exact $clock_buffers $inst] >= 0 || [lsearch -exact $slew_buffers $inst] >= 0
+        || [lsearch -exact $hold_buffers $inst] >= 0} {
       lappend changed $inst
       continue
     }
@@ -113,7 +130,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "resize: [expr {[llength $changed] - [llength $clock_buffers] - [llength $slew_buffers]}] cells resized, [llength $clock_buffers] SRAM clock buffers and [llength $slew_buffers] slew buffers added"
+puts "resize: [expr {[llength $changed] - [llength $clock_buffers] - [llength $slew_buffers] - [llength $hold_buffers]}] cells resized, [llength $clock_buffers] SRAM clock buffers, [llength $slew_buffers] slew buffers and [llength $hold_buffers] hold buffers added"
 # with nothing resized the input is written as it is; a top-level return is an error in openroad's script
 # run, and make then deletes the database that was just written
 if {[llength $changed] == 0} {
