@@ -713,3 +713,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 28; antenna rounds 98 and 7 nets, none left; drc, lvs, routing, antenna and clocks pass; electrical misses (3 slew pins, 1 capacitance pin)
      - 10 cells added, 28 resized, 14 moved, 310 + 61 diodes; 140,791 instances without fill
      - mend-2.rst
+   * - route-11
+     - 801f204 (checkout 801f204)
+     - synthesis to detailed routing from an empty build, 4 threads and 12 for the detailed route; 3 h 50 min
+     - -0.020 placement, -0.030 after the tree, -0.609 global route
+     - -4.2 global route
+     - -0.142 global route (ff)
+     - 0
+     - 0 markers after pass 22
+     - 103,897 synthesized
+     - route-11.rst

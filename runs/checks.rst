@@ -48,6 +48,16 @@ in a scratch copy, and failed as it should.
      - each failed its own item (clocks, ends, numbering, balance,
        membership, order, report), exit 1; chain order failed with every
        one
+   * - clock wire record of the production ECO (``check_wire_records``,
+       ``flow/droute.tcl``)
+     - a copy of route-11's routed database (774 clock tree nets, every one
+       marked CLOCK and routed) with the wire of ``u_cfg/clkbuf_branch15668``
+       altered in turn: one point moved by 5 nm, the wire detached, one via
+       dropped, a diode connected; and every clock wire written FIXED and
+       compared exactly
+     - each failed, naming that net (wire changed, wire removed, wire
+       changed, pins 23 before and 24 now) or all 774 nets; the untouched
+       database and each restored wire passed
    * - scan shift (``scripts/scan_shift.py``)
      - a stitched netlist with one SCD input of chain 3 cut at position 500
      - chain 3 failed with 64 mismatches from cycle 1071, exit 1
@@ -92,6 +102,14 @@ in a scratch copy, and failed as it should.
 
 The macro check passed on route-4's database against itself, and on the ECO
 stage's database after global routing (eco-1) against route-4's.
+
+The same probe of the clock wire record then removed the wires of 90
+signal nets around (741.75, 564.06) um and routed them again in detail
+among every other kept wire, with the clock wires FIXED. The router stopped
+with DRT-1231 (``u_cfg/count_q[37]$_DFFE_PN0P_/RESET_B`` has no access
+point), as incremental routes among kept wires have before on this die, so
+a detailed route beside FIXED clock wires is not yet seen on it. The ECO
+stage routes every other net again, not a few among kept wires.
 
 The chain items passed on that placed database of 801f204 with its own
 report (8,486 flops, 8,494 links), on the clock tree stage's database made
