@@ -27,17 +27,19 @@ base. The ports, pins, outline, SRAM placement, clock tree and logic are
 those of the base, so the two steppings have the same LEF pins, the same
 netlist function and the same clock structure.
 
-Neither stepping is signed off yet. The engineering stepping's best
-recorded sign-off run is signoff-5 (``runs/mend-1.rst``), on the final
-database of the route (route-10), the sizing stage (resize-4) and the
-mend (mend-1): routing, DRC, LVS, antenna, setup (+0.0022 ns at ss), hold
-(+0.047 ns), clocks, IR drop, power and 19 other checks pass, and the
-electrical check misses on 35 pins over the 1.5 ns slew limit, on the nets
-of buffers that the mend added. A second mend round (mend-2,
-``runs/mend-2.rst``) sized the drivers of those nets and gave the longest
-one repeaters; on its final database signoff-6 fails setup by 1.670 ns on
-70 endpoints and slew on 3 pins, on those repeaters. The production
-stepping has been run to global routing on signoff-5's database only (eco-5 and eco-6, ``runs/eco-5.rst``): no pin
+Neither stepping is signed off yet, and neither is built from the present
+RTL, whose AHB-Lite slave changed at commit 801f204. On the layout of the
+RTL before it, the engineering stepping's best recorded sign-off run is
+signoff-5 (``runs/mend-1.rst``), on the final database of the route
+(route-10), the sizing stage (resize-4) and the mend (mend-1): routing,
+DRC, LVS, antenna, setup (+0.0022 ns at ss), hold (+0.047 ns), clocks, IR
+drop, power and 19 other checks pass, and the electrical check misses on
+35 pins over the 1.5 ns slew limit, on the nets of buffers that the mend
+added. A second mend round (mend-2, ``runs/mend-2.rst``) sized the drivers
+of those nets and gave the longest one repeaters; on its final database
+signoff-6 fails setup by 1.670 ns on 70 endpoints and slew on 3 pins, on
+those repeaters. The production stepping has been run to global routing
+on signoff-5's database only (eco-5 and eco-6, ``runs/eco-5.rst``): no pin
 over 1.0 ns at any corner on its estimates, with 294 new and 918 moved
 cells. The figures that tell the two steppings apart are not yet measured.
 The README's targets table and ``signoff/pending`` give the present state
@@ -214,7 +216,8 @@ rules (maximum RC at ss, minimum at ff, typical at tt), are written by
 Known limits and open items
 ---------------------------
 
-Every row of ``signoff/pending`` is an open item of the block:
+Every row of ``signoff/pending`` is an open item of the block. The rows
+hold the figures of the layout of the RTL before commit 801f204:
 
 - setup at ss misses by 1.670 ns on 70 endpoints and slew on 3 pins on the
   second mend round's database (signoff-6), on the repeaters of one long

@@ -723,3 +723,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 22
      - 103,897 synthesized
      - route-11.rst
+   * - resize-5
+     - 801f204 (checkout a66bfc2)
+     - the sizing stage's repair on route-11 with sign-off's parasitics of its final database, stopped before its route (RESIZE_STOP=repair)
+     - -1.052 before, +0.200 after, on sign-off's parasitics
+     - -28.5 before, 0 after
+     - -0.034 before, +0.050 after (ff)
+     - not routed
+     - not routed
+     - 117 resized, 2 SRAM clock buffers, 15 hold buffers, 3 slew buffers
+     - resize-5.rst

@@ -8,10 +8,11 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/mend-1-layout.png)
+![routed layout](runs/route-11-layout.png)
 
-The picture is the mend's final database (mend-1), the one that signoff-5
-signed off in part: route-10, then the sizing stage with the old global
+The picture is route-11's routed database, on the RTL of commit 801f204.
+The final database that signoff-5 signed off in part, of the RTL before
+it, is in `runs/mend-1-layout.png`: route-10, then the sizing stage with the old global
 routes kept on the nets it routes again (resize-4), then the mend. The
 SRAMs sit in two rows of four, the north row mirrored so that every read
 port faces the central band that holds the fit core. Earlier pictures are
@@ -19,22 +20,33 @@ in `runs/` (resize-4, resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
-The design is not signed off. The latest whole sign-off run, signoff-6
-(`runs/mend-2.rst`, at commit 4502ea8 on the second mend round's final
-database, which `make` now builds), is SIGNOFF FAIL: 27 checks pass, and
-setup misses by 1.670 ns on 70 endpoints and slew on 3 pins, both on the
-repeaters that the round put on one long net on placement estimates. The
-table keeps the better database's figures: those of the whole
-sign-off run signoff-5 (`signoff run signoff/welland_tf.toml -j 8
---record`, `runs/signoff.csv`), made at commit 24bfd2c on the final
-database of the present chain: route-10 (`runs/route-10.rst`), the sizing
-stage resize-4 (`runs/resize-4.rst`) and the mend stage mend-1
+The design is not signed off. Commit 801f204 changed the RTL: the AHB-Lite
+slave's bus state now leaves reset with `fab_rst_n` itself, because an
+access in the first cycle after a fabric reset was answered OKAY without
+being performed. The layout is therefore being built again from that RTL,
+and no sign-off run has been made on it yet. On it the chain has reached
+the routed database of route-11 (`runs/route-11.rst`: no router marker
+after pass 22, 3 h 50 min from an empty build) and a look at the sizing
+stage's repair before its route (resize-5, `runs/resize-5.rst`: setup
++0.200 ns and hold +0.050 ns or more at every corner on sign-off's
+parasitics, with 15 hold buffers and 3 slew buffers); the sizing stage's
+route and everything after it are not yet run.
+
+The table keeps the figures of the last whole sign-off runs, which were
+made on the layout of the RTL before that change. signoff-5 (`signoff run
+signoff/welland_tf.toml -j 8 --record`, `runs/signoff.csv`) ran at commit
+24bfd2c on the final database of route-10 (`runs/route-10.rst`), the
+sizing stage resize-4 (`runs/resize-4.rst`) and the mend stage mend-1
 (`runs/mend-1.rst`). Its verdict is SIGNOFF FAIL: 27 checks pass, `drc`,
 `lvs`, `routing`, `antenna`, `clocks`, `rtl`, `gatesim`, `power`, `ir` and
-`goals` among them; `electrical` misses; and `slack` fails only because
-its row in `signoff/pending` was left in the run: setup and hold are met
-at every corner (+0.0022 ns and +0.047 ns). The row is removed since. The
-run took about 1,340 s on 8 threads.
+`goals` among them, and `electrical` misses. Setup and hold are met at
+every corner (+0.0022 ns and +0.047 ns). signoff-6 (`runs/mend-2.rst`, at
+commit 4502ea8 on the second mend round's final database) is SIGNOFF FAIL
+as well: 27 checks pass, and setup misses by 1.670 ns on 70 endpoints and
+slew on 3 pins, on the repeaters that the round put on one long net on
+placement estimates. Figures marked "an estimate (SRAM)" rest on the SRAM
+macro's typical-only Liberty model (TT, 1.8 V, 25 C), which the flow and
+sign-off use at every corner with a 10% derate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,7 +71,7 @@ run took about 1,340 s on 8 threads.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-5's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-5 |
 | modes | func and shift | both timed at every corner | signoff-5 |
-| CI | about 20 minutes | 20 min 29 s, passed, with an empty HOME, beside the second mend round's route | `.ci/run` on 38c2c80 |
+| CI | about 20 minutes | 33 min 30 s, passed, with an empty HOME, beside route-11's detailed route (20 min 29 s on 38c2c80 beside a route) | `.ci/run` on d63adad |
 
 The worst setup path of signoff-5 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
@@ -96,7 +108,12 @@ ns, inside the same stages). 86bd32f sets each pair of the banks' valid
 bits from its own bits and a decode of the write base, without the selects
 that every failing setup path of signoff-3 and repair-4 ran through; the
 two forms of the module were proved equal by a Yosys equivalence check
-(462 of 462 points), and `make test` passes on it.
+(462 of 462 points), and `make test` passes on it. 801f204 lets the
+AHB-Lite slave's three bus-state flops take `fab_rst_n` without the reset
+synchronizer, so that an address phase at the second `fab_clk` edge after
+the release, the first that a master released with it can make, is
+performed with its wait states; the bench's `fab_first_access` test failed
+on the RTL before it (16 errors) and passes on it.
 
 Closed: the specification, interface and design review, the model and
 vectors, the full-size RTL, the testbench with coverage and mutants in CI,
@@ -106,50 +123,53 @@ on every layer, detailed routing with no marker that passes sign-off's
 `routing`, `drc` and `lvs` (route-7 and repair-3 on older RTL; `routing`
 and `lvs` on resize-3 and the mend's database as well), antenna repair to
 no antenna net, setup and hold at every corner on the routed and extracted
-database, and sign-off's clock checks (signoff-5), the rtl check on the
-routed netlist, utilization on the routed database (45.8%), the production ECO's
-configuration, constraints, macro check and stage, and the own checks,
-each seen to fail on a bad input.
+database, and sign-off's clock checks (signoff-5, on the previous RTL),
+the rtl check on the routed netlist, utilization on the routed database
+(45.8%), the production ECO's configuration, constraints, macro check and
+stage, the own checks, each seen to fail on a bad input, and the CI check
+of the placed design's scan chains (count, clocks, balance, chain ends and
+order against the netlist).
 
 Open:
-- a routed base that passes sign-off. On the chain route-10, resize-4 and
-  mend-1, signoff-5 misses only `electrical`: 35 slew pins and one
-  capacitance pin on nets that the mend's `repair_design` buffered on
-  placement estimates. The three attempts at setup
-  were the repair stage (repair-7, -1.871 ns), the sizing stage on
-  detoured global routes (resize-3, -4.409 ns) and the sizing stage with
-  kept global routes (resize-4, -0.0035 ns); the mend closed setup
-  (+0.0022 ns). From an empty build the chain takes about 2 h 35 min to
-  the route, 2 h 30 min for the sizing stage, 2 h 50 min for the mend and
-  2 h 50 min for the second mend round;
-- slew: the second mend round (`make mend2`, `runs/mend-2.rst`) adds no
-  buffer on placement estimates: it sizes the drivers of the nets over
-  1.4 ns on sign-off's parasitics, and gives the one net whose buf_16
-  driver has no larger size eight repeaters. On those parasitics it left
-  no pin over 1.5 ns, with setup +0.051 ns. Its first try routed with no
-  marker after pass 28 and no antenna net after two rounds, and its
-  database was then lost: the stage script had been edited during the
-  run, openroad read the shifted text after the last command and failed,
-  and make deleted the database. Stage scripts are now read whole before
-  they run. The second try repeated the first's log pass for pass, and
-  signoff-6 on its final database fails: setup -1.670 ns on 70 endpoints
-  and 3 slew pins, on the chain of six repeaters that the round put on
-  net16344 on placement estimates (the first drives 380 fF), and one pin
-  at 1.517 ns. Sizing the drivers on sign-off's parasitics worked; the
-  long net needs a topology read on its routed wires;
+- a routed base of the present RTL that passes sign-off. The chain is
+  built to route-11, and the sizing stage's repair on it (resize-5) meets
+  setup and hold on sign-off's parasitics before its route; `make resize`
+  to its end, sign-off's slack, electrical and clock checks on its final
+  database, and then either the mend rounds or the final database from the
+  sizing stage, are the next runs.
+  From an empty build the chain takes 2 h 35 min (route-10) to 3 h 50 min
+  (route-11) to the route, 2 h 30 min for the sizing stage,
+  and 2 h 50 min for each mend round, each of which routes the whole die in
+  detail again;
+- on the previous RTL's layout, signoff-5 on the chain route-10, resize-4
+  and mend-1 missed only `electrical`: 35 slew pins and one capacitance
+  pin on nets that the mend's `repair_design` buffered on placement
+  estimates. The second mend round (`runs/mend-2.rst`) sized the drivers
+  of those nets and gave the one net whose buf_16 driver has no larger size
+  repeaters on a Steiner estimate, and signoff-6 then read setup -1.670 ns
+  through them. The sizing stage and the mend rounds now put buffers on
+  such a net's detailed wires (`flow/tree_buffers.tcl`), which has run only
+  on a small routed test design outside the project;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
   up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
-  `clocks` passes;
-- the production ECO waits for a signed-off base. Looks up to global
-  routing on signoff-5's database (eco-5, eco-6, `runs/eco-5.rst`) with
-  slew repaired by sizing, repeaters and buffers beside the drivers leave
-  no pin over 1.0 ns at any corner on their estimates, with 294 new cells
-  (0.21%) and 918 moved (0.65%), within the bounds of 3% and 2%; hold holds
-  60 ps. Neither configuration has SIGNOFF PASS, the hand-off views of the
-  production stepping are not made, and no release is made.
+  `clocks` passes. On route-11 the sizing stage's timer reads the sinks at
+  2.605 to 3.586 ns at ss with the 5% derate (about 3.42 ns at the latest
+  without it), and its balance found no cell that brings the latest leaf
+  buffers within its target;
+- the production ECO waits for a signed-off base. It now keeps the base's
+  clock wires (`ECO_REROUTE = keep_clock`): it records every clock tree
+  net's wire, routes the other nets again around them, and stops if any
+  clock net differs; this has run on a small routed test design only.
+  Looks up to global routing on signoff-5's database (eco-5, eco-6,
+  `runs/eco-5.rst`) with slew repaired by sizing, repeaters and buffers
+  beside the drivers left no pin over 1.0 ns at any corner on their
+  estimates, with 294 new cells (0.21%) and 918 moved (0.65%), within the
+  bounds of 3% and 2%; hold holds 60 ps. Neither configuration has
+  SIGNOFF PASS, the hand-off views of the production stepping are not
+  made, and no release is made.
 
-Open items of the sign-off command stand in `signoff/pending`, with
-signoff-6's figures.
+Open items of the sign-off command stand in `signoff/pending`, one row for
+each failing item of signoff-6, with its figures.
 
 ## Use
 
@@ -167,12 +187,12 @@ is rebuilt when the content of its scripts or settings changes:
 |---|---|
 | `make place` | synthesis, floorplan, pins, scan replacement, taps, power grid, placement with scan stitching |
 | `make cts`, `make groute`, `make route` | clock trees, global routing with repair and antenna repair, detailed routing |
-| `make repair` | repair on sign-off's parasitics of the routed database, routed again (not in the chain to the final database) |
-| `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database) |
-| `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database) |
-| `make resize` | setup and slew mended by sizing alone on sign-off's parasitics of the route stage, buffers on the nets whose drivers have no larger cell, diodes, the die routed again along kept global routes, antenna rounds |
+| `make repair` | repair on sign-off's parasitics of the routed database, routed again (not in the chain to the final database; last run as repair-7 at commit 4a63d12) |
+| `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database; last run as repair-4 at commit 4afb144) |
+| `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database; last run as antenna-3 at commit 8fcedf0) |
+| `make resize` | setup mended by sizing alone and hold by buffers on sign-off's parasitics of the route stage, slew and capacitance by sizing the drivers, a buffer beside a driver that has no larger cell, buffers on the detailed wires of a net that the largest buffer drives already, diodes, the die routed again along kept global routes, antenna rounds |
 | `make mend` | the base's last fixes on the sizing stage's routed database: slew, capacitance, hold and setup (by sizing) on sign-off's parasitics of its final database, with the ECO stage and the base's constraints, then the die routed again along kept global routes and antenna rounds |
-| `make mend2` | a second round of the base's last fixes on sign-off's parasitics of the mend's final database: the driver of each net over 1.4 ns takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets repeaters at most 300 um apart, hold, setup by sizing; no other buffer; then the die routed again along kept global routes and antenna rounds |
+| `make mend2` | a second round of the base's last fixes on sign-off's parasitics of the mend's final database: the driver of each net over 1.4 ns takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets buffers on its detailed wires where the tree beyond a point carries more than 200 fF, hold, setup by sizing; no other buffer; then the die routed again along kept global routes and antenna rounds |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`), with its scan chains against the stitching's report (`SCAN_CHAINS`) |
