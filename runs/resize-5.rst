@@ -58,6 +58,30 @@ driven by a buf_16 already, so no buffer went on a routed tree.
      - 20, on three nets given slew buffers
      - 12 slew buffers
 
+Buffers on routed trees, a probe
+--------------------------------
+
+A probe script outside the project read route-11's routed database with the
+same parasitics, set the production stepping's 1.0 ns slew limit (12,526
+pins over it), and gave the first six of those nets whose driver is a
+buf_8 or buf_16 buffers on their detailed wires (``buffer_routed_tree``,
+200 fF, buf_16). Each of the six is a fan-out net of the fit core with 100
+to 120 pins, about 1,100 um of routed wire and 610 to 660 fF in all; each
+got three or four buffers, placed on its route, that drive 32 to 60 pins
+each:
+
+::
+
+    probe: net14917, 1163 um routed, 233.1 fF of wire and 418.0 fF of pins, 4 buffers on its tree
+    probe: tree_buffer_0 at 1000.7 542.5 drives 35 pins
+    probe: tree_buffer_1 at 1045.3 588.0 drives 33 pins
+    probe: tree_buffer_2 at 1044.0 605.4 drives 32 pins
+    probe: tree_buffer_3 at 1108.8 664.2 drives 34 pins
+    ...
+    probe: 20 buffers on 6 nets
+
+Nothing was timed, legalized or routed after the buffers went in.
+
 What it decided
 ---------------
 
