@@ -71,7 +71,7 @@ sign-off use at every corner with a 10% derate.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-5's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-5 |
 | modes | func and shift | both timed at every corner | signoff-5 |
-| CI | about 20 minutes | 33 min 30 s, passed, with an empty HOME, beside route-11's detailed route (20 min 29 s on 38c2c80 beside a route) | `.ci/run` on d63adad |
+| CI | about 20 minutes | 25 min 42 s, passed, with an empty HOME, beside a two-thread probe (33 min 30 s on d63adad beside route-11's detailed route) | `.ci/run` on bc58f71 |
 
 The worst setup path of signoff-5 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
