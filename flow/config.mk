@@ -191,14 +191,16 @@ export REPAIR2_SETUP_MARGIN = 0.3
 # count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
-# the stage that the final database is filled from: mend2, the second round of the base's last fixes below,
-# which reads the mend, which reads the sizing stage, which reads the route stage.
+# the stage that the final database is filled from: resize, the sizing stage, which reads the route stage.
+# On route-11 the sizing stage's repair read setup +0.200 ns and hold +0.050 ns or more at every corner on
+# sign-off's parasitics before its route, with 3 slew buffers and no pin left over 1.4 ns (resize-5), so the
+# mend rounds below (mend, mend2), which read its final database, are kept as stages but left out.
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
 # repair-3's -0.591 (repair-4), and so is the antenna stage, whose incremental routes stalled on repair-5
 # (antenna-2, antenna-3)
-export FINAL_FROM = mend2
+export FINAL_FROM = resize
 # sizing stage on the routed database: the stage it reads, sign-off's parasitics of that stage's final
 # database, the setup margin in ns, the slew that drivers are sized for in ns, the buffer put beside a
 # driver that has no larger cell and still misses that slew, and the route after it (changed: the resized

@@ -733,3 +733,13 @@ says otherwise; utilization is the floorplan check's.
      - not routed
      - 117 resized, 2 SRAM clock buffers, 15 hold buffers, 3 slew buffers
      - resize-5.rst
+   * - eco-7
+     - 801f204 (checkout fc57385)
+     - production ECO stage with the clock wires kept (keep_clock) on route-11's final database, which is not signed off, to global routing; then a probe of the detailed route's pin access and first pass among the kept clock wires
+     - -1.052 before, -0.809 after, sign-off's parasitics and estimates for new wires
+     - -28.5 before and after
+     - +0.050 at ff with 60 ps
+     - 1,303 in the incremental global route before the old guides went back on 3,766 of 3,876 nets
+     - pin access without DRT-1231; 121,607 markers after the first pass, later passes not run
+     - 528 cells added, 1,536 resized, 804 moved; 286 upsized flops set back to their base size; 774 clock nets' wires unchanged after global routing
+     - eco-7.rst

@@ -49,17 +49,17 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new cells are legalized and placed again after routing, so the base's filler cells are removed and new ones added"
 
-# the base's instance count is taken from resize-4's final database, the latest routed base of the
-# present outline: 139,817 instances without fill (107,262 logic cells, 22,118 taps, 10,429 antenna
-# diodes, 8 SRAMs); 3% of it is 4,194 new instances and 2% is 2,796 moved cells. The mend stage adds a
-# few cells and diodes to it, so both bounds are restated once more from the signed-off base's count.
+# the base's instance count is taken from the final database of the sizing stage on route-11 (resize-6),
+# which the final database is filled from: 139,791 instances without fill (107,230 logic cells, 22,118
+# taps, 10,435 antenna diodes, 8 SRAMs); 3% of it is 4,193 new instances and 2% is 2,795 moved cells
+
 [[goal]]
 figure = "cells_added"
-max = 4194.0
+max = 4193.0
 
 [[goal]]
 figure = "cells_moved"
-max = 2796.0
+max = 2795.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
