@@ -27,21 +27,16 @@ base. The ports, pins, outline, SRAM placement, clock tree and logic are
 those of the base, so the two steppings have the same LEF pins, the same
 netlist function and the same clock structure.
 
-Neither stepping is signed off yet, and neither is built from the present
-RTL, whose AHB-Lite slave changed at commit 801f204. On the layout of the
-RTL before it, the engineering stepping's best recorded sign-off run is
-signoff-5 (``runs/mend-1.rst``), on the final database of the route
-(route-10), the sizing stage (resize-4) and the mend (mend-1): routing,
-DRC, LVS, antenna, setup (+0.0022 ns at ss), hold (+0.047 ns), clocks, IR
-drop, power and 19 other checks pass, and the electrical check misses on
-35 pins over the 1.5 ns slew limit, on the nets of buffers that the mend
-added. A second mend round (mend-2, ``runs/mend-2.rst``) sized the drivers
-of those nets and gave the longest one repeaters; on its final database
-signoff-6 fails setup by 1.670 ns on 70 endpoints and slew on 3 pins, on
-those repeaters. The production stepping has been run to global routing
-on signoff-5's database only (eco-5 and eco-6, ``runs/eco-5.rst``): no pin
-over 1.0 ns at any corner on its estimates, with 294 new and 918 moved
-cells. The figures that tell the two steppings apart are not yet measured.
+Neither stepping is signed off yet. The engineering stepping's latest
+whole sign-off run is signoff-7 (``runs/resize-6.rst``), on the final
+database of the route (route-11) and the sizing stage (resize-6) of the
+present RTL: routing, DRC, LVS, antenna, hold (+0.040 ns at ff),
+clocks, IR drop, power and the other checks pass, and setup misses by
+0.059 ns on one endpoint at ss, slew on 69 pins (up to 1.617 ns) and
+capacitance on 2 pins. The production stepping has been run to global
+routing on route-11's final database only (eco-7, ``runs/eco-7.rst``),
+with 528 new and 804 moved cells and the clock wires unchanged. The
+figures that tell the two steppings apart are not yet measured.
 The README's targets table and ``signoff/pending`` give the present state
 of each.
 
@@ -139,12 +134,12 @@ figures that rest on them. Use them so:
   the block's insertion delay but no uncertainty.
 - The clock arcs include each tree's insertion delay from the port: the
   chip's tree should arrive at ``trig_clk`` and ``fab_clk`` early by about
-  the block's mean register latency. On the flow's extraction of signoff-5's
-  build (the mend's final database), without derates, the ``trig_clk``
-  registers and SRAM clock pins are reached 2.51 to 3.13 ns after the port
-  at ss, 1.43 to 1.79 ns at tt and 0.98 to 1.24 ns at ff, and the
-  ``fab_clk`` registers 0.85 to 0.95, 0.49 to 0.56 and 0.34 to 0.39 ns (own
-  clock report).
+  the block's mean register latency. On the flow's extraction of signoff-7's
+  build (the sizing stage's final database), without derates, the
+  ``trig_clk`` registers are reached 2.46 to 3.35 ns after the port at ss,
+  1.42 to 1.90 ns at tt and 0.98 to 1.34 ns at ff, and the ``fab_clk``
+  registers 0.86 to 0.94, 0.50 to 0.55 and 0.34 to 0.38 ns (own clock
+  report).
 - The models are written without the inputs' driving cell, so the chip's
   own drivers are counted once.
 - The production stepping's models differ from the base's where the ECO
@@ -158,10 +153,12 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, joined from above on the block's
 met5 straps. On the functional workload of the testbench at tt_025C_1v80,
-sign-off (signoff-5) reads 111.8 mW: 49.7 mW in the SRAMs, 19.9 mW in the
-clock network, 29.3 mW in the registers, 12.9 mW in the other logic, and
-0.08 mW of leakage. The static drop is 0.030% on ``VDD`` (0.54 mV) and on
-``VSS`` (0.544 mV) with ideal supplies on all met5 straps, against the
+sign-off (signoff-7) reads 111.3 mW; the breakdown by group (signoff-5,
+on the previous RTL's layout, 111.8 mW in all) was 49.7 mW in the SRAMs,
+19.9 mW in the clock network, 29.3 mW in the registers, 12.9 mW in the
+other logic, and 0.08 mW of leakage. The static drop is 0.027% on ``VDD``
+(0.489 mV) and 0.030% on ``VSS`` (0.544 mV) with ideal supplies on all
+met5 straps, against the
 block's budget of 2.5%; the chip's own grid and bumps come on top.
 
 Rules for the integrator
@@ -217,16 +214,15 @@ Known limits and open items
 ---------------------------
 
 Every row of ``signoff/pending`` is an open item of the block. The rows
-hold the figures of the layout of the RTL before commit 801f204:
+hold the figures of signoff-7, on the sizing stage's final database of the
+present RTL:
 
-- setup at ss misses by 1.670 ns on 70 endpoints and slew on 3 pins on the
-  second mend round's database (signoff-6), on the repeaters of one long
-  net; the first round's database met setup (+0.0022 ns) and missed slew
-  on 35 pins (signoff-5);
-- the ``trig_clk`` tree reads 0.624 ns of skew and 2.508 to 3.132 ns of
-  insertion at ss on signoff-5's build (own clock report), against the
-  specification's 0.5 and 3.0 ns, and three SRAM clock pins 0.208 ns of
-  slew at tt on the flow's extraction, against 0.15 ns; sign-off's own
-  clock checks pass on it;
+- setup at ss misses by 0.059 ns on one endpoint, on the write base's tree
+  of placement buffers into bank 3, slew on 69 pins (up to 1.617 ns) and
+  capacitance on 2 pins, in both modes;
+- the ``trig_clk`` tree reads 0.892 ns of skew and 2.462 to 3.354 ns of
+  insertion at ss (own clock report), against the specification's 0.5 and
+  3.0 ns, and one SRAM clock pin 0.178 ns of slew at tt on the flow's
+  extraction, against 0.15 ns; sign-off's own clock checks pass on it;
 - the production stepping is not built on a signed-off base, and neither
   stepping is released.

@@ -194,7 +194,9 @@ export ANTENNA_ROUNDS = 3
 # the stage that the final database is filled from: resize, the sizing stage, which reads the route stage.
 # On route-11 the sizing stage's repair read setup +0.200 ns and hold +0.050 ns or more at every corner on
 # sign-off's parasitics before its route, with 3 slew buffers and no pin left over 1.4 ns (resize-5), so the
-# mend rounds below (mend, mend2), which read its final database, are kept as stages but left out.
+# mend rounds below (mend, mend2), which read its final database, are kept as stages but left out. On the
+# stage's final database (resize-6) signoff-7 read setup -0.059 ns on one endpoint at ss and 69 pins over
+# 1.5 ns, so the first mend round is the next run (FINAL_FROM = mend).
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against

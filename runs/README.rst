@@ -733,6 +733,16 @@ says otherwise; utilization is the floorplan check's.
      - not routed
      - 117 resized, 2 SRAM clock buffers, 15 hold buffers, 3 slew buffers
      - resize-5.rst
+   * - resize-6, signoff-7
+     - 801f204 (checkout fc57385; signoff-7 at 9d1acb1)
+     - the sizing stage on route-11 to its end (repair as resize-5, the die routed again along kept global routes, two antenna rounds), 15,403 s; filled into the final database; signoff-7 (whole run, recorded) on it
+     - +0.200 before the stage's route, on the route's parasitics; -0.059 at sign-off, 1 endpoint
+     - -0.059 at sign-off
+     - +0.050 before the route (ff); +0.040 at sign-off
+     -
+     - 0 markers after pass 32; antenna rounds 169 and 10 nets, none left; drc, lvs, routing, antenna and clocks pass; electrical misses (69 slew pins, 2 capacitance pins)
+     - 139,791 instances without fill; 45.7% utilization
+     - resize-6.rst
    * - eco-7
      - 801f204 (checkout fc57385)
      - production ECO stage with the clock wires kept (keep_clock) on route-11's final database, which is not signed off, to global routing; then a probe of the detailed route's pin access and first pass among the kept clock wires

@@ -15,6 +15,20 @@ is low, because every term feeding it is gated by flops that the reset holds
 for at least two ``trig_clk`` edges. The ABANDONED counter shares that reset,
 so no output can differ unless a reset passes without any clock edge.
 
+signoff-7 (``signoff run signoff/welland_tf.toml -j 8 --record`` on the
+build of commit 9d1acb1, RTL 801f204) passed ``mutants`` with one survivor
+in the draw over all modules: mutant 6, ``u_fab_reset.rst_n`` stuck at 1 in
+``rst_n | scan_mode`` (rtl/reset_sync.sv), so that the fabric side's
+synchronized reset never asserts. Since 801f204 that reset holds only the
+AHB-Lite slave's ``trig_up`` flop (the bus state takes ``fab_rst_n``
+itself), which then follows ``trig_rst_n`` through the fabric reset instead
+of reading 1. The bus state is idle throughout the fabric reset and for
+the first edge after it, and in idle ``trig_up`` is not read, so the two
+differ only where the trigger reset falls within the synchronizer's two
+release edges during an access made at the second edge after the fabric
+release. No bench test makes that access, and the argument has not been
+proved; the survivor stands open.
+
 The survivors of the earlier draw on RTL 5d66b0b now have tests:
 
 .. list-table::

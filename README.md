@@ -8,92 +8,78 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/route-11-layout.png)
+![routed layout](runs/resize-6-layout.png)
 
-The picture is route-11's routed database, on the RTL of commit 801f204.
-The final database that signoff-5 signed off in part, of the RTL before
-it, is in `runs/mend-1-layout.png`: route-10, then the sizing stage with the old global
-routes kept on the nets it routes again (resize-4), then the mend. The
-SRAMs sit in two rows of four, the north row mirrored so that every read
-port faces the central band that holds the fit core. Earlier pictures are
-in `runs/` (resize-4, resize-3, repair-7, route-9, place-18).
+The picture is the final database of the chain route-11 and resize-6 on
+the RTL of commit 801f204 (`runs/resize-6.rst`). The SRAMs sit in two rows
+of four, the north row mirrored so that every read port faces the central
+band that holds the fit core. Earlier pictures are in `runs/` (route-11,
+mend-2, mend-1, resize-4, resize-3, repair-7, route-9, place-18).
 
 ## Targets
 
-The design is not signed off. Commit 801f204 changed the RTL: the AHB-Lite
-slave's bus state now leaves reset with `fab_rst_n` itself, because an
-access in the first cycle after a fabric reset was answered OKAY without
-being performed. The layout is therefore being built again from that RTL,
-and no sign-off run has been made on it yet. On it the chain has reached
-the routed database of route-11 (`runs/route-11.rst`: no router marker
-after pass 22, 3 h 50 min from an empty build) and a look at the sizing
-stage's repair before its route (resize-5, `runs/resize-5.rst`: setup
-+0.200 ns and hold +0.050 ns or more at every corner on sign-off's
-parasitics, with 15 hold buffers and 3 slew buffers); the sizing stage's
-route and everything after it are not yet run.
-
-The table keeps the figures of the last whole sign-off runs, which were
-made on the layout of the RTL before that change. signoff-5 (`signoff run
-signoff/welland_tf.toml -j 8 --record`, `runs/signoff.csv`) ran at commit
-24bfd2c on the final database of route-10 (`runs/route-10.rst`), the
-sizing stage resize-4 (`runs/resize-4.rst`) and the mend stage mend-1
-(`runs/mend-1.rst`). Its verdict is SIGNOFF FAIL: 27 checks pass, `drc`,
-`lvs`, `routing`, `antenna`, `clocks`, `rtl`, `gatesim`, `power`, `ir` and
-`goals` among them, and `electrical` misses. Setup and hold are met at
-every corner (+0.0022 ns and +0.047 ns). signoff-6 (`runs/mend-2.rst`, at
-commit 4502ea8 on the second mend round's final database) is SIGNOFF FAIL
-as well: 27 checks pass, and setup misses by 1.670 ns on 70 endpoints and
-slew on 3 pins, on the repeaters that the round put on one long net on
-placement estimates. Figures marked "an estimate (SRAM)" rest on the SRAM
-macro's typical-only Liberty model (TT, 1.8 V, 25 C), which the flow and
-sign-off use at every corner with a 10% derate.
+The design is not signed off. The figures below come from signoff-7
+(`signoff run signoff/welland_tf.toml -j 8 --record`, `runs/signoff.csv`)
+on the build of commit 9d1acb1: route-11 (`runs/route-11.rst`) and the
+sizing stage resize-6 (`runs/resize-6.rst`), filled into `build/final`,
+with the own checks on the same build. Its verdict is SIGNOFF OPEN (27 checks pass; `slack` and `electrical` are open):
+setup misses by 0.059 ns on one endpoint at ss, slew by up to 0.117 ns on
+69 pins and capacitance on 2 pins, each in both modes, and every other
+check passes. These misses stand as rows in `signoff/pending`. Figures
+marked "an estimate (SRAM)" rest on the SRAM macro's typical-only Liberty
+model (TT, 1.8 V, 25 C), which the flow and sign-off use at every corner
+with a 10% derate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | +0.0022 ns (g_lane[0] z_hi_r5[3] to kept_zz[18]), an estimate (SRAM) | signoff-5 |
-| hold, every corner, 40 ps | slack >= 0 | +0.047 ns, an estimate (SRAM) | signoff-5 |
-| detailed routing, DRC, LVS | clean | no router marker (pass 27, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-1, signoff-5 |
-| antenna | none | none (`antenna` passes) | signoff-5 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | 35 pins over 1.5 ns (worst 2.359 ns), 1 pin over its capacitance limit (129.5 fF against 81.49 fF), all on nets that the mend's repair buffered on placement estimates or that span banks 0, 1 and 5 (missed; signoff-6: 3 pins, worst 1.983 ns, and 1 capacitance pin) | signoff-5, signoff-6 |
-| clock pin slew at tt | 0.15 ns | `clocks` passes; the own clock report reads 0.208 ns at u_bank_6's SRAM clk0 on the flow's extraction (3 pins) | signoff-5, own clock report |
-| port skew | 0.5 ns | 0.205 ns (`clocks` passes) | signoff-5 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.624 ns and 2.508 to 3.132 ns (missed); fab_clk 0.101 ns and up to 0.954 ns | own clock report on signoff-5's build |
-| bank output register to its dout1 pin | at most 100 um | 45.8 um | floorplan check on signoff-5's build |
-| hold buffers | under 8% of cell area | 0.10% | own check on signoff-5's build |
-| static IR drop | 2.5% | 0.03% (`ir` passes) | signoff-5 |
-| power | | 111.8 mW | signoff-5 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-5 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`) | signoff-5 |
-| RTL against the routed netlist | rtl check passes | passes, 131 of 131 outputs proved equal | signoff-5 |
-| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-5's build |
-| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-5's build |
-| cell count | at most 200,000 synthesized | 103,888 | signoff-5 |
-| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-5's build |
-| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | signoff-5 |
-| modes | func and shift | both timed at every corner | signoff-5 |
-| CI | about 20 minutes | 25 min 42 s, passed, with an empty HOME, beside a two-thread probe (33 min 30 s on d63adad beside route-11's detailed route) | `.ci/run` on bc58f71 |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -0.059 ns on 1 of 17,393 endpoints (u_ingest/wr_base[1] to u_bank_3/drop_full), an estimate (SRAM); missed | signoff-7 |
+| hold, every corner, 40 ps | slack >= 0 | +0.040 ns (ff), +0.061 (tt), +0.210 (ss), an estimate (SRAM) | signoff-7 |
+| detailed routing, DRC, LVS | clean | no router marker (pass 32, and after each antenna round); `routing`, `drc` and `lvs` pass | resize-6, signoff-7 |
+| antenna | none | none (`antenna` passes) | signoff-7 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | 69 pins over 1.5 ns (worst u_xbar/place13673/A at 1.617 ns), 2 pins over their capacitance limits (worst 208.9 fF against 198.7 fF); missed | signoff-7 |
+| clock pin slew at tt | 0.15 ns | 136 ps (`clocks` passes); the own clock report reads 0.178 ns at u_bank_2's SRAM clk0 on the flow's extraction (1 pin) | signoff-7, own clock report |
+| port skew | 0.5 ns | 0.140 ns (`clocks` passes) | signoff-7 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.892 ns and 2.462 to 3.354 ns (missed); fab_clk 0.084 ns and up to 0.940 ns | own clock report on signoff-7's build |
+| bank output register to its dout1 pin | at most 100 um | 34.6 um | floorplan check on signoff-7's build |
+| hold buffers | under 8% of cell area | 0.12% | own check on signoff-7's build |
+| static IR drop | 2.5% | 0.030% on VSS, 0.027% on VDD (`ir` passes) | signoff-7 |
+| power | | 111.3 mW on the workload at tt | signoff-7 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`); one survivor in the draw over all modules (`runs/mutants.rst`) | signoff-7 |
+| RTL against the routed netlist | rtl check passes | passes; 25 of 26,042 compare points rest on 20,000 random cycles | signoff-7 |
+| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-7's build |
+| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-7's build |
+| cell count | at most 200,000 synthesized | 103,897 | route-11 |
+| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.7%, band 52.5% | floorplan check on signoff-7's build |
+| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | floorplan check on signoff-7's build |
+| modes | func and shift | both timed at every corner | signoff-7 |
+| CI | about 20 minutes | 37 min 47 s, passed, with an empty HOME, beside signoff-7 and the own checks (25 min 42 s on bc58f71 beside a two-thread probe) | `.ci/run` on 9d1acb1 |
 
-The worst setup path of signoff-5 (excerpt of the run's
+The worst setup path of signoff-7 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
 
 ```
-Startpoint: g_lane[0].u_lane/z_hi_r5[3]$_SDFF_PN1_
-Endpoint: g_lane[0].u_lane/kept_zz[18]$_DFFE_PP_
-     2   13.2492    0.1304    0.6944    3.8435 v g_lane[0].u_lane/z_hi_r5[3]$_SDFF_PN1_/Q (sky130_fd_sc_hd__sdfxtp_1)
-     ... 44 cells in g_lane[0].u_lane ...
-                    0.2398    0.0001   14.0070 ^ g_lane[0].u_lane/kept_zz[18]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
-                                       14.0070   data arrival time
-                                       14.0092   data required time
-                                        0.0022   slack (MET)
+Startpoint: u_ingest/wr_base[1]$_DFF_P_
+Endpoint: u_bank_3/drop_full$_DFF_PN0_
+     4  222.1335    0.9771    1.4604    4.5641 ^ u_ingest/wr_base[1]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+     8  382.5545    0.5860    0.6732    5.2373 ^ place13184/X (sky130_fd_sc_hd__buf_12)
+    36  206.1900    0.8915    1.6528    6.8901 ^ u_bank_3/place13183/X (sky130_fd_sc_hd__buf_4)
+     9   98.5290    0.7480    1.1681    8.0583 ^ u_bank_3/place13182/X (sky130_fd_sc_hd__buf_2)
+     ... 18 cells in u_bank_3 ...
+                    0.5766    0.0066   14.0594 ^ u_bank_3/drop_full$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrbp_1)
+                                       14.0594   data arrival time
+                                       14.0003   data required time
+                                       -0.0591   slack (VIOLATED)
 ```
 
-Setup went from -4.403 ns (signoff-4, resize-3) to -0.0035 ns with the
-sizing stage's global routes kept (resize-4), and to +0.0022 ns after the
-mend. The slew misses that are left sit on two nets that the mend's
-`repair_design` buffered with placement estimates: a clkbuf_1 in u_xbar
-that drives two pins 350 um away (129.5 fF, 2.359 ns), and the buffer
-after place13405 (from u_ingest/wr_base[0]) whose net still spans banks
-0, 1 and 5 (20 pins at up to 1.84 ns).
+The sizing stage's repair had read +0.200 ns on the route's parasitics
+before its own route of the die; on its final database the worst endpoint
+reads 0.259 ns below that, on the write base's tree of placement buffers
+into bank 3. The earlier
+layouts, of the RTL before 801f204, are recorded in `runs/`: signoff-5
+(route-10, resize-4 and mend-1) missed only `electrical`, with setup met by
++0.0022 ns, and signoff-6 (the second mend round) missed setup by 1.670 ns
+and slew on 3 pins.
 
 ## Status
 
@@ -120,56 +106,48 @@ vectors, the full-size RTL, the testbench with coverage and mutants in CI,
 constraints for both modes, scan stitching, the bank output registers at
 their dout1 pins, global routing without overflow with capacity kept back
 on every layer, detailed routing with no marker that passes sign-off's
-`routing`, `drc` and `lvs` (route-7 and repair-3 on older RTL; `routing`
-and `lvs` on resize-3 and the mend's database as well), antenna repair to
-no antenna net, setup and hold at every corner on the routed and extracted
-database, and sign-off's clock checks (signoff-5, on the previous RTL),
-the rtl check on the routed netlist, utilization on the routed database
-(45.8%), the production ECO's configuration, constraints, macro check and
-stage, the own checks, each seen to fail on a bad input, and the CI check
-of the placed design's scan chains (count, clocks, balance, chain ends and
-order against the netlist).
+`routing`, `drc` and `lvs`, antenna repair to no antenna net, hold at every
+corner on the routed and extracted database, sign-off's clock checks, the
+rtl check on the routed netlist and utilization on the routed database
+(45.7%), all in signoff-7 on the present RTL; the production ECO's
+configuration, constraints, macro check and stage, the own checks, each
+seen to fail on a bad input, and the CI check of the placed design's scan
+chains (count, clocks, balance, chain ends and order against the netlist).
 
 Open:
-- a routed base of the present RTL that passes sign-off. The chain is
-  built to route-11, and the sizing stage's repair on it (resize-5) meets
-  setup and hold on sign-off's parasitics before its route; `make resize`
-  to its end, sign-off's slack, electrical and clock checks on its final
-  database, and then either the mend rounds or the final database from the
-  sizing stage, are the next runs.
-  From an empty build the chain takes 2 h 35 min (route-10) to 3 h 50 min
-  (route-11) to the route, 2 h 30 min for the sizing stage,
-  and 2 h 50 min for each mend round, each of which routes the whole die in
-  detail again;
-- on the previous RTL's layout, signoff-5 on the chain route-10, resize-4
-  and mend-1 missed only `electrical`: 35 slew pins and one capacitance
-  pin on nets that the mend's `repair_design` buffered on placement
-  estimates. The second mend round (`runs/mend-2.rst`) sized the drivers
-  of those nets and gave the one net whose buf_16 driver has no larger size
-  repeaters on a Steiner estimate, and signoff-6 then read setup -1.670 ns
-  through them. The sizing stage and the mend rounds now put buffers on
-  such a net's detailed wires (`flow/tree_buffers.tcl`), which has run only
-  on a small routed test design outside the project;
-- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.624 ns and
-  up to 3.132 ns on signoff-5's build (own clock report), where sign-off's
-  `clocks` passes. On route-11 the sizing stage's timer reads the sinks at
-  2.605 to 3.586 ns at ss with the 5% derate (about 3.42 ns at the latest
-  without it), and its balance found no cell that brings the latest leaf
-  buffers within its target;
-- the production ECO waits for a signed-off base. It now keeps the base's
+- a routed base of the present RTL that passes sign-off. signoff-7 on
+  resize-6's final database misses setup at ss by 0.059 ns on one endpoint,
+  slew on 69 pins (up to 1.617 ns) and capacitance on 2 pins, in both
+  modes. The next run is the mend round (`make mend`, about 2 h 50 min,
+  with FINAL_FROM = mend), which sizes those drivers and the setup path on
+  sign-off's parasitics of this database and routes the die again; the
+  final database is still filled from the sizing stage (FINAL_FROM =
+  resize). From an empty build the chain takes 2 h 35 min (route-10) to
+  3 h 50 min (route-11) to the route and 4 h 17 min for the sizing stage
+  (resize-6);
+- the survivor of signoff-7's mutant draw (mutant 6, the fabric reset
+  synchronizer's input stuck at 1) has no test; `runs/mutants.rst` gives
+  the argument why it changes an output only where a trigger reset falls
+  within the first access after a fabric reset, which is not proved;
+- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.892 ns and
+  up to 3.354 ns on signoff-7's build (own clock report), where sign-off's
+  `clocks` passes; the sizing stage's clock balance found no cell that
+  brings the latest leaf buffers within its target. One SRAM clock pin
+  reads 0.178 ns of slew at tt on the flow's extraction against 0.15 ns;
+- the production ECO waits for a signed-off base. It keeps the base's
   clock wires (`ECO_REROUTE = keep_clock`): it records every clock tree
   net's wire, routes the other nets again around them, and stops if any
-  clock net differs; this has run on a small routed test design only.
-  Looks up to global routing on signoff-5's database (eco-5, eco-6,
-  `runs/eco-5.rst`) with slew repaired by sizing, repeaters and buffers
-  beside the drivers left no pin over 1.0 ns at any corner on their
-  estimates, with 294 new cells (0.21%) and 918 moved (0.65%), within the
-  bounds of 3% and 2%; hold holds 60 ps. Neither configuration has
-  SIGNOFF PASS, the hand-off views of the production stepping are not
-  made, and no release is made.
+  clock net differs. On route-11's final database (eco-7,
+  `runs/eco-7.rst`) it reached global routing with 528 new cells (0.38%)
+  and 804 moved (0.58%), within the bounds of 3% and 2%, and the 774
+  clock nets' wires unchanged; its detailed route among the kept clock
+  wires passed pin access, and its later passes were not run. The
+  configuration has no SIGNOFF PASS, the hand-off views of the production
+  stepping are not made, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`, one row for
-each failing item of signoff-6, with its figures.
+each failing item of signoff-7, with its figures; the `clock_report` row
+is the own clock report's.
 
 ## Use
 
