@@ -22,10 +22,12 @@ The design is not signed off. The figures below come from signoff-7
 (`signoff run signoff/welland_tf.toml -j 8 --record`, `runs/signoff.csv`)
 on the build of commit 9d1acb1: route-11 (`runs/route-11.rst`) and the
 sizing stage resize-6 (`runs/resize-6.rst`), filled into `build/final`,
-with the own checks on the same build. Its verdict is SIGNOFF OPEN (27 checks pass; `slack` and `electrical` are open):
-setup misses by 0.059 ns on one endpoint at ss, slew by up to 0.117 ns on
-69 pins and capacitance on 2 pins, each in both modes, and every other
-check passes. These misses stand as rows in `signoff/pending`. Figures
+with the own checks on the same build. Its verdict is SIGNOFF OPEN: 27
+checks pass, and `slack` and `electrical` are open, where setup misses by
+0.059 ns on one endpoint at ss, slew by up to 0.117 ns on 69 pins and
+capacitance on 2 pins, each in both modes. Of the own checks, the clock
+report misses trig_clk skew and insertion. These misses stand as rows in
+`signoff/pending`. Figures
 marked "an estimate (SRAM)" rest on the SRAM macro's typical-only Liberty
 model (TT, 1.8 V, 25 C), which the flow and sign-off use at every corner
 with a 10% derate.
