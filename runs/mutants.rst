@@ -22,12 +22,15 @@ in the draw over all modules: mutant 6, ``u_fab_reset.rst_n`` stuck at 1 in
 synchronized reset never asserts. Since 801f204 that reset holds only the
 AHB-Lite slave's ``trig_up`` flop (the bus state takes ``fab_rst_n``
 itself), which then follows ``trig_rst_n`` through the fabric reset instead
-of reading 1. The bus state is idle throughout the fabric reset and for
-the first edge after it, and in idle ``trig_up`` is not read, so the two
-differ only where the trigger reset falls within the synchronizer's two
-release edges during an access made at the second edge after the fabric
-release. No bench test makes that access, and the argument has not been
-proved; the survivor stands open.
+of reading 1. The bus state is idle throughout the fabric reset and at
+the first edge after it, and in idle ``trig_up`` is not read. The
+synchronizer releases after the second edge, so an access whose address
+phase that edge samples is the only one that can read a held ``trig_up``
+at the third edge; but at the second edge the address decode refuses the
+access where ``trig_rst_n`` is low (ERROR, which does not read
+``trig_up``), and where it is high the mutant's ``trig_up`` loads 1 as
+well. By this reading no output differs, as for mutant 27. The argument
+has not been proved by a tool; if it holds, no bench test can tell the two apart.
 
 The survivors of the earlier draw on RTL 5d66b0b now have tests:
 

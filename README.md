@@ -128,9 +128,10 @@ Open:
   3 h 50 min (route-11) to the route and 4 h 17 min for the sizing stage
   (resize-6);
 - the survivor of signoff-7's mutant draw (mutant 6, the fabric reset
-  synchronizer's input stuck at 1) has no test; `runs/mutants.rst` gives
-  the argument why it changes an output only where a trigger reset falls
-  within the first access after a fabric reset, which is not proved;
+  synchronizer's input stuck at 1) has no test; `runs/mutants.rst` argues
+  that it changes no output, since 801f204 that reset holds only a
+  flop that the slave does not read in the cycles where the two differ.
+  The argument is not proved by a tool;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.892 ns and
   up to 3.354 ns on signoff-7's build (own clock report), where sign-off's
   `clocks` passes; the sizing stage's clock balance found no cell that
