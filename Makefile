@@ -189,7 +189,8 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/stamps/route
 # a routed stage's database filled as a final database in a folder of its own, and sign-off's extraction of
 # it, one SPEF a corner, for the next repair round: $(1) the folder, $(2) the stage, $(3) the SPEF folder
 define extracted_stage
-$(1)/$$(DESIGN_NAME).odb: $$(BUILD)/$(2).odb flow/final.tcl flow/rename_nets.tcl
+$$(eval $$(call stamp,final_$(2),flow/final.tcl flow/rename_nets.tcl constraints/func.sdc,FILL_CELLS DECAP_CELLS RCX_RULES CORNERS))
+$(1)/$$(DESIGN_NAME).odb: $$(BUILD)/$(2).odb $$(BUILD)/stamps/final_$(2)
 	mkdir -p $$(@D)
 	FINAL=$(1) FINAL_FROM=$(2) $$(OPENROAD) flow/final.tcl 2>&1 | tee $$(BUILD)/logs/final_$(2).log
 
@@ -276,9 +277,13 @@ $$(BUILD)/$(1).odb: $$(BUILD)/$(2).odb $$(BUILD)/stamps/$(1) $(3)/ss_100C_1v60.s
 	  ECO_SETUP=sizing $(5) \
 	  CORNERS="$$(ECO_CORNERS)" NUM_CORES=$$(ROUTE_THREADS) $$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $$(BUILD)/logs/$(1).log
 endef
-MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SETUP_MARGIN MEND_SLEW_MARGIN MEND_CAP_MARGIN
+MEND_VARS = $(ECO_COMMON_VARS) MEND_SPEF_DIR MEND_REROUTE MEND_SLEW_REPAIR MEND_SETUP_MARGIN MEND_SLEW_TARGET \
+  MEND_SPLIT_SLEW MEND_SPLIT_LENGTH MEND_SPLIT MEND_SPLIT_CAP MEND_SLEW_MARGIN MEND_CAP_MARGIN ECO_SPLIT_WEAK \
+  ECO_SLEW_BUFFER
 $(eval $(call mend_stage,mend,resize,$(MEND_SPEF_DIR),$(MEND_VARS),ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) \
-  ECO_SLEW_REPAIR=design ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN)))
+  ECO_SLEW_REPAIR=$(MEND_SLEW_REPAIR) ECO_SLEW_MARGIN=$(MEND_SLEW_MARGIN) ECO_CAP_MARGIN=$(MEND_CAP_MARGIN) \
+  ECO_SLEW_TARGET=$(MEND_SLEW_TARGET) ECO_SPLIT_SLEW=$(MEND_SPLIT_SLEW) ECO_SPLIT_LENGTH=$(MEND_SPLIT_LENGTH) \
+  ECO_SPLIT=$(MEND_SPLIT) ECO_SPLIT_CAP=$(MEND_SPLIT_CAP)))
 
 # second round: the mend's routed database, filled and extracted by sign-off in a folder of its own, mended
 # again with drivers upsized and no buffer added (MEND2_* in flow/config.mk)

@@ -191,18 +191,17 @@ export REPAIR2_SETUP_MARGIN = 0.3
 # count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
-# the stage that the final database is filled from: resize, the sizing stage, which reads the route stage.
-# On route-11 the sizing stage's repair read setup +0.200 ns and hold +0.050 ns or more at every corner on
-# sign-off's parasitics before its route, with 3 slew buffers and no pin left over 1.4 ns (resize-5), so the
-# mend rounds below (mend, mend2), which read its final database, are kept as stages but left out. On the
-# stage's final database (resize-6) signoff-7 read setup -0.059 ns on one endpoint at ss and 69 pins over
-# 1.5 ns, so the first mend round is the next run (FINAL_FROM = mend).
+# the stage that the final database is filled from: mend, the base's last fixes (below) on the sizing
+# stage's routed database. On route-11 the sizing stage's repair read setup +0.200 ns and hold +0.050 ns or
+# more at every corner on sign-off's parasitics before its route (resize-5); on its final database
+# (resize-6) signoff-7 read setup -0.059 ns on one endpoint at ss and 69 pins over 1.5 ns. The second mend
+# round (mend2) is kept as a stage but left out.
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
 # repair-3's -0.591 (repair-4), and so is the antenna stage, whose incremental routes stalled on repair-5
 # (antenna-2, antenna-3)
-export FINAL_FROM = resize
+export FINAL_FROM = mend
 # sizing stage on the routed database: the stage it reads, sign-off's parasitics of that stage's final
 # database, the setup margin in ns, the slew that drivers are sized for in ns, the buffer put beside a
 # driver that has no larger cell and still misses that slew, and the route after it (changed: the resized
@@ -230,21 +229,30 @@ export RESIZE_SPLIT_CAP = 200
 export RESIZE_GUIDE_REACH = 6.9
 export RESIZE_STOP ?=
 # the base's last fixes on the sizing stage's routed database (flow/eco.tcl with ECO_OUTPUT = mend): slew,
-# hold and setup at every corner on sign-off's parasitics of that stage's final database, with the base's
-# constraints. On resize-4's routed database sign-off read setup -0.008 ns on one endpoint, where the sizing
-# had read +0.090 ns before its route, and 21 pins over 1.5 ns on one net, whose buf_16 driver reaches
-# loads 650 um apart. Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), and slew and
-# capacitance by repair_design to MEND_SLEW_MARGIN and MEND_CAP_MARGIN (%) below their limits; at the
-# 20% of the other stages the repair took 213 nets on that database for one that sign-off flags. This keeps
-# the change to a few nets. The die is then routed again in detail along its kept global routes (guides):
-# routed among the kept wires of all others (changed), the 123 nets of mend-1's first try left 1,353
-# markers that did not fall from pass 12 to pass 64, as the incremental routes of the antenna stage did
-# (antenna-2, antenna-3)
+# capacitance, hold and setup at every corner on sign-off's parasitics of that stage's final database, with
+# the base's constraints. MEND_SLEW_REPAIR is upsize: the driver of each net over MEND_SLEW_TARGET (ns) or
+# over its capacitance limit takes the next larger size and no buffer is added, so that every net keeps
+# its extracted wires; a net whose driver has no larger cell is split on its detailed wires, as in the
+# second round below. On resize-6's final database signoff-7 read 69 pins over 1.5 ns and 2 pins over
+# their capacitance limit on four nets, whose drivers (sdfxtp_2, buf_2, buf_2 and buf_6) all have a
+# larger cell. With design, repair_design buffers to MEND_SLEW_MARGIN and MEND_CAP_MARGIN (%) below the
+# limits: on mend-1 its buffers, sized on placement estimates, left 35 pins over 1.5 ns at sign-off
+# (signoff-5). Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), the second round's 0.1 ns,
+# since mend-1's route moved the worst endpoint by 0.07 ns. The die is then routed again in detail along
+# its kept global routes (guides): routed among the kept wires of all others (changed), the 123 nets of
+# mend-1's first try left 1,353 markers that did not fall from pass 12 to pass 64, as the incremental
+# routes of the antenna stage did (antenna-2, antenna-3)
 export MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_resize/parasitics
 # the mend routes the clock nets again too (guides), as the sizing stage does after its clock buffers;
 # keep_clock, the production ECO's, has not been run on this die
 export MEND_REROUTE = guides
-export MEND_SETUP_MARGIN = 0.05
+export MEND_SLEW_REPAIR = upsize
+export MEND_SETUP_MARGIN = $(MEND2_SETUP_MARGIN)
+export MEND_SLEW_TARGET = $(MEND2_SLEW_TARGET)
+export MEND_SPLIT_SLEW = $(MEND2_SPLIT_SLEW)
+export MEND_SPLIT_LENGTH = $(MEND2_SPLIT_LENGTH)
+export MEND_SPLIT = $(MEND2_SPLIT)
+export MEND_SPLIT_CAP = $(MEND2_SPLIT_CAP)
 export MEND_SLEW_MARGIN = 5
 export MEND_CAP_MARGIN = 5
 # second round on sign-off's parasitics of the mend's final database (flow/eco.tcl with ECO_OUTPUT = mend2).
