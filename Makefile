@@ -141,14 +141,27 @@ clean:
 SIGNOFF_CONFIG = signoff/welland_tf.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test model-test bench-check early ci
+.PHONY: test model-test bench-check mutant-proof early ci
 model-test:
 	python3 -m unittest discover -s model -t . -v
 
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-test: model-test bench-check
+# proof that signoff-7's surviving mutant 6 changes no output of the AHB-Lite slave (tb/mutant6_equiv.sv): the
+# proof and its cover must pass, and the same proof without the master's reset must fail
+MUTANT_PROOF = $(BUILD)/mutant6_equiv
+mutant-proof:
+	rm -rf $(MUTANT_PROOF) && mkdir -p $(MUTANT_PROOF)
+	cd tb && for task in prove cover free_master; do \
+	  sby -f -d $(MUTANT_PROOF)/$$task mutant6_equiv.sby $$task > $(MUTANT_PROOF)/$$task.log 2>&1; \
+	  echo $$? > $(MUTANT_PROOF)/$$task.rc; done
+	@echo "mutant 6 proof: prove rc $$(cat $(MUTANT_PROOF)/prove.rc) (0 is a proof), cover rc" \
+	  "$$(cat $(MUTANT_PROOF)/cover.rc) (0 is reached), free_master rc $$(cat $(MUTANT_PROOF)/free_master.rc)" \
+	  "(2 is a counterexample)"
+	test "$$(cat $(MUTANT_PROOF)/prove.rc $(MUTANT_PROOF)/cover.rc $(MUTANT_PROOF)/free_master.rc)" = "$$(printf '0\n0\n2')"
+
+test: model-test bench-check mutant-proof
 
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place.odb --out $(BUILD)/signoff_early

@@ -29,8 +29,23 @@ phase that edge samples is the only one that can read a held ``trig_up``
 at the third edge; but at the second edge the address decode refuses the
 access where ``trig_rst_n`` is low (ERROR, which does not read
 ``trig_up``), and where it is high the mutant's ``trig_up`` loads 1 as
-well. By this reading no output differs, as for mutant 27. The argument
-has not been proved by a tool; if it holds, no bench test can tell the two apart.
+well. By this reading no output differs, as for mutant 27.
+
+``make mutant-proof`` proves it (``tb/mutant6_equiv.sv``,
+``tb/mutant6_equiv.sby``): two copies of ``reset_sync`` and ``ahb_slave``
+share every input, the mutant's synchronizer has its ``rst_n`` tied to 1,
+and every output of the slave is asserted equal in both. From a fabric
+reset, with the registers that have no reset starting equal, and under the
+assumption that the master starts no transfer at the first edge after the
+release (the integration notes hold it in reset with ``fab_rst_n``),
+SymbiYosys's ``abc pdr`` proves the assertions for every input sequence
+(task ``prove``). The cover task reaches a register access that completes
+with OKAY after the reset, so the assumptions leave the bus working; the
+same proof without the master's assumption (task ``free_master``) fails at
+step 5 on ``ahb_hreadyout`` and ``ahb_hresp``: a transfer sampled at the
+first edge reads the held ``trig_up`` where the mutant's has loaded a low
+``trig_rst_n``. So no test of the bench, whose master follows the
+integration notes, can tell the mutant from the design.
 
 The survivors of the earlier draw on RTL 5d66b0b now have tests:
 

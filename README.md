@@ -47,7 +47,7 @@ with a 10% derate.
 | static IR drop | 2.5% | 0.030% on VSS, 0.027% on VDD (`ir` passes) | signoff-7 |
 | power | | 111.3 mW on the workload at tt | signoff-7 |
 | seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-7 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`); one survivor in the draw over all modules (`runs/mutants.rst`) | signoff-7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`); one survivor in the draw over all modules, proved to change no output where the master leaves reset with `fab_rst_n` (`make mutant-proof`, `runs/mutants.rst`) | signoff-7 |
 | RTL against the routed netlist | rtl check passes | passes; 25 of 26,042 compare points rest on 20,000 random cycles | signoff-7 |
 | scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-7's build |
 | four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-7's build |
@@ -113,8 +113,12 @@ corner on the routed and extracted database, sign-off's clock checks, the
 rtl check on the routed netlist and utilization on the routed database
 (45.7%), all in signoff-7 on the present RTL; the production ECO's
 configuration, constraints, macro check and stage, the own checks, each
-seen to fail on a bad input, and the CI check of the placed design's scan
-chains (count, clocks, balance, chain ends and order against the netlist).
+seen to fail on a bad input, the CI check of the placed design's scan
+chains (count, clocks, balance, chain ends and order against the netlist),
+and the proof that the survivor of signoff-7's mutant draw (mutant 6, the
+fabric reset synchronizer's input stuck at 1) changes no output of the
+AHB-Lite slave where the master leaves reset with `fab_rst_n`
+(`make mutant-proof`, `runs/mutants.rst`).
 
 Open:
 - a routed base of the present RTL that passes sign-off. signoff-7 on
@@ -127,11 +131,6 @@ Open:
   resize). From an empty build the chain takes 2 h 35 min (route-10) to
   3 h 50 min (route-11) to the route and 4 h 17 min for the sizing stage
   (resize-6);
-- the survivor of signoff-7's mutant draw (mutant 6, the fabric reset
-  synchronizer's input stuck at 1) has no test; `runs/mutants.rst` argues
-  that it changes no output, since 801f204 that reset holds only a
-  flop that the slave does not read in the cycles where the two differ.
-  The argument is not proved by a tool;
 - trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.892 ns and
   up to 3.354 ns on signoff-7's build (own clock report), where sign-off's
   `clocks` passes; the sizing stage's clock balance found no cell that
@@ -158,8 +157,10 @@ The test command, which CI runs beside the flow through placement:
 
     make test
 
-`make test` runs the model's self-test and `signoff run --only
-lock,design,bench,coverage,mutants` (about five minutes on four threads).
+`make test` runs the model's self-test, `signoff run --only
+lock,design,bench,coverage,mutants` (about five minutes on four threads)
+and `make mutant-proof`, the proof that mutant 6 of signoff-7's draw
+changes no output (`runs/mutants.rst`; a few seconds).
 
 The flow's stages each save a database under `build/flow`, and each stage
 is rebuilt when the content of its scripts or settings changes:
@@ -172,8 +173,8 @@ is rebuilt when the content of its scripts or settings changes:
 | `make repair2` | a second repair round, routed again along kept global routes (not in the chain to the final database; last run as repair-4 at commit 4afb144) |
 | `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database; last run as antenna-3 at commit 8fcedf0) |
 | `make resize` | setup mended by sizing alone and hold by buffers on sign-off's parasitics of the route stage, slew and capacitance by sizing the drivers, a buffer beside a driver that has no larger cell, buffers on the detailed wires of a net that the largest buffer drives already, diodes, the die routed again along kept global routes, antenna rounds |
-| `make mend` | the base's last fixes on the sizing stage's routed database: slew, capacitance, hold and setup (by sizing) on sign-off's parasitics of its final database, with the ECO stage and the base's constraints, then the die routed again along kept global routes and antenna rounds |
-| `make mend2` | a second round of the base's last fixes on sign-off's parasitics of the mend's final database: the driver of each net over 1.4 ns takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets buffers on its detailed wires where the tree beyond a point carries more than 200 fF, hold, setup by sizing; no other buffer; then the die routed again along kept global routes and antenna rounds |
+| `make mend` | the base's last fixes on the sizing stage's routed database, on sign-off's parasitics of its final database, with the ECO stage and the base's constraints: the driver of each net over 1.4 ns or over its capacitance limit takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets buffers on its detailed wires, hold, setup by sizing to 0.1 ns; then the die routed again along kept global routes and antenna rounds |
+| `make mend2` | a second round of the mend, with the same settings, on sign-off's parasitics of the mend's final database (not in the chain to the final database) |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`), with its scan chains against the stitching's report (`SCAN_CHAINS`) |
@@ -184,7 +185,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make congestion` | a global-routing estimate of the placed database |
 
 Tools: OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang),
-Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the sky130A PDK with
+Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3, GNU make, the sky130A PDK with
 sky130_fd_sc_hd and sky130_sram_macros, and the `signoff` command, which is
 the project's sign-off.
 
@@ -193,7 +194,7 @@ the project's sign-off.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, and the equivalence proof of mutant 6 (`mutant6_equiv.sv`, `.sby`) |
 | `model/` | the Python reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` and `tb/rounding_case.py`, and the own checks' bad inputs |
 | `constraints/` | `func.sdc`, `shift.sdc` and the ECO's `eco.sdc` |
