@@ -49,17 +49,17 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new cells are legalized and placed again after routing, so the base's filler cells are removed and new ones added"
 
-# the base's instance count is taken from the final database of the sizing stage on route-11 (resize-6),
-# which the final database is filled from: 139,791 instances without fill (107,230 logic cells, 22,118
-# taps, 10,435 antenna diodes, 8 SRAMs); 3% of it is 4,193 new instances and 2% is 2,795 moved cells
+# the base's instance count is taken from the final database of the mend on route-11 and resize-6 (mend-3),
+# which the final database is filled from: 140,223 instances without fill (107,233 logic cells, 22,118
+# taps, 10,864 antenna diodes, 8 SRAMs); 3% of it is 4,206 new instances and 2% is 2,804 moved cells
 
 [[goal]]
 figure = "cells_added"
-max = 4193.0
+max = 4206.0
 
 [[goal]]
 figure = "cells_moved"
-max = 2795.0
+max = 2804.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
