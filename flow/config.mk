@@ -192,10 +192,10 @@ export REPAIR2_SETUP_MARGIN = 0.3
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
 # the stage that the final database is filled from: mend, the base's last fixes (below) on the sizing
-# stage's routed database. On route-11 the sizing stage's repair read setup +0.200 ns and hold +0.050 ns or
-# more at every corner on sign-off's parasitics before its route (resize-5); on its final database
-# (resize-6) signoff-7 read setup -0.059 ns on one endpoint at ss and 69 pins over 1.5 ns. The second mend
-# round (mend2) is kept as a stage but left out.
+# stage's routed database. On route-11 the sizing stage's final database (resize-6) read setup -0.059 ns on
+# one endpoint at ss and 69 pins over 1.5 ns at sign-off (signoff-7); the mend's final database (mend-3)
+# reads no slew pin, setup -0.026 ns on one endpoint and one SRAM output 1.6 fF over its capacitance
+# limit (signoff-8). The second mend round (mend2) is the next run, and is left out until it has run.
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
@@ -237,8 +237,8 @@ export RESIZE_STOP ?=
 # their capacitance limit on four nets, whose drivers (sdfxtp_2, buf_2, buf_2 and buf_6) all have a
 # larger cell. With design, repair_design buffers to MEND_SLEW_MARGIN and MEND_CAP_MARGIN (%) below the
 # limits: on mend-1 its buffers, sized on placement estimates, left 35 pins over 1.5 ns at sign-off
-# (signoff-5). Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), the second round's 0.1 ns,
-# since mend-1's route moved the worst endpoint by 0.07 ns. The die is then routed again in detail along
+# (signoff-5). Setup is repaired by sizing alone to MEND_SETUP_MARGIN (ns), 0.1 ns, since mend-1's route
+# moved the worst endpoint by 0.07 ns. The die is then routed again in detail along
 # its kept global routes (guides): routed among the kept wires of all others (changed), the 123 nets of
 # mend-1's first try left 1,353 markers that did not fall from pass 12 to pass 64, as the incremental
 # routes of the antenna stage did (antenna-2, antenna-3)
@@ -247,7 +247,7 @@ export MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_resize/parasitic
 # keep_clock, the production ECO's, has not been run on this die
 export MEND_REROUTE = guides
 export MEND_SLEW_REPAIR = upsize
-export MEND_SETUP_MARGIN = $(MEND2_SETUP_MARGIN)
+export MEND_SETUP_MARGIN = 0.1
 export MEND_SLEW_TARGET = $(MEND2_SLEW_TARGET)
 export MEND_SPLIT_SLEW = $(MEND2_SPLIT_SLEW)
 export MEND_SPLIT_LENGTH = $(MEND2_SPLIT_LENGTH)
@@ -260,9 +260,9 @@ export MEND_CAP_MARGIN = 5
 # over 1.5 ns, nearly all on nets of buffers that the mend's repair_design had added on placement
 # estimates. This round adds no buffer: the driver of each net over MEND2_SLEW_TARGET (ns) takes the next
 # larger size, judged on the extracted wires that the net keeps, and setup is repaired by sizing alone to
-# MEND2_SETUP_MARGIN (ns), twice the first round's, since the route after it moved setup by 0.07 ns
+# MEND2_SETUP_MARGIN (ns): 0.2, since mend-3's route moved the worst endpoint from +0.107 to -0.026 ns
 export MEND2_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_mend/parasitics
-export MEND2_SETUP_MARGIN = 0.1
+export MEND2_SETUP_MARGIN = 0.2
 export MEND2_SLEW_TARGET = 1.4
 # a net over MEND2_SPLIT_SLEW (ns), the block's limit, whose driver has no larger cell, gets repeaters at most
 # MEND2_SPLIT_LENGTH um apart. signoff-5's net16344 carries about 0.3 fF of wire a micron, so 300 um

@@ -753,3 +753,13 @@ says otherwise; utilization is the floorplan check's.
      - pin access without DRT-1231; 121,607 markers after the first pass, later passes not run
      - 528 cells added, 1,536 resized, 804 moved; 286 upsized flops set back to their base size; 774 clock nets' wires unchanged after global routing
      - eco-7.rst
+   * - mend-3, signoff-8
+     - 801f204 (checkout 9131639; signoff-8 at 7614745)
+     - mend stage on resize-6's routed database with sign-off's parasitics of its final database: 13 drivers upsized, 6 cells sized for setup, 3 hold buffers, no other buffer; die routed again along kept global routes, two antenna rounds, 12,936 s; signoff-8 (whole run, recorded) on its final database
+     - -0.059 before, +0.107 after, on sign-off's parasitics; -0.026 at sign-off, 1 endpoint
+     - -0.026 at sign-off
+     - +0.040 before, +0.053 after (ff); +0.059 at sign-off
+     -
+     - 0 markers after pass 22; antenna rounds 129 and 1 nets, none left; drc, lvs, routing, antenna and clocks pass; no slew pin; electrical misses on 1 capacitance pin (an SRAM dout1, 29.18 fF against 27.56)
+     - 140,223 instances without fill; 45.8% utilization
+     - mend-3.rst

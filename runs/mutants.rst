@@ -31,6 +31,9 @@ access where ``trig_rst_n`` is low (ERROR, which does not read
 ``trig_up``), and where it is high the mutant's ``trig_up`` loads 1 as
 well. By this reading no output differs, as for mutant 27.
 
+signoff-8 (the same command on the build of commit 7614745, the same RTL)
+drew the same survivor, 29 of 30 caught and 20 of 20 in control logic.
+
 ``make mutant-proof`` proves it (``tb/mutant6_equiv.sv``,
 ``tb/mutant6_equiv.sby``): two copies of ``reset_sync`` and ``ahb_slave``
 share every input, the mutant's synchronizer has its ``rst_n`` tied to 1,
