@@ -145,3 +145,29 @@ What it decided
 - An SRAM output pin over its capacitance limit has no driver to size:
   ``upsize_slew_drivers`` skips macro drivers, and no stage mends such a
   net. It stays open.
+
+The second round's repair, to global routing
+--------------------------------------------
+
+``make mend2 ECO_STOP=groute`` at commit 8bcd474 (824 s in all): ``make``
+filled mend-3's routed database into ``build/final_mend`` (134 s) and
+extracted it with ``--only parasitics``, and the stage repaired on those
+parasitics and stopped after its incremental global route
+(``build/flow/mend2_groute.odb``; no detailed route):
+
+::
+
+    mend2 before, slow: setup wns -0.026 ns, tns -0.026 ns; hold wns 0.189 ns, tns 0.000 ns; 0 pins over the slew limit
+    mend2: slew below u_bank_4/read_addr[0]$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_4) has no larger cell
+    mend2: slew below u_bank_6/u_sram/u_macro (sky130_sram_1kbyte_1rw1r_32x256_8) has no larger cell
+    mend2: slew round 1, 6 drivers upsized
+    [INFO RSZ-0051] Resized 28 instances: 28 up, 0 up match, 0 down, 0 VT
+    mend2 after, slow: setup wns 0.167 ns, tns 0.000 ns; hold wns 0.189 ns, tns 0.000 ns; 1 pins over the slew limit
+    mend2 after, fast: setup wns 3.962 ns, tns 0.000 ns; hold wns 0.059 ns, tns 0.000 ns; 0 pins over the slew limit
+    mend2: 0 cells added, 34 resized, 18 moved, 0 removed, of 140223 in the base
+    mend2: old guides put back on 103 of the 106 nets routed again
+
+Setup sizing reached +0.167 ns of its 0.2 ns aim, and the pin left over
+the 1.4 ns target is on the net of an sdfxtp_4 with no larger cell. The
+SRAM pin over its capacitance limit is reported as a driver with no larger
+cell and is left as it is: the round does not mend it.
