@@ -308,6 +308,22 @@ $(eval $(call mend_stage,mend2,mend,$(MEND2_SPEF_DIR),$(MEND2_VARS),ECO_SETUP_MA
   ECO_SLEW_REPAIR=upsize ECO_SLEW_TARGET=$(MEND2_SLEW_TARGET) ECO_SPLIT_SLEW=$(MEND2_SPLIT_SLEW) \
   ECO_SPLIT_LENGTH=$(MEND2_SPLIT_LENGTH) ECO_SPLIT=$(MEND2_SPLIT) ECO_SPLIT_CAP=$(MEND2_SPLIT_CAP)))
 
+# macro output pins over their capacitance limit buffered beside the pin on the routed database of
+# PIN_MEND_FROM, judged on sign-off's parasitics of its final database (flow/pin_mend.tcl)
+MEND2_FINAL = $(PROJECT_DIR)/build/final_mend2
+$(eval $(call extracted_stage,$(MEND2_FINAL),mend2,$(PROJECT_DIR)/build/signoff/welland_tf_mend2/parasitics))
+PIN_MEND_SCRIPTS = flow/pin_mend.tcl flow/grt_common.tcl flow/droute.tcl flow/lock.tcl flow/guides.tcl flow/sizes.tcl \
+  constraints/func.sdc
+PIN_MEND_VARS = $(ROUTE_VARS) PIN_MEND_FROM PIN_MEND_SPEF_DIR PIN_MEND_BUFFER PIN_MEND_REROUTE ECO_CORNERS ECO_GUIDE_REACH \
+  ANTENNA_MARGIN_ROUTED DIODE_CELL
+$(eval $(call stamp,pin_mend,$(PIN_MEND_SCRIPTS),$(PIN_MEND_VARS)))
+.PHONY: pin_mend
+pin_mend: $(BUILD)/pin_mend.odb
+$(BUILD)/pin_mend.odb: $(BUILD)/$(PIN_MEND_FROM).odb $(BUILD)/stamps/pin_mend $(PIN_MEND_SPEF_DIR)/ss_100C_1v60.spef
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	PIN_MEND_BASE=$(BUILD)/$(PIN_MEND_FROM).odb PIN_MEND_OUTPUT=pin_mend CORNERS="$(ECO_CORNERS)" \
+	  NUM_CORES=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/pin_mend.tcl 2>&1 | tee $(BUILD)/logs/pin_mend.log
+
 # whole sign-off from a clean checkout: layout to gds, hand-off views, the sign-off run and the own checks
 .PHONY: signoff own-checks
 # a failed own check does not stop the sign-off run; make fails at the end if either failed

@@ -275,6 +275,12 @@ export MEND2_SPLIT_LENGTH = 300
 # 1.61 ns at ss, and 200 fF is about 650 um of signoff-5's net16344
 export MEND2_SPLIT = routed
 export MEND2_SPLIT_CAP = 200
+# macro output pins over their capacitance limit on sign-off's parasitics of PIN_MEND_FROM's final database
+# get a buffer beside the pin (flow/pin_mend.tcl); a buf_4's input adds 2.4 fF to the pin
+export PIN_MEND_FROM = mend2
+export PIN_MEND_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/welland_tf_$(PIN_MEND_FROM)/parasitics
+export PIN_MEND_BUFFER = sky130_fd_sc_hd__buf_4
+export PIN_MEND_REROUTE = guides
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS = sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 

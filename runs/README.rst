@@ -763,3 +763,13 @@ says otherwise; utilization is the floorplan check's.
      - 0 markers after pass 22; antenna rounds 129 and 1 nets, none left; drc, lvs, routing, antenna and clocks pass; no slew pin; electrical misses on 1 capacitance pin (an SRAM dout1, 29.18 fF against 27.56)
      - 140,223 instances without fill; 45.8% utilization
      - mend-3.rst
+   * - pin-mend-1
+     - 801f204
+     - one buffer beside an SRAM output pin over its capacitance limit, on mend-3's routed database with sign-off's parasitics of its final database; only the changed nets routed again among the kept wires, 3 threads, 4,063 s
+     - -0.026 before and after (estimated new nets)
+     -
+     - +0.059 (ff), unchanged
+     -
+     - 103 markers left after 64 passes, around reset nets that DRT-1231 made the route remove; database not used
+     - 140,224 instances
+     - pin-mend-1.rst

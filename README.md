@@ -182,6 +182,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make resize` | setup mended by sizing alone and hold by buffers on sign-off's parasitics of the route stage, slew and capacitance by sizing the drivers, a buffer beside a driver that has no larger cell, buffers on the detailed wires of a net that the largest buffer drives already, diodes, the die routed again along kept global routes, antenna rounds |
 | `make mend` | the base's last fixes on the sizing stage's routed database, on sign-off's parasitics of its final database, with the ECO stage and the base's constraints: the driver of each net over 1.4 ns or over its capacitance limit takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets buffers on its detailed wires, hold, setup by sizing to 0.1 ns; then the die routed again along kept global routes and antenna rounds |
 | `make mend2` | a second round of the mend, with setup sized to 0.2 ns, on sign-off's parasitics of the mend's final database (not yet run on this RTL; not in the chain to the final database) |
+| `make pin_mend` | each SRAM output pin over its capacitance limit on sign-off's parasitics of the second mend round's final database gets a buf_4 beside it that drives the pin's loads; the die routed again along kept global routes, antenna rounds; stops on any router marker left (tried once among kept wires on mend-3, `runs/pin-mend-1.rst`; not in the chain to the final database) |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
 | `make check` | the floorplan and scan targets on a database (`CHECK_DB`), with its scan chains against the stitching's report (`SCAN_CHAINS`) |
