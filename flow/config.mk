@@ -191,17 +191,17 @@ export REPAIR2_SETUP_MARGIN = 0.3
 # count from 133 nets to 7 and then 2, each route without a marker (antenna-1)
 export ANTENNA_INPUT = repair
 export ANTENNA_ROUNDS = 3
-# the stage that the final database is filled from: mend, the base's last fixes (below) on the sizing
-# stage's routed database. On route-11 the sizing stage's final database (resize-6) read setup -0.059 ns on
-# one endpoint at ss and 69 pins over 1.5 ns at sign-off (signoff-7); the mend's final database (mend-3)
-# reads no slew pin, setup -0.026 ns on one endpoint and one SRAM output 1.6 fF over its capacitance
-# limit (signoff-8). The second mend round (mend2) is the next run, and is left out until it has run.
+# the stage that the final database is filled from: mend2, the second round of the base's last fixes
+# (below) on the sizing stage's routed database. On route-11 the sizing stage's final database (resize-6)
+# read setup -0.059 ns on one endpoint at ss and 69 pins over 1.5 ns at sign-off (signoff-7); the first
+# mend round's (mend-3) read no slew pin, setup -0.026 ns on one endpoint and one SRAM output 1.6 fF over
+# its capacitance limit (signoff-8).
 # The repair stage (timing, electrical and clock slew repair on sign-off's parasitics of the routed
 # database, then its route of the whole die) is kept as a stage but left out since repair-7; so is the
 # second repair round (repair2), since on repair-3's layout it read -0.810 ns at sign-off against
 # repair-3's -0.591 (repair-4), and so is the antenna stage, whose incremental routes stalled on repair-5
 # (antenna-2, antenna-3)
-export FINAL_FROM = mend
+export FINAL_FROM = mend2
 # sizing stage on the routed database: the stage it reads, sign-off's parasitics of that stage's final
 # database, the setup margin in ns, the slew that drivers are sized for in ns, the buffer put beside a
 # driver that has no larger cell and still misses that slew, and the route after it (changed: the resized
