@@ -28,12 +28,12 @@ those of the base, so the two steppings have the same LEF pins, the same
 netlist function and the same clock structure.
 
 Neither stepping is signed off yet. The engineering stepping's latest
-whole sign-off run is signoff-8 (``runs/mend-3.rst``), on the final
-database of the route (route-11), the sizing stage (resize-6) and the mend
-(mend-3) of the present RTL: routing, DRC, LVS, antenna, hold (+0.059 ns
-at ff), slew, clocks, IR drop, power and the other checks pass, and setup
-misses by 0.026 ns on one endpoint at ss, and one SRAM output pin by
-1.6 fF of its capacitance limit. The production stepping has been run to global
+whole sign-off run is signoff-9 (``runs/mend-4.rst``), on the final
+database of the route (route-11), the sizing stage (resize-6) and the two
+mend rounds (mend-3, mend-4) of the present RTL: routing, DRC, LVS,
+antenna, setup (+0.102 ns at ss), hold (+0.052 ns at ff), slew, clocks,
+IR drop, power and the other checks pass, and one SRAM output pin misses
+its capacitance limit by 1.1 fF. The production stepping has been run to global
 routing on route-11's final database only (eco-7, ``runs/eco-7.rst``),
 with 528 new and 804 moved cells and the clock wires unchanged. The
 figures that tell the two steppings apart are not yet measured.
@@ -134,11 +134,12 @@ figures that rest on them. Use them so:
   the block's insertion delay but no uncertainty.
 - The clock arcs include each tree's insertion delay from the port: the
   chip's tree should arrive at ``trig_clk`` and ``fab_clk`` early by about
-  the block's mean register latency. On the flow's extraction of signoff-8's
-  build (the mend's final database), without derates, the ``trig_clk``
-  registers are reached 2.45 to 3.36 ns after the port at ss, 1.42 to 1.91
-  ns at tt and 0.98 to 1.35 ns at ff, and the ``fab_clk`` registers 0.85
-  to 0.94, 0.50 to 0.55 and 0.34 to 0.38 ns (own clock report).
+  the block's mean register latency. On the flow's extraction of signoff-9's
+  build (the second mend round's final database), without derates, the
+  ``trig_clk`` registers are reached 2.46 to 3.35 ns after the port at ss,
+  1.42 to 1.91 ns at tt and 0.98 to 1.34 ns at ff, and the ``fab_clk``
+  registers 0.86 to 0.94, 0.50 to 0.55 and 0.34 to 0.38 ns (own clock
+  report).
 - The models are written without the inputs' driving cell, so the chip's
   own drivers are counted once.
 - The production stepping's models differ from the base's where the ECO
@@ -152,11 +153,11 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, joined from above on the block's
 met5 straps. On the functional workload of the testbench at tt_025C_1v80,
-sign-off (signoff-8) reads 111.3 mW; the breakdown by group (signoff-5,
+sign-off (signoff-9) reads 111.3 mW; the breakdown by group (signoff-5,
 on the previous RTL's layout, 111.8 mW in all) was 49.7 mW in the SRAMs,
 19.9 mW in the clock network, 29.3 mW in the registers, 12.9 mW in the
 other logic, and 0.08 mW of leakage. The static drop is 0.027% on ``VDD``
-(0.489 mV) and 0.030% on ``VSS`` (0.544 mV) with ideal supplies on all
+(0.486 mV) and 0.030% on ``VSS`` (0.544 mV) with ideal supplies on all
 met5 straps, against the
 block's budget of 2.5%; the chip's own grid and bumps come on top.
 
@@ -213,15 +214,14 @@ Known limits and open items
 ---------------------------
 
 Every row of ``signoff/pending`` is an open item of the block. The rows
-hold the figures of signoff-8, on the mend's final database of the
-present RTL:
+hold the figures of signoff-9, on the second mend round's final database
+of the present RTL:
 
-- setup at ss misses by 0.026 ns on one endpoint in func mode, in fit lane
-  0, and u_bank_6's SRAM output dout1[28] drives 29.18 fF against its
-  27.56 fF limit at ss (28.59 fF at tt), in both modes;
-- the ``trig_clk`` tree reads 0.906 ns of skew and 2.451 to 3.357 ns of
+- u_bank_6's SRAM output dout1[28] drives 28.65 fF against its 27.56 fF
+  limit at ss (28.32 fF at tt), in both modes;
+- the ``trig_clk`` tree reads 0.893 ns of skew and 2.459 to 3.352 ns of
   insertion at ss (own clock report), against the specification's 0.5 and
-  3.0 ns, and one SRAM clock pin 0.185 ns of slew at tt on the flow's
+  3.0 ns, and one SRAM clock pin 0.176 ns of slew at tt on the flow's
   extraction, against 0.15 ns; sign-off's own clock checks pass on it;
 - the production stepping is not built on a signed-off base, and neither
   stepping is released.

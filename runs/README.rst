@@ -773,3 +773,13 @@ says otherwise; utilization is the floorplan check's.
      - 103 markers left after 64 passes, around reset nets that DRT-1231 made the route remove; database not used
      - 140,224 instances
      - pin-mend-1.rst
+   * - mend-4, signoff-9
+     - 801f204 (checkout 2dddc83; signoff-9 at 441b65c)
+     - second mend round on mend-3's routed database with sign-off's parasitics of its final database: 6 drivers upsized, 28 cells sized for setup, no buffer; die routed again along kept global routes, three antenna rounds, 14,748 s; signoff-9 (whole run, recorded) on its final database
+     - -0.026 before, +0.167 after, on sign-off's parasitics; +0.102 at sign-off
+     - 0 at sign-off
+     - +0.059 before and after (ff); +0.052 at sign-off
+     -
+     - 0 markers after pass 17; antenna rounds 91, 3 and 1 nets, none left; drc, lvs, routing, antenna, slack and clocks pass; no slew pin; electrical misses on 1 capacitance pin (the same SRAM dout1, 28.65 fF against 27.56)
+     - 140,511 instances without fill; 45.8% utilization
+     - mend-4.rst

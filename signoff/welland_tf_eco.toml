@@ -49,17 +49,18 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new cells are legalized and placed again after routing, so the base's filler cells are removed and new ones added"
 
-# the base's instance count is taken from the final database of the mend on route-11 and resize-6 (mend-3),
-# which the final database is filled from: 140,223 instances without fill (107,233 logic cells, 22,118
-# taps, 10,864 antenna diodes, 8 SRAMs); 3% of it is 4,206 new instances and 2% is 2,804 moved cells
+# the base's instance count is taken from the final database of the second mend round on route-11 and
+# resize-6 (mend-4), which the final database is filled from: 140,511 instances without fill (107,233 logic
+# cells, 22,118 taps, 11,152 antenna diodes, 8 SRAMs); 3% of it is 4,215 new instances and 2% is 2,810
+# moved cells
 
 [[goal]]
 figure = "cells_added"
-max = 4206.0
+max = 4215.0
 
 [[goal]]
 figure = "cells_moved"
-max = 2804.0
+max = 2810.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -8,25 +8,26 @@ sends one 96-bit track exactly 128 cycles after the seed. Hits are kept in
 eight banks of 256 x 32 SRAM, interleaved by azimuth bin. The block is one
 flat level, `welland_tf`, in sky130hd at 83.3 MHz, with three fit lanes.
 
-![routed layout](runs/mend-3-layout.png)
+![routed layout](runs/mend-4-layout.png)
 
-The picture is the final database of the chain route-11, resize-6 and
-mend-3 on the RTL of commit 801f204 (`runs/mend-3.rst`). The SRAMs sit in two rows
-of four, the north row mirrored so that every read port faces the central
-band that holds the fit core. Earlier pictures are in `runs/` (resize-6, route-11,
-mend-2, mend-1, resize-4, resize-3, repair-7, route-9, place-18).
+The picture is the final database of the chain route-11, resize-6, mend-3
+and mend-4 on the RTL of commit 801f204 (`runs/mend-4.rst`). The SRAMs sit
+in two rows of four, the north row mirrored so that every read port faces
+the central band that holds the fit core. Earlier pictures are in `runs/`
+(mend-3, resize-6, route-11, mend-2, mend-1, resize-4, resize-3, repair-7,
+route-9, place-18).
 
 ## Targets
 
-The design is not signed off. The figures below come from signoff-8
+The design is not signed off. The figures below come from signoff-9
 (`signoff run signoff/welland_tf.toml -j 8 --record`, `runs/signoff.csv`)
-on the build of commit 7614745: route-11 (`runs/route-11.rst`), the
-sizing stage resize-6 (`runs/resize-6.rst`) and the mend mend-3
-(`runs/mend-3.rst`), filled into `build/final`, with the own checks on the
-same build. Its verdict is SIGNOFF OPEN: 27 checks pass, and `slack` and
-`electrical` are open, where setup misses by 0.026 ns on one endpoint at
-ss in func mode, and one SRAM output pin is 1.6 fF over its capacitance
-limit at ss and tt in both modes. Of the own checks, the clock report
+on the build of commit 441b65c: route-11 (`runs/route-11.rst`), the
+sizing stage resize-6 (`runs/resize-6.rst`) and the two mend rounds
+mend-3 and mend-4 (`runs/mend-3.rst`, `runs/mend-4.rst`), filled into
+`build/final`, with the own checks on the same build. Its verdict is
+SIGNOFF OPEN: 28 checks pass, `slack` among them, and `electrical` is
+open only because one SRAM output pin is 1.1 fF over its capacitance limit
+at ss and 0.8 fF at tt, in both modes. Of the own checks, the clock report
 misses trig_clk skew and insertion. These misses stand as rows in
 `signoff/pending`. Figures
 marked "an estimate (SRAM)" rest on the SRAM macro's typical-only Liberty
@@ -35,55 +36,55 @@ with a 10% derate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | -0.026 ns on 1 of 17,394 endpoints (g_lane[0] z_lo_r5[4] to kept_z[1]); missed | signoff-8 |
-| hold, every corner, 40 ps | slack >= 0 | +0.059 ns (ff), +0.111 (tt), +0.189 (ss), an estimate (SRAM) | signoff-8 |
-| detailed routing, DRC, LVS | clean | no router marker (pass 22, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-3, signoff-8 |
-| antenna | none | none (`antenna` passes) | signoff-8 |
-| slew and capacitance at ss | 1.5 ns, Liberty limits | no pin over 1.5 ns; u_bank_6's SRAM dout1[28] at 29.18 fF against its 27.56 fF limit (28.59 fF at tt); missed | signoff-8 |
-| clock pin slew at tt | 0.15 ns | 138.8 ps (`clocks` passes); the own clock report reads 0.185 ns at u_bank_2's SRAM clk0 on the flow's extraction (1 pin) | signoff-8, own clock report |
-| port skew | 0.5 ns | 0.143 ns (`clocks` passes) | signoff-8 |
-| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.906 ns and 2.451 to 3.357 ns (missed); fab_clk 0.082 ns and up to 0.935 ns | own clock report on signoff-8's build |
-| bank output register to its dout1 pin | at most 100 um | 53.4 um | floorplan check on signoff-8's build |
-| hold buffers | under 8% of cell area | 0.12% | own check on signoff-8's build |
-| static IR drop | 2.5% | 0.030% on VSS, 0.027% on VDD (`ir` passes) | signoff-8 |
-| power | | 111.3 mW on the workload at tt | signoff-8 |
-| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-8 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`); one survivor in the draw over all modules, proved to change no output where the master leaves reset with `fab_rst_n` (`make mutant-proof`, `runs/mutants.rst`) | signoff-8 |
-| RTL against the routed netlist | rtl check passes | passes; 25 of 8,595 registers' next states rest on 64 random runs of 20,000 cycles | signoff-8 |
-| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-8's build |
-| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-8's build |
+| trig_clk setup at ss_100C_1v60, 5% OCV, 360 ps, routed and extracted | slack >= 0 at 12.0 ns | +0.102 ns (g_lane[2] single_r6 to held_s1[12]) | signoff-9 |
+| hold, every corner, 40 ps | slack >= 0 | +0.052 ns (ff), +0.103 (tt), +0.202 (ss), an estimate (SRAM) | signoff-9 |
+| detailed routing, DRC, LVS | clean | no router marker (pass 17, and after each antenna round); `routing`, `drc` and `lvs` pass | mend-4, signoff-9 |
+| antenna | none | none (`antenna` passes) | signoff-9 |
+| slew and capacitance at ss | 1.5 ns, Liberty limits | no pin over 1.5 ns (worst 1.453 ns); u_bank_6's SRAM dout1[28] at 28.65 fF against its 27.56 fF limit (28.32 fF at tt); missed | signoff-9 |
+| clock pin slew at tt | 0.15 ns | 140.1 ps (`clocks` passes); the own clock report reads 0.176 ns at u_bank_2's SRAM clk0 on the flow's extraction (1 pin) | signoff-9, own clock report |
+| port skew | 0.5 ns | 0.138 ns (`clocks` passes) | signoff-9 |
+| clock skew and insertion at ss | 0.5 ns and 3.0 ns | trig_clk 0.893 ns and 2.459 to 3.352 ns (missed); fab_clk 0.084 ns and up to 0.943 ns | own clock report on signoff-9's build |
+| bank output register to its dout1 pin | at most 100 um | 53.4 um | floorplan check on signoff-9's build |
+| hold buffers | under 8% of cell area | 0.12% | own check on signoff-9's build |
+| static IR drop | 2.5% | 0.030% on VSS, 0.027% on VDD (`ir` passes) | signoff-9 |
+| power | | 111.3 mW on the workload at tt | signoff-9 |
+| seed-to-track latency, seed interval | 128 cycles, 96 cycles | 128, 96 | `bench` in signoff-9 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | passes (`coverage`, `mutants`); one survivor in the draw over all modules, proved to change no output where the master leaves reset with `fab_rst_n` (`make mutant-proof`, `runs/mutants.rst`) | signoff-9 |
+| RTL against the routed netlist | rtl check passes | passes; 25 of 8,595 registers' next states rest on 64 random runs of 20,000 cycles | signoff-9 |
+| scan shift | every chain shifts | 8 chains, 8,486 flops, no mismatch | own check on signoff-9's build |
+| four-state reset | no control output unknown after reset | passes: no X or Z on track_valid, ahb_hreadyout or ahb_hresp after reset (simulating Yosys's elaboration of the RTL) | `scripts/four_state.py` on signoff-9's build |
 | cell count | at most 200,000 synthesized | 103,897 | route-11 |
-| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.5% | floorplan check on signoff-8's build |
-| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | floorplan check on signoff-8's build |
-| modes | func and shift | both timed at every corner | signoff-8 |
-| CI | about 20 minutes | 33 min 35 s, passed, with an empty HOME, beside the mend stage (25 min 42 s on bc58f71 beside a two-thread probe) | `.ci/run` on d0fa4d5 |
+| utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-9's build |
+| outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | floorplan check on signoff-9's build |
+| modes | func and shift | both timed at every corner | signoff-9 |
+| CI | about 20 minutes | 36 min 8 s, passed, with an empty HOME, beside the second mend round and a three-thread stage (25 min 42 s on bc58f71 beside a two-thread probe) | `.ci/run` on 2dddc83 |
 
-The worst setup path of signoff-8 (excerpt of the run's
+The worst setup path of signoff-9 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
 
 ```
-Startpoint: g_lane[0].u_lane/z_lo_r5[4]$_SDFF_PN1_
-Endpoint: g_lane[0].u_lane/kept_z[1]$_DFFE_PP_
-     8  142.6826    1.1149    1.4591    4.4493 ^ g_lane[0].u_lane/z_lo_r5[4]$_SDFF_PN1_/Q (sky130_fd_sc_hd__sdfxtp_2)
-     ... 12 cells in g_lane[0].u_lane ...
-     5   77.8299    0.8571    0.8637    8.8916 ^ g_lane[0].u_lane/_11540_/X (sky130_fd_sc_hd__xor2_4)
-     ... 15 cells in g_lane[0].u_lane ...
-                    0.1008    0.0000   13.9503 v g_lane[0].u_lane/kept_z[1]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
-                                       13.9503   data arrival time
-                                       13.9243   data required time
-                                       -0.0260   slack (VIOLATED)
+Startpoint: g_lane[2].u_lane/single_r6$_DFF_PN0_
+Endpoint: g_lane[2].u_lane/held_s1[12]$_DFFE_PP_
+    17   55.8112    0.1683    0.3876    3.1019 ^ g_lane[2].u_lane/clkbuf_leaf15103/X (sky130_fd_sc_hd__clkbuf_8)
+     2   14.3559    0.2009    0.9746    4.0775 v g_lane[2].u_lane/single_r6$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrbp_1)
+     ... 20 cells in g_lane[2].u_lane, five of them maj3_1 ...
+                    0.2100    0.0001   14.0838 ^ g_lane[2].u_lane/held_s1[12]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
+    26   91.3926    0.1660    0.4099   14.7534 ^ clkbuf_leaf15055/X (sky130_fd_sc_hd__clkbuf_16)
+                                       14.1856   data required time
+                                        0.1018   slack (MET)
 ```
 
-The mend's repair had read +0.107 ns on sign-off's parasitics of the
-sizing stage's final database before its own route of the die; on its
-final database this endpoint, which the repair did not size, reads 0.133
-ns below that. The start flop drives 142.7 fF at 1.11 ns of slew. The
-earlier layouts are recorded in `runs/`: signoff-7 (route-11 and resize-6,
-the present RTL) missed setup by 0.059 ns, slew on 69 pins and
+The launch leaf is reached 0.35 ns later than the capture leaf, part of
+the trig_clk skew that the own clock report misses. The second mend round
+sized 28 cells for setup to +0.167 ns on sign-off's parasitics of mend-3's
+final database, and its route of the die moved the worst endpoint by 0.065
+ns. The earlier layouts are recorded in `runs/`: signoff-8 (mend-3) missed
+setup by 0.026 ns and the same capacitance pin, signoff-7 (route-11 and
+resize-6, the present RTL) missed setup by 0.059 ns, slew on 69 pins and
 capacitance on 2 pins; on the RTL before 801f204, signoff-5 (route-10,
 resize-4 and mend-1) missed only `electrical`, with setup met by +0.0022
-ns, and signoff-6 (the second mend round) missed setup by 1.670 ns and
-slew on 3 pins.
+ns, and signoff-6 (the second mend round there) missed setup by 1.670 ns
+and slew on 3 pins.
 
 ## Status
 
@@ -111,38 +112,41 @@ constraints for both modes, scan stitching, the bank output registers at
 their dout1 pins, global routing without overflow with capacity kept back
 on every layer, detailed routing with no marker that passes sign-off's
 `routing`, `drc` and `lvs`, antenna repair to no antenna net, hold at every
-corner on the routed and extracted database, slew on every pin,
-sign-off's clock checks, the rtl check on the routed netlist and
-utilization on the routed database (45.8%), all in signoff-8 on the present
+corner on the routed and extracted database, setup at ss, slew on every
+pin, sign-off's clock checks, the rtl check on the routed netlist and
+utilization on the routed database (45.8%), all in signoff-9 on the present
 RTL; the production ECO's
 configuration, constraints, macro check and stage, the own checks, each
 seen to fail on a bad input, the CI check of the placed design's scan
 chains (count, clocks, balance, chain ends and order against the netlist),
-and the proof that the survivor of the mutant draws of signoff-7 and
-signoff-8 (mutant 6, the
+and the proof that the survivor of the mutant draws of signoff-7 to
+signoff-9 (mutant 6, the
 fabric reset synchronizer's input stuck at 1) changes no output of the
 AHB-Lite slave where the master leaves reset with `fab_rst_n`
 (`make mutant-proof`, `runs/mutants.rst`).
 
 Open:
-- a routed base of the present RTL that passes sign-off. signoff-8 on
-  mend-3's final database misses setup at ss by 0.026 ns on one endpoint
-  in func mode, and one SRAM output pin (u_bank_6 dout1[28]) is 1.6 fF
-  over its capacitance limit at ss and tt in both modes. The next run is
-  the second mend round (`make mend2`, then FINAL_FROM = mend2), which
-  sizes for setup to 0.2 ns on sign-off's parasitics of this database and
-  routes the die again (mend-3 took 3 h 45 min). No stage mends a net that
-  an SRAM pin drives, so the capacitance pin has no mend yet. From an
-  empty build the chain takes 2 h 35 min (route-10) to 3 h 50 min
-  (route-11) to the route, 4 h 17 min for the sizing stage (resize-6) and
-  3 h 45 min for the mend (mend-3);
-- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.906 ns and
-  up to 3.357 ns on signoff-8's build (own clock report), where sign-off's
+- a routed base of the present RTL that passes sign-off. signoff-9 on
+  mend-4's final database misses only the capacitance limit of one SRAM
+  output pin (u_bank_6 dout1[28], 28.65 fF against 27.56 fF at ss, 28.32
+  fF at tt, both modes). The pin's only gate, a clkbuf_2, and a diode stand
+  83 um east of it, and the mend rounds size drivers, of which an SRAM has
+  no larger cell. The stage for it (`make pin_mend`, a buf_4 beside the pin
+  and the die routed again along kept global routes) has not been run; its
+  one try with only the changed nets routed among the kept wires
+  (`runs/pin-mend-1.rst`) cleared the pin on estimates and left 103 router
+  markers. From an empty build the chain takes 2 h 35 min (route-10) to
+  3 h 50 min (route-11) to the route, 4 h 17 min for the sizing stage
+  (resize-6), 3 h 45 min and 4 h 6 min for the two mend rounds (mend-3,
+  mend-4); pin_mend routes the die as a mend round does, and has not been
+  timed;
+- trig_clk skew and insertion at ss against 0.5 and 3.0 ns: 0.893 ns and
+  up to 3.352 ns on signoff-9's build (own clock report), where sign-off's
   `clocks` passes; the sizing stage's clock balance found no cell that
   brings the latest leaf buffers within its target. One SRAM clock pin
-  reads 0.185 ns of slew at tt on the flow's extraction against 0.15 ns;
+  reads 0.176 ns of slew at tt on the flow's extraction against 0.15 ns;
 - the production ECO waits for a signed-off base; its bounds in
-  `signoff/welland_tf_eco.toml` are 3% and 2% of mend-3's 140,223
+  `signoff/welland_tf_eco.toml` are 3% and 2% of mend-4's 140,511
   instances without fill. It keeps the base's
   clock wires (`ECO_REROUTE = keep_clock`): it records every clock tree
   net's wire, routes the other nets again around them, and stops if any
@@ -155,7 +159,7 @@ Open:
   stepping are not made, and no release is made.
 
 Open items of the sign-off command stand in `signoff/pending`, one row for
-each failing item of signoff-8, with its figures; the `clock_report` row
+each failing item of signoff-9, with its figures; the `clock_report` row
 is the own clock report's.
 
 ## Use
@@ -166,7 +170,7 @@ The test command, which CI runs beside the flow through placement:
 
 `make test` runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` (about five minutes on four threads)
-and `make mutant-proof`, the proof that mutant 6 of signoff-7's and signoff-8's draws
+and `make mutant-proof`, the proof that mutant 6 of signoff-7's to signoff-9's draws
 changes no output (`runs/mutants.rst`; a few seconds).
 
 The flow's stages each save a database under `build/flow`, and each stage
@@ -181,7 +185,7 @@ is rebuilt when the content of its scripts or settings changes:
 | `make antenna` | diodes on the detailed wires of the last route, and incremental detailed routes (not in the chain to the final database; last run as antenna-3 at commit 8fcedf0) |
 | `make resize` | setup mended by sizing alone and hold by buffers on sign-off's parasitics of the route stage, slew and capacitance by sizing the drivers, a buffer beside a driver that has no larger cell, buffers on the detailed wires of a net that the largest buffer drives already, diodes, the die routed again along kept global routes, antenna rounds |
 | `make mend` | the base's last fixes on the sizing stage's routed database, on sign-off's parasitics of its final database, with the ECO stage and the base's constraints: the driver of each net over 1.4 ns or over its capacitance limit takes the next larger size, a net over 1.5 ns whose driver has no larger cell gets buffers on its detailed wires, hold, setup by sizing to 0.1 ns; then the die routed again along kept global routes and antenna rounds |
-| `make mend2` | a second round of the mend, with setup sized to 0.2 ns, on sign-off's parasitics of the mend's final database (not yet run on this RTL; not in the chain to the final database) |
+| `make mend2` | a second round of the mend, with setup sized to 0.2 ns, on sign-off's parasitics of the mend's final database; the final database is filled from it (`FINAL_FROM`) |
 | `make pin_mend` | each SRAM output pin over its capacitance limit on sign-off's parasitics of the second mend round's final database gets a buf_4 beside it that drives the pin's loads; the die routed again along kept global routes, antenna rounds; stops on any router marker left (tried once among kept wires on mend-3, `runs/pin-mend-1.rst`; not in the chain to the final database) |
 | `make eco`, `make signoff-eco` | the production ECO on the routed base, its hand-off set in `build/eco`, its own checks and sign-off |
 | `make gds views` | fill, final database, netlist, SPEF, GDS, LEF, SDC of each mode and a Liberty view per corner in `build/final` |
