@@ -57,7 +57,7 @@ with a 10% derate.
 | utilization, band density | 46% +-1 on the routed database, at most 65% | 45.8%, band 52.6% | floorplan check on signoff-9's build |
 | outline | die at most 3.53 mm2, aspect 1.8 to 2.2 | die 2507.64 x 1360.0 um (3.41 mm2, 1.84) | floorplan check on signoff-9's build |
 | modes | func and shift | both timed at every corner | signoff-9 |
-| CI | about 20 minutes | 22 min 20 s, passed, with an empty HOME, beside a sign-off run's last checks and a fill and extraction (36 min 8 s on 2dddc83 beside the second mend round and a three-thread stage) | `.ci/run` on 441b65c |
+| CI | about 20 minutes | 22 min 20 s, passed, with an empty HOME, beside a fill and extraction of the layout (36 min 8 s on 2dddc83 beside the second mend round and a three-thread stage) | `.ci/run` on 441b65c |
 
 The worst setup path of signoff-9 (excerpt of the run's
 `timing/func/ss_100C_1v60/setup.rpt`):
